@@ -1,0 +1,98 @@
+{
+  "top": "eq_core",
+  "files": [
+    "rtl/fir_coefficients_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/fir_coefficients.sv",
+    "rtl/freq_interp.sv",
+    "rtl/equalizer.sv",
+    "rtl/eq_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "jibe_dem_tb",
+    "files": [
+      "rtl/carrier_position_rom.sv",
+      "rtl/carrier_random_rom.sv",
+      "rtl/carrier_mapper.sv",
+      "rtl/prbs_init_rom.sv",
+      "rtl/bin_capture.sv",
+      "rtl/sync_cell.sv",
+      "rtl/bin_fifo.sv",
+      "rtl/carrier_budget_check.sv",
+      "rtl/clock_mux.sv",
+      "rtl/reset_mux.sv",
+      "rtl/clock_reset.sv",
+      "rtl/ddr_out.sv",
+      "rtl/di_arbiter.sv",
+      "rtl/di_bank_port.sv",
+      "rtl/din_capture.sv",
+      "rtl/out_formatter.sv",
+      "rtl/pad_in.sv",
+      "rtl/pad_out.sv",
+      "rtl/pad_supply.sv",
+      "rtl/pad_tristate.sv",
+      "rtl/phase_search.sv",
+      "rtl/pilot_path.sv",
+      "rtl/regs.sv",
+      "rtl/spi_slave.sv",
+      "rtl/sram_1024x64.sv",
+      "rtl/sram_2048x64.sv",
+      "rtl/symbol_bank.sv",
+      "rtl/time_deint.sv",
+      "rtl/jibe_dem.sv",
+      "tb/din_driver.sv",
+      "tb/spi_master.sv",
+      "tb/dout_monitor.sv",
+      "tb/jibe_dem_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_eq_core",
+    "plusargs": [
+      "+test=stream +case=workload +din_ppm=200 +figure",
+      "+test=stream +case=edges_mode1",
+      "+test=stream +case=edges_mode2",
+      "+test=stream +case=edges_mode3",
+      "+test=stream +case=deep_mode1",
+      "+test=stream +case=deep_mode3",
+      "+test=reset",
+      "+test=sweep",
+      "+test=spi",
+      "+test=framing"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/jibe_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/eq_core/config.mk",
+    "sdc": [
+      "flow/constraints/eq_core_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

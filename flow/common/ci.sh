@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# ci.sh : CI steps, each counted, with a closing summary
+# ==========================================================================
+set -u
+mkdir -p build/ci
+passed=0
+failed=0
+skipped=0
+failures=()
+
+# Runs one step with a time-out; its output goes to build/ci/NAME.log
+step() {
+  local name=$1 minutes=$2
+  shift 2
+  local start=$SECONDS
+  echo "=== $name"
+  if timeout --kill-after=60 "$((minutes * 60))" "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "    passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "    FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
+    tail -15 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# A signoff run passes on PASS, OPEN (every failure pending) or PARTIAL
+signoff_step() {
+  local name=$1 minutes=$2
+  shift 2
+  step "$name" "$minutes" bash -c 'signoff run "$@"; status=$?; exit $status' signoff "$@"
+  grep -h "^SIGNOFF" "build/ci/$name.log" | tail -1 | sed 's/^/    /'
+}
+
+# Sources and bench at each level
+signoff_step eq_core-function 20 signoff/eq_core.toml -j 4 --only lock,design,bench --out build/signoff-ci/eq_core
+signoff_step jibe_dem-function 20 signoff/jibe_dem.toml -j 4 --only lock,design,bench --out build/signoff-ci/jibe_dem
+
+# eq_core flow through placement, with its own checks at each stage
+step eq_core-place 60 make eq_core-place NUM_CORES=4
+
+# Constraints and taps before routing
+signoff_step eq_core-early 20 signoff/eq_core.toml -j 4 --early build/eq_core/5_place.odb --out build/signoff-ci/eq_core.early
+step jibe_dem-synth 40 make jibe_dem-synth NUM_CORES=4
+signoff_step jibe_dem-early 30 signoff/jibe_dem.toml -j 4 --early build/jibe_dem/1_synth.v --out build/signoff-ci/jibe_dem.early
+
+# Floorplan and scan targets of the top
+if [ -f scripts/check_floorplan.py ]; then
+  step check-floorplan 10 python3 scripts/check_floorplan.py
+else
+  echo "=== check-floorplan"
+  echo "    skipped: scripts/check_floorplan.py is not in the tree"
+  skipped=$((skipped + 1))
+fi
+
+[ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed, $skipped skipped"
+[ "$failed" -eq 0 ]

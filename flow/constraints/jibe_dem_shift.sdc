@@ -1,0 +1,45 @@
+# ==========================================================================
+# jibe_dem_shift.sdc : chip constraints, scan shift mode
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Test clock
+# --------------------------------------------------------------------------
+
+set period 50.0
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.35 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# Test mode: the clock muxes put clk on the din_clk and spi_sck domains and
+# every reset comes from rst_n. scan_en is left free, because in capture
+# (scan_en = 0) one clk edge clocks all domains, and the functional paths
+# between them, such as a Gray pointer into a synchronizer, must be timed
+# and held here.
+set_case_analysis 1 [get_ports test_mode]
+
+# --------------------------------------------------------------------------
+# Board edges, loads and on-chip variation
+# --------------------------------------------------------------------------
+
+set_input_transition 1.0 [all_inputs]
+set_load 8.0 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# --------------------------------------------------------------------------
+# Port budgets, 40% of the test clock period
+# --------------------------------------------------------------------------
+
+# Every functional and scan pin is driven and sampled by the tester on clk
+set budget [expr {0.4 * $period}]
+set inputs [get_ports {din_data[*] din_valid din_start spi_csn spi_mosi rst_n scan_in[*] scan_en}]
+set_input_delay -clock clk -max $budget $inputs
+set_input_delay -clock clk -min 0.0     $inputs
+
+set outputs [get_ports {dout_data[*] dout_clk dout_valid dout_start spi_miso lock irq scan_out[*]}]
+set_output_delay -clock clk -max $budget $outputs
+set_output_delay -clock clk -min 0.0     $outputs

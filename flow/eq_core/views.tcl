@@ -1,0 +1,20 @@
+# ==========================================================================
+# views.tcl : eq_core abstract LEF and one corner's Liberty
+# ==========================================================================
+
+# One corner a session: with several loaded, the fast view gets the slow
+# clock-to-output and hides hold misses at the top.
+source flow/common/load.tcl
+source flow/common/checks.tcl
+
+# write_timing_model counts a port's driving cell into every arc, so the
+# SDC leaves its drivers out for this session
+set ::writing_views 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+set corner $::env(CORNERS)
+write_timing_model -library_name eq_core_$corner -cell_name eq_core $::env(VIEWS)/eq_core_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/eq_core.lef
+}

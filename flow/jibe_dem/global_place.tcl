@@ -1,0 +1,143 @@
+# ==========================================================================
+# global_place.tcl : bank-port regions and timing-driven global placement
+# ==========================================================================
+
+source [file dirname [info script]]/load.tcl
+source flow/common/checks.tcl
+source flow/common/dont_use.tcl
+source flow/common/layers.tcl
+
+read_constraints $::env(SDC)
+
+# Pads, macros and the nets on the ports keep what synthesis gave them
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isPad] || [$master isBlock] || [$master isCover]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+}
+
+# --------------------------------------------------------------------------
+# Bank ports at their macro's pin edge
+# --------------------------------------------------------------------------
+
+# Each bank port goes into the rows under its macro's south halo: 40 um
+# between stacked macros, the top of the band under the lowest ones. Its
+# cells are laid out here, each under the macro pins that it serves, and
+# held while the rest is placed. Placement regions were tried first, and
+# the placer diverged on them (GPL-0304).
+proc macro_pin_x {inst memory} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $memory} {
+        lappend xs [expr {([[$other getBBox] xMin] + [[$other getBBox] xMax]) / 2}]
+      }
+    }
+  }
+  if {![llength $xs]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+
+set held {}
+foreach {port memory_path} $bank_ports {
+  set memory [find_instance $memory_path $srams]
+  set box [$memory getBBox]
+  set y1 [expr {[$box yMin] - [to_dbu $macro_halo]}]
+  set y0 [expr {$y1 - [to_dbu $port_rows_depth]}]
+
+  # Rows wholly inside the strip
+  set rows {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] >= $y0 && [$rbox yMax] <= $y1
+        && [$rbox xMax] > [$box xMin] && [$rbox xMin] < [$box xMax]} {
+      lappend rows $row
+      set used($row) {}
+    }
+  }
+  if {![llength $rows]} {
+    error "no rows under $memory_path for $port"
+  }
+
+  # The port's cells, in the order of their macro pins
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set rest [string range $name [string length $port] end]
+    if {[string first $port $name] == 0 && [regexp {^\\?[./]} $rest]} {
+      set x [macro_pin_x $inst $memory]
+      if {$x eq ""} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      lappend members [list $x $inst]
+    }
+  }
+  if {![llength $members]} {
+    error "no cells found under $port"
+  }
+
+  # First free sites at or after the target, trying each row in turn
+  set site [to_dbu 0.48]
+  set index 0
+  foreach member [lsort -real -index 0 $members] {
+    lassign $member target inst
+    set width [[$inst getMaster] getWidth]
+    set done 0
+    for {set step 0} {!$done && $step < 4000} {incr step} {
+      set row [lindex $rows [expr {($index + $step) % [llength $rows]}]]
+      set rbox [$row getBBox]
+      set shift [expr {($step / [llength $rows]) * $site}]
+      set x [expr {[$rbox xMin] + (($target - [$rbox xMin]) / $site) * $site + $shift}]
+      set x [expr {max([$rbox xMin], min($x, [$rbox xMax] - $width))}]
+      set free 1
+      foreach span $used($row) {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend used($row) [list $x [expr {$x + $width}]]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$rbox yMin]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        set done 1
+      }
+    }
+    if {!$done} {
+      error "no room for [$inst getName] under $memory_path"
+    }
+    incr index
+  }
+  puts [format "%-16s %5d cells in %d rows from %.1f to %.1f" $port [llength $members] \
+    [llength $rows] [to_um $y0] [to_um $y1]]
+}
+
+# --------------------------------------------------------------------------
+# Global placement
+# --------------------------------------------------------------------------
+
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock  -layer Metal5
+global_placement -timing_driven -routability_driven -density $place_density
+
+# The bank ports move again only to legalize
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+estimate_parasitics -placement
+report_corners $::env(REPORTS)/3_1_global_place_slack.txt
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,43 @@
+// ==========================================================================
+// carrier_budget_check.sv : read-to-request latency assertions
+// ==========================================================================
+
+module carrier_budget_check (
+  input  logic clk,
+  // The assertions are disabled by rst_n as well
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic dr3_read_first,
+  input  logic dr3_read_second,
+  input  logic dr3_request
+);
+
+  localparam int FIRST_EDGES  = 12;
+  localparam int SECOND_EDGES = 14;
+
+  logic [FIRST_EDGES-1:0]  first_line;
+  logic [SECOND_EDGES-1:0] second_line;
+  logic                    expected;
+
+  // Reads in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_line  <= '0;
+      second_line <= '0;
+    end else begin
+      first_line  <= {first_line[FIRST_EDGES-2:0], dr3_read_first};
+      second_line <= {second_line[SECOND_EDGES-2:0], dr3_read_second};
+    end
+  end
+
+  assign expected = first_line[FIRST_EDGES-1] | second_line[SECOND_EDGES-1];
+
+  // A late or early request fails here, and so does one with no read
+  always @(posedge clk) begin
+    if (rst_n) begin
+      request_on_time : assert (dr3_request == expected);
+    end
+  end
+
+endmodule

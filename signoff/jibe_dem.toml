@@ -1,0 +1,145 @@
+# ==========================================================================
+# jibe_dem.toml : chip sign-off configuration
+# ==========================================================================
+
+include  = "signoff/jibe_dem.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/jibe_dem/1_synth.v"
+odb   = "build/jibe_dem/6_final.odb"
+gds   = "build/jibe_dem/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/jibe_dem_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/jibe_dem_shift.sdc"]
+
+# Corners: the pad cells' Liberty beside the kit's cells
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Macros. The kit characterises its SRAMs' fast view at -55 C, which stands
+# in for the cells' -40 C fast corner.
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+lib  = { slow    = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+lib  = { slow    = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# The hardened partition, from its placed views until it is routed
+[[macro]]
+name = "eq_core"
+lef  = "build/eq_core/views/eq_core.lef"
+gds  = "build/eq_core/6_final.gds"
+lib  = { slow = "build/eq_core/views/eq_core_slow.lib", typical = "build/eq_core/views/eq_core_typ.lib", fast = "build/eq_core/views/eq_core_fast.lib" }
+
+# Ports the specification gives no load or shift budget for
+[[timing.port]]
+name    = ["lock", "irq", "spi_miso", "scan_out*"]
+load_ff = 8000
+
+[[timing.port]]
+name       = ["scan_in*", "scan_en"]
+input_pct  = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0.0, 40.0]
+
+# In shift the tester drives and samples every pin on clk
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+load_ff    = 8000
+
+# The output pads' Liberty limits (0.7 to 2.6 pF) lie below the board's
+# 8 pF, though their tables reach 10 to 30 pF
+[[timing.macro_pin]]
+name   = ["u_pad_dout_*/pad", "u_pad_spi_miso*/pad", "u_pad_lock*/pad", "u_pad_irq*/pad", "u_pad_scan_out*/pad"]
+reason = "board load of 8 pF beyond the pad's Liberty limit and within its tables"
+
+# Crossings: SPI frame logic takes rst_n raw, because spi_sck idles while
+# rst_n is released
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_spi_slave.*"]
+reason = "spi_sck is idle while rst_n is released, so the SPI side needs no synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "u_regs.soft_reset"]
+reason = "outside pin and soft reset, asserted asynchronously and released through each domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n"]
+reason = "in test mode every reset comes from rst_n through a reset mux, held by the tester while clocks run"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bin_fifo.wr_gray", "u_bin_fifo.drop_gray"]
+reason = "Gray write pointer and drop count of the bin FIFO, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bin_fifo.rd_gray"]
+reason = "Gray read pointer of the bin FIFO, into din_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bin_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spi_slave.read_toggle", "u_spi_slave.write_toggle"]
+reason = "SPI request toggles, into clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spi_slave.read_address", "u_spi_slave.write_address", "u_spi_slave.write_data"]
+reason = "held while their request toggle crosses"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.read_done_toggle"]
+reason = "register read acknowledge toggle, into spi_sck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data"]
+reason = "held while the acknowledge toggle crosses"
+
+# Scan flops and chains are added by the flow
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# Supplies are fed at the supply pads' pins
+[power]
+mode = "func"
