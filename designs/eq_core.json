@@ -71,7 +71,7 @@
       "+test=stream +case=edges_mode3",
       "+test=stream +case=deep_mode1",
       "+test=stream +case=deep_mode3",
-      "+test=reset",
+      "+test=reset +case=edges_mode1",
       "+test=sweep",
       "+test=spi",
       "+test=framing"

@@ -10,17 +10,19 @@ Jibe-DEM demodulator back end
 =============
 
 Jibe-DEM is the back end of a three-segment ISDB-Tmm connected-transmission
-demodulator in IHP SG13G2. It receives every carrier of each 33-segment OFDM
-symbol from a tuner/FFT front end on a 12-bit DDR bus, keeps one connected
-group of one or three segments, estimates the channel from the scattered
-pilots, equalizes the data, AC and TMCC carriers, time-deinterleaves the data
-carriers and sends the result to a channel decoder on an 8-bit DDR bus.
-The core runs at 85 MHz (11.764 ns) and accepts one bin every two core cycles
-with no backpressure.
+demodulator in IHP SG13G2, packaged in the previous part's 80-pin LQFP. It
+receives every carrier of each 33-segment OFDM symbol from a tuner/FFT front
+end on a 12-bit DDR bus, keeps one connected group of one or three segments,
+estimates the channel from the scattered pilots, equalizes the data, AC and
+TMCC carriers, time-deinterleaves the data carriers and sends the result to
+a channel decoder on an 8-bit DDR bus. The core runs at 85 MHz (11.764 ns)
+and accepts one bin every two core cycles inside the group, sustained over
+whole symbols, with no backpressure.
 
-The standard referred to below is ARIB STD-B31, "Transmission System for
-Digital Terrestrial Television Broadcasting", chapter 3 (OFDM frame structure,
-pilot signals, time and frequency interleaving).
+The ports, registers, SPI frame, resets and every case of colliding requests
+are specified in the companion document "Jibe-DEM interface". The signals
+between units are fixed in "Unit interfaces", and the chip-level hand-off in
+"Jibe-DEM integration notes".
 
 1.1 Symbol and group
 --------------------
@@ -36,34 +38,35 @@ Mode    Ns     Nd     N       SP a segment   AC+TMCC
 3       432    384    14,257  36             12
 ======  =====  =====  ======  =============  ============
 
-Segments are numbered by position in frequency, s = 0 to 32; carrier k lies in
-segment k div Ns, at local index k mod Ns. Carrier N-1 is the band-edge
-continual pilot and belongs to no segment. The group starts at segment F and
-holds G = 1 or 3 segments. Group position p = k - F x Ns runs from 0 to
-P-1, with P = G x Ns (1,296 in mode 3 with G = 3). Group segment g = p div Ns
-is the relative segment (0 to G-1); its absolute number is F + g.
+Segments are numbered by position in frequency, s = 0 to 32. Carrier k lies
+in segment k div Ns at local index k mod Ns, and carrier N-1 is the
+band-edge continual pilot, which belongs to no segment. The group starts at
+segment F and holds G = 1 or 3 segments. Group position p = k - F x Ns runs
+from 0 to P-1 with P = G x Ns (1,296 in mode 3 with G = 3). Group segment
+g = p div Ns is the relative segment (0 to G-1), and F + g is its absolute
+number.
 
 Only coherent segments are supported. In input symbol n, local index k is a
-scattered pilot (SP) when k mod 12 = 3 x phi(n), where phi(n) = (n + phase
-offset) mod 4 is the symbol's pilot phase found by the phase search (4.4).
-TMCC and AC carriers sit at the standard's fixed local positions for each
-segment number and mode. Every other position is a data carrier in that
-symbol, so positions with k mod 3 = 0 are SP in one symbol of four and data in
-the other three. Pilot positions are the positions with p mod 3 = 0 (P/3 of
-them, 432 in mode 3 with G = 3); Ns is a multiple of 12, so this holds for k
-and p alike.
+scattered pilot (SP) when k mod 12 = 3 x phi(n), where phi(n) is the
+symbol's pilot phase from the phase search (4.5). TMCC and AC carriers sit
+at the standard's fixed local positions for the segment and mode, and never
+on a position with k mod 3 = 0. Every other position is a data carrier in
+that symbol, so positions with k mod 3 = 0 are SP in one symbol of four and
+data in the other three. The pilot positions are those with p mod 3 = 0 (P/3
+of them, 432 in mode 3 with G = 3). Ns is a multiple of 12, so the rule
+holds for k and p alike. Position P-1 is never an SP.
 
-A symbol may end early: the next ``din_start`` may come at any bin after the
+A symbol may end early. The next ``din_start`` may come at any bin after the
 group's last bin, provided that at least 128 bins separate the group's last
 bin from the next symbol's first group bin. Short symbols serve the
-deep-interleaver tests. A ``din_start`` inside the group, or a bin with k >= N,
-is a framing error and starts a restart (3.4).
+deep-interleaver tests. The bins that are framing errors are defined in
+"Jibe-DEM interface", section 4.1.
 
 1.2 Output
 ----------
 
-An output carrier is 16 bits, sent one per ``dout_clk`` cycle, most
-significant byte on the rising edge.
+An output carrier is 16 bits, sent one per ``dout_clk`` cycle with the most
+significant byte on the rising edge. Its fields are listed below.
 
 =========  ======  ==============================
 Bits       Field   Meaning
@@ -73,14 +76,51 @@ Bits       Field   Meaning
 3:0        CSI     channel state, 0 is an erasure
 =========  ======  ==============================
 
-Output symbol d (the delayed symbol d, see 4.1) consists of a head of the
-group's AC and TMCC carriers of delayed symbol d-1, in group position order
-(12 x G carriers in mode 3, 3 x 2^(mode-1) x G in general), followed by the
-data carriers of delayed symbol d in group position order after time
+Output symbol d (delayed symbol d, 4.2) consists of a head of the group's AC
+and TMCC carriers of delayed symbol d-1 in group position order (3 x
+2^(mode-1) x G carriers, 36 in mode 3 with G = 3), followed by the data
+carriers of delayed symbol d in group position order after time
 deinterleaving. ``dout_start`` marks the first head carrier. The head is sent
-as soon as delayed symbol d-1 has been equalized, so a gap with ``dout_valid``
-low usually separates it from the data that follow. The AC and TMCC carriers
-therefore reach the decoder one symbol late, and only they do.
+as soon as the last data carrier of delayed symbol d-1 has been queued, so a
+gap with ``dout_valid`` low usually separates it from the data that follow.
+The AC and TMCC carriers therefore reach the decoder one symbol late, and
+only they do. The output stays in received order, and the decoder's
+frequency deinterleaver applies to it unchanged, because a fixed permutation
+commutes with per-carrier delays.
+
+1.3 Tables of the standard
+--------------------------
+
+The standard is ARIB STD-B31, "Transmission System for Digital Terrestrial
+Television Broadcasting", chapter 3. The tables used, their section and the
+source of their values are listed below.
+
+================================================  =======================  ===========================================
+Table                                             Use                      Source of the values
+================================================  =======================  ===========================================
+Table 3-13, carrier randomization                 carrier mapping (4.8)    three to four transcriptions that agree,
+                                                                           each a full permutation
+Table 3-15, AC and TMCC arrangement               carrier classes (1.1)    mode 3 from two transcriptions, modes 1
+(synchronous modulation)                                                   and 2 from one for every segment but 0
+Table 3-16, initial values of the pilot PRBS      pilot path (4.5)         one transcription, passing the consistency
+                                                                           check below
+Section on frequency interleaving                 carrier mapping (4.8)    intra-segment rotation and inter-segment
+                                                                           interleaving as written there
+================================================  =======================  ===========================================
+
+None of the values was checked against the standard's own text. Only the
+opening pages of a copy were available, so the values were typed from public
+secondary transcriptions. The PRBS table passes an internal consistency
+check, in which each segment's initial value equals the generator state
+after the previous segment in frequency order, starting from all ones. The
+tables are generated into the RTL by ``model/gen_rtl_tables.py`` from
+``model/isdbt_tables.py``.
+
+The standard's tables have 13 segment columns. Segment s (0 to 32) uses the
+column for segment number s mod 13 for its AC and TMCC positions and its
+PRBS initial value. This rule belongs to this part, not to the standard.
+The intra-segment rotation uses the absolute segment number S = F + g, not
+reduced.
 
 2 Pins and pads
 ===============
@@ -90,9 +130,9 @@ therefore reach the decoder one symbol late, and only they do.
 
 The chip has 68 pads, listed below by interface.
 
-=====================  ============================================  ====  ======================
+=====================  ============================================  ====  ========================
 Interface              Ports                                         Pads  Pad cell
-=====================  ============================================  ====  ======================
+=====================  ============================================  ====  ========================
 Input bus              din_data[11:0], din_clk, din_valid, din_start 15    sg13g2_IOPadIn
 Output bus             dout_data[7:0], dout_clk, dout_valid,         11    sg13g2_IOPadOut16mA
                        dout_start
@@ -104,25 +144,30 @@ Scan outputs           scan_out[3:0]                                 4     sg13g
 Status                 lock, irq                                     2     sg13g2_IOPadOut16mA
 Core supply            8 x VDD, 8 x VSS                              16    sg13g2_IOPadVdd, Vss
 I/O supply             4 x IOVDD, 4 x IOVSS                          8     sg13g2_IOPadIOVdd, IOVss
-=====================  ============================================  ====  ======================
+=====================  ============================================  ====  ========================
 
 Every pad is instantiated through a wrapper (``pad_in``, ``pad_out``,
-``pad_tristate``, ``pad_supply``). Supply pads carry a keep attribute.
+``pad_tristate``, ``pad_supply``) with a keep attribute. The output pads
+take about 3.9 ns into 8 pF at the slow corner. The bonding diagram maps the
+68 pads to the package's 80 pins.
 
 2.2 Pad order
 -------------
 
 The bus edge is the south edge. From its south-west (SPI-side) corner it
-holds: IOVDD, IOVSS, din_data[0] to din_data[6], din_clk, din_data[7] to
-din_data[11], din_valid, din_start, IOVDD, IOVSS, dout_data[0] to dout_data[4],
-dout_clk, dout_data[5] to dout_data[7], dout_valid, dout_start, IOVDD, IOVSS.
+holds IOVDD, IOVSS, din_data[0] to din_data[6], din_clk, din_data[7] to
+din_data[11], din_valid, din_start, IOVDD, IOVSS, dout_data[0] to
+dout_data[4], dout_clk, dout_data[5] to dout_data[7], dout_valid,
+dout_start, IOVDD and IOVSS, in the previous part's order.
 
-The west edge, from the south-west corner northwards: VDD, VSS, spi_sck,
-spi_csn, spi_mosi, spi_miso, VDD, VSS, clk, rst_n, lock, irq, then VDD, VSS
-further north. The east edge, from the south-east corner northwards: VDD, VSS,
-scan_en, test_mode, scan_in[0] to scan_in[3], scan_out[0] to scan_out[3], VDD,
-VSS, then VDD, VSS further north. The north edge holds two core supply pairs
-and the fourth I/O pair.
+The west edge holds, from the south-west corner northwards, VDD, VSS,
+spi_sck, spi_csn, spi_mosi, spi_miso, VDD, VSS, clk, rst_n, lock and irq,
+then VDD and VSS further north. The east edge holds, from the south-east
+corner northwards, VDD, VSS, scan_en, test_mode, scan_in[0] to scan_in[3],
+scan_out[0] to scan_out[3], VDD and VSS, then VDD and VSS further north.
+The north edge holds two core supply pairs and the fourth I/O pair. Four
+core supply pairs therefore sit beside the logic band, and ``lock`` and
+``irq`` sit next to ``clk``.
 
 3 Clocks, resets and modes
 ==========================
@@ -130,154 +175,266 @@ and the fourth I/O pair.
 3.1 Clocks
 ----------
 
-============  ===================  ============  ==========================================
-Clock         Source               Period        Drives
-============  ===================  ============  ==========================================
-clk           pad                  11.764 ns     everything not listed below
-din_clk       pad, asynchronous    23.529 ns     DDR capture, FIFO write side
-dout_clk      clk / 2 (generated)  23.529 ns     the decoder (forwarded on the dout_clk pad)
-spi_sck       pad, asynchronous    100 ns min    SPI shift register and frame counter
-clk (shift)   pad                  50 ns         every flop, through the test clock muxes
-============  ===================  ============  ==========================================
+The clocks are listed below with their names in the constraints.
+
+============  ========================  ============  ==========================================
+Clock         Source                    Period        Drives
+============  ========================  ============  ==========================================
+clk           pad                       11.764 ns     everything not listed below
+din_clk       pad, asynchronous         23.529 ns     DDR capture, FIFO write side
+dout_clk      clk divided by 2          23.529 ns     the decoder, from the ``dout_clk`` pad
+spi_sck       pad, asynchronous         100 ns min    SPI shift register and frame counter
+clk (shift)   pad                       50 ns         every flop, through the test clock muxes
+============  ========================  ============  ==========================================
+
+``dout_clk`` is toggled by a register on the falling edge of ``clk`` in
+``ddr_out`` and leaves through a kit buffer (``u_ddr_out/u_clock_buffer``,
+sg13g2_buf_4) to its pad. The constraints define it as a clock generated
+from ``clk`` at the ``dout_clk`` port, with its edges on the falling edges
+of ``clk``. The front end's ``din_clk`` may run up to 200 ppm fast of half
+the core clock.
 
 3.2 Modes
 ---------
 
-In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and
-the test clock muxes (``clock_mux`` wrapper) put ``clk`` on the ``din_clk``
-and ``spi_sck`` domains. Clock gates are ``sg13g2_slgcp_1`` through the
-``clock_gate`` wrapper, with the test enable on ``scan_en``. SRAM enables are
-held off while ``test_mode`` is 1. Scan flops and chains are inserted by the
-flow; the RTL declares the scan ports and ties ``scan_out`` low.
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+and the test clock muxes (``clock_mux`` wrapper) put ``clk`` on the
+``din_clk`` and ``spi_sck`` domains, so the four chains need no lockup
+latches. Clock gates are ``sg13g2_slgcp_1`` through the ``clock_gate``
+wrapper with the test enable on ``scan_en``. SRAM enables are held off
+while ``test_mode`` is 1. Scan flops and chains are inserted by the flow,
+and the RTL declares the scan ports and ties ``scan_out`` low.
 
 3.3 Resets
 ----------
 
 ``rst_n`` resets every domain. It is asserted asynchronously and released
 through a two-flop synchronizer (``sync_cell`` wrapper) in the ``clk`` and
-``din_clk`` domains. The soft reset (CTRL bit 1) is a pulse of 8 ``clk``
-cycles generated in ``regs``. It clears the ``clk`` datapath and the FIFO
-write side, asserted asynchronously on both and released through each
-domain's synchronizer, so the write side is reset even while ``din_clk`` is
-stopped. It does not reset ``regs``, ``spi_slave``, ``ddr_out`` or the
-``dout_clk`` divider. The SPI frame logic is reset while ``spi_csn`` is high,
-and while an ignore flag is set. The flag is set asynchronously by ``rst_n``
-low and cleared only by ``spi_csn`` high after ``rst_n`` is released, so a
-frame during which ``rst_n`` was released is ignored. While ``test_mode`` is
-1, every domain's reset and the soft reset are taken from ``rst_n`` through a
-``reset_mux`` wrapper.
+``din_clk`` domains. The SPI side takes ``rst_n`` directly, because
+``spi_sck`` idles while it is released. The soft reset (CTRL bit 1) is a
+pulse of 8 ``clk`` cycles generated in ``regs``. It is joined to ``rst_n``
+for the ``clk`` datapath and the FIFO write side, asserted asynchronously on
+both and released through each domain's own synchronizer, so the write side
+is reset even while ``din_clk`` is stopped. The SPI frame logic is reset
+while ``spi_csn`` is high. While ``test_mode`` is 1, every domain's reset,
+the soft reset and the SPI frame reset are taken from ``rst_n`` through
+``reset_mux`` wrappers, so shifting through the synchronizers and the
+soft-reset bit never resets a chain.
 
-==========  ===============================  ===========================================
-Reset       Minimum length                   Outcome of a transfer after it ends
-==========  ===============================  ===========================================
-rst_n       4 clk cycles (47 ns) low         a bin is accepted from the third din_clk
-                                             rising edge after release; an SPI frame
-                                             must start with a spi_csn falling edge
-                                             after release
-soft reset  8 clk cycles, generated inside   bins are dropped and counted until the
-                                             din_clk synchronizer releases (two
-                                             din_clk rising edges)
-spi_csn     100 ns high between frames;      the frame that starts is decoded from
-            first spi_sck rise 50 ns after   its first bit
-            spi_csn falls
-==========  ===============================  ===========================================
+The reset nets and what each one clears are listed below.
 
-While a domain is in reset its port accepts nothing: bins are dropped and
-counted, SPI frames are ignored and the output bus shows ``dout_valid`` low.
-On a soft reset, ``ddr_out`` finishes the carrier that it is sending and
-shows ``dout_valid`` low from the next carrier boundary; ``dout_clk`` keeps
-running.
+===================  =====================  ==================================================
+Net                  Source                 Clears
+===================  =====================  ==================================================
+clk_rst_n            rst_n, synchronized    ``regs``, ``ddr_out`` and the ``dout_clk``
+                                            divider, the read side of the FIFO's drop count
+datapath_rst_n       rst_n or soft reset,   ``bin_capture``, ``pilot_path`` (with lock),
+                     synchronized           ``symbol_bank``, ``eq_core``, ``time_deint``,
+                                            ``di_arbiter``, ``di_bank_port``,
+                                            ``out_formatter``, FIFO read side
+din_rst_n            rst_n, synchronized    ``din_capture``, the FIFO's drop counter
+fifo_write_rst_n     rst_n or soft reset,   FIFO write side
+                     synchronized
+spi_rst_n            rst_n                  SPI request toggles and the ignore flag
+frame reset          spi_csn high           SPI bit counter, command and read shift register
+===================  =====================  ==================================================
 
-3.4 Configuration
------------------
+Each reset's minimum length and the outcome of a transfer in the first cycle
+after it ends are given in "Jibe-DEM interface", section 5.
 
-Configuration written over SPI (MODE, FIRST_SEG, FIR_SET) is copied at the
-next ``din_start``. The delayed side keeps its own copy, taken when it starts
-a delayed symbol. A change of mode, G, F or interleaving, a framing error,
-the first ``din_start`` after a reset and the gain of lock each start a
-restart at that input symbol R. Output then resumes with delayed symbol
-R+4 (its head comes from delayed symbol R+3), so nothing is output for input
-symbols R to R+6. The deinterleaver's fill count restarts at R+4.
+3.4 Configuration and restart
+-----------------------------
+
+The configuration registers (MODE, FIRST_SEG, FIR_SET) are copied into a
+staging register every core cycle, and from there into the input symbol's
+own copy when its ``din_start`` bin is taken from the FIFO. F is clamped to
+33 - G at that copy. The delayed side takes its own copy of mode, G, F,
+interleaving, FIR set, bank slot and pilot phase from input symbol n at the
+frame of the group's input pair 16, where delayed symbol d = n - 3 starts.
+Delayed symbol d therefore uses the configuration of input symbol d + 3.
+
+A restart clears the history of the channel estimate and the fill of the
+deinterleavers. Its causes are listed below. Each sets a pending flag, which
+takes effect at the first group bin of a later symbol, symbol R. At that bin
+the restart event is raised and IRQ_STATUS bit 2 is set.
+
+=========================================  ==========================================
+Cause                                      Noted at
+=========================================  ==========================================
+first symbol after a reset                 the reset
+framing error (interface, section 4.1)     the bin in error
+change of mode, G, F (after clamping)      the ``din_start`` bin of the changed symbol
+or interleaving
+gain of lock                               the end of the group that completes lock
+=========================================  ==========================================
+
+A change of FIR_SET is not a restart. A bin dropped at a full FIFO is not a
+restart either, and shifts the rest of that symbol by one position.
+
+Delayed symbols from R+3 on send their AC and TMCC carriers as a head, and
+delayed symbols from R+4 on emit their data carriers, so output symbol R+4
+is the first one sent and nothing is output for input symbols R to R+6.
+Output does not wait for lock. The deinterleaver's fill count starts at
+delayed symbol R+4 (4.9).
 
 4 Units and pipeline
 ====================
 
-4.1 Data flow and lag
+4.1 Units
+---------
+
+The units are listed below with their level and their first cell
+estimates, which total about 32,000.
+
+=================================  ========  ===================================================  =======
+Unit                               Level     Function                                             Cells
+=================================  ========  ===================================================  =======
+``din_capture``, ``bin_fifo``      top       DDR capture on both ``din_clk`` edges, 8-entry       700
+                                             asynchronous FIFO of 26-bit bins
+``bin_capture``                    top       bin counter, group select, carrier classes, frame    4,000
+                                             sequencer, carrier mapping
+``pilot_path``                     top       PRBS strip, phase search (sets ``lock``), time       2,500
+                                             interpolation
+``symbol_bank`` x3                 top       pin registers and read capture of one 1024x64 bank   2,400
+``freq_interp``                    eq_core   three-phase FIR, T taps a phase                      6,500
+``equalizer``                      eq_core   Y conj(H) / abs(H)^2, 6/6/4-bit quantizer            4,500
+``time_deint`` x3                  top       96 delay classes a segment as rings of packed words  4,500
+``di_arbiter``, ``di_bank_port``   top       one access a bank a cycle, bank-local capture and    3,000
+x7                                           quarter select
+``out_formatter``, ``ddr_out``     top       head buffer, output queue, DDR output registers,     1,200
+                                             forwarded-clock divider
+``spi_slave``, ``regs``            top       SPI mode 0 slave, register file, interrupt           1,500
+``clock_reset``                    top       reset synchronizers, test clock and reset muxes      300
+=================================  ========  ===================================================  =======
+
+The tap count T is the sizing parameter of ``eq_core`` (parameter TAPS,
+even, 8 to 16, default 12), and throughput does not depend on it. The cell
+counts of ``eq_core`` by tap count, from yosys with abc on the slow
+library before scan insertion, are listed below.
+
+==========  =======
+T           Cells
+==========  =======
+8           17,832
+12          19,884
+16          21,797
+==========  =======
+
+4.2 Data flow and lag
 ---------------------
 
-Inside the group, ``bin_capture`` collects input bins in pairs (positions 2j
-and 2j+1). Each completed input pair j starts a frame of four core cycles
-f0 to f3. Frames never overlap and a new one starts at the earliest in the
-cycle after f3. The frame for input pair j also processes delayed pair
-j - LP of delayed symbol d = n - 3, with LP = 16 pairs (lag L = 32 positions).
-After the group's last input pair, frames run back to back until the
-delayed symbol's last pair, so the delayed side is never ahead of its input
-and never stalls between the two positions of a pair.
+``bin_capture`` takes bins from the FIFO at one a core cycle while they lie
+outside the group, because such bins only advance the counter, and at one
+every second cycle at most inside it. A front end 200 ppm fast of half the
+core clock therefore gains under 0.3 bin over a three-segment group, and
+the FIFO empties before every group.
 
-The four accesses of each frame are listed below. Each targets the symbol bank
-of the group segment of its position, so no bank sees two accesses in one
-cycle.
+Inside the group, bins are collected in pairs (positions 2j and 2j+1). Each
+completed input pair j starts a frame of four core cycles, f0 to f3. Frames
+never overlap, and a new one starts at the earliest in the cycle after f3.
+The frame of input pair j also processes delayed pair j - LP of delayed
+symbol d = n - 3, with LP = 16 pairs (lag L = 32 positions). The lag covers
+the FIR's look-ahead of 3T/2 positions (24 for T = 16) and the pipeline.
+After the group's last input pair, 16 tail frames run every 4 cycles to
+finish the delayed symbol, and group bins of the next symbol wait in the
+FIFO meanwhile, while bins outside the group keep flowing. The delayed side
+is therefore never ahead of its input and never stalls between the two
+positions of a pair.
+
+Each frame makes the four symbol-bank accesses listed below. Each access
+targets the bank of the group segment of its position, so no bank sees two
+accesses in one cycle.
 
 =====  ===============================================================
 Cycle  Access
 =====  ===============================================================
-f0     pilot-history read for the pilot position of input pair j
+f0     pilot-history read for the pilot position of input pair j,
+       when the pair holds one
 f1     delayed data read of pair j - LP of symbol d
 f2     input data write of pair j of symbol n
 f3     pilot-history write for the pilot position of input pair j,
-       when it is an SP in symbol n; idle otherwise
+       when it is an SP in symbol n, idle otherwise
 =====  ===============================================================
 
-4.2 Carrier budget (DR-3)
--------------------------
+Two of every three pairs hold one pilot position, and no pair holds two.
+The positions of pilots, AC and TMCC carriers are idle slots in the data
+pipeline.
 
-For the first position of a delayed pair, the cycles from the symbol-bank read
-are listed below. E0 is the edge at which the SRAM samples the read address
-(end of f1). The second position is read in the same word and enters
-``eq_core`` two cycles later.
+4.3 Carrier budget
+------------------
 
-=====  ===========================================================
+A carrier must take at most 16 core cycles from its symbol-bank read to its
+deinterleaver write request, because the bypass delay of the AC and TMCC
+carriers is sized to it. The pipeline of the first position of a delayed
+pair is listed below by clock edge. E0 is the edge at which the SRAM
+samples the read address, at the end of f1. The second position is read in
+the same word and enters ``eq_core`` two cycles later.
+
+=====  ============================================================
 Edge   Step
-=====  ===========================================================
+=====  ============================================================
 E0     symbol-bank read address sampled by the macro
 E1     read data captured at the bank's pin edge (access 7.3 ns)
-E2     data registered at the eq_core input (car_*)
-E3-10  equalizer stages
-E11    eq_core output register (out_*)
+E2     data registered at the ``eq_core`` input
+E3-4   Y conj(H) and abs(H)^2 on three shared multipliers
+E5     normalize and seed
+E6     Newton-Raphson t and u
+E7     reciprocal r1
+E8-10  scale, shift by e and saturate, I then Q
+E11    ``eq_core`` output register
 E12    deinterleaver write request registered
-=====  ===========================================================
+E13    ring pointer read
+E14    word address in the arbiter's request slot
+E15    arbiter bank registers
+E16    deinterleaver bank samples read address
+E17    read word captured at the bank's pin edge
+E18    quarter select
+E19    carrier merged into ``out_formatter``
+=====  ============================================================
 
 The first carrier requests at 12 cycles and the second at 14, against the
 limit of 16. An assertion in the RTL checks every carrier.
 
-4.3 Symbol bank word map
+4.4 Symbol bank word map
 ------------------------
 
-Each group segment g has one 1024x64 bank (``u_sbank<g>``). Pair j of a
-segment (local pair index j_local = (p mod Ns) div 2) is word
-slot x 216 + j_local, with slot = n mod 4 for input symbol n. Bits 47:24 hold
-position 2j and bits 23:0 position 2j+1, each as I[11:0], Q[11:0]. Bits 63:48
-are zero. The pilot history of pilot position p is word 864 + (p mod Ns) div 3
-with bits 47:24 the newest observation and 23:0 the one before. Words 1008 to
-1023 are unused. Modes 1 and 2 use the same map with fewer words.
+Each group segment g has one 1024x64 bank (``u_sbank<g>``). Input symbol n
+is written to slot n mod 4, counted in ``din_start`` bins since reset, so
+the slots hold the current symbol and the three delayed ones. Pair j_local =
+(p mod Ns) div 2 of a segment is word slot x 216 + j_local. Bits 47:24 hold
+position 2j and bits 23:0 position 2j+1, each as I[11:0] then Q[11:0], as
+received (pilot positions included), and bits 63:48 are zero. The pilot
+history of pilot position p is word 864 + (p mod Ns) div 3, with bits 47:24
+the newest observation and bits 23:0 the one before.
 
-4.4 Pilot path
+The words in use in each mode are listed below.
+
+======  ==============  ============================  ======================  ===========
+Mode    Pairs a slot    Data words                    History words           Words used
+======  ==============  ============================  ======================  ===========
+1       54              216 s to 216 s + 53, s = 0-3  864 to 899              252
+2       108             216 s to 216 s + 107          864 to 935              504
+3       216             216 s to 216 s + 215          864 to 1007             1,008
+======  ==============  ============================  ======================  ===========
+
+4.5 Pilot path
 --------------
 
 PRBS. Each segment's pilot PRBS is w(k), k = 0 to Ns-1, from an 11-bit
 generator x^11 + x^9 + 1 loaded with the standard's initial value for the
-segment number and mode at local index 0 and stepped once per carrier.
-The output bit is the last stage; the feedback is the last stage XOR the
-ninth, shifted into the first.
+segment and mode at local index 0 and stepped once a carrier. The output
+bit is the last stage, and the feedback, the last stage XOR the ninth, is
+shifted into the first.
 
 Observation. At an SP of input symbol n, obs = Y if w(k) = 0 and -Y
-otherwise (both I and Q negated, -2048 saturating to 2047).
+otherwise. Both I and Q are negated, and -2048 saturates to 2047.
 
 Time interpolation. At every pilot position of input symbol n, the estimate
 for delayed symbol d = n - 3 is formed from the history word (newest h1,
-older h0) and, where the position is an SP in symbol n, the new observation.
-Let delta = (phi(n) - (k mod 12) / 3) mod 4 be the number of symbols since
-the position last carried an SP.
+older h0) and, where the position is an SP in symbol n, the new
+observation. With delta = (phi(n) - (k mod 12) / 3) mod 4, the number of
+symbols since the position last carried an SP, the estimate and history
+update are listed below.
 
 =====  =======================================  ==================
 delta  Estimate, before rounding                History write
@@ -288,29 +445,41 @@ delta  Estimate, before rounding                History write
 3      h1                                       none
 =====  =======================================  ==================
 
-Each component is floor((a x u + b x v + 2) / 4), saturated to 12 bits. The
-estimates of the P/3 pilot positions go to ``eq_core`` in position order.
+Each component is floor((a x u + b x v + 2) / 4), which always fits 12 bits,
+so only the negation of an observation saturates. The history write keeps
+the newest stored observation as read by the same bank at f0. The estimates
+of the P/3 pilot positions go to ``eq_core`` in position order.
 
-Phase search and lock. For each input symbol, E(c) = sum of |I| + |Q| over the
-group's positions with k mod 12 = 3c, c = 0 to 3, in 20-bit accumulators. The
-candidate phase is the c of the largest E (the lowest c on a tie). Lock is
-set after four consecutive symbols whose candidates step by +1 mod 4, and the
-phase offset is then fixed so that phi(n) continues that sequence. Once
-locked, four consecutive symbols whose candidate differs from phi(n) clear
-lock. ``lock`` drives its pad from a register beside it.
+Phase search and lock. For each input symbol whose group is complete, E(c)
+is the sum of abs(I) + abs(Q) over the group's positions with k mod 12 = 3c,
+c = 0 to 3. Each E(c) sums P/12 positions in a 20-bit accumulator, which
+cannot overflow because 108 x 4,096 < 2^20. The candidate phase is the c of
+the largest E, the lowest c on a tie. Incomplete groups leave the search
+unchanged. phi(n) = (n + offset) mod 4. Lock is set after four consecutive
+candidates step by +1 mod 4, and the offset is then set so that phi(n)
+continues that sequence. Once locked, four consecutive symbols whose
+candidate differs from phi(n) clear lock. Lock survives restarts and is
+cleared by either reset. ``lock`` drives its pad from a register in
+``regs`` beside it.
 
-4.5 Frequency interpolation
+4.6 Frequency interpolation
 ---------------------------
 
-``freq_interp`` is a three-phase FIR with T taps a phase (parameter TAPS,
-even, 8 to 16, default 12). For position p, let b = p div 3 and r = p mod 3.
-Tap t = 0 to T-1 reads the estimate of pilot index b - T/2 + 1 + t, clamped
-to 0 and P/3 - 1. Then
+``freq_interp`` is a three-phase FIR with T taps a phase. For position p,
+let b = p div 3 and r = p mod 3. Tap t = 0 to T-1 reads the estimate of
+pilot index b - T/2 + 1 + t, clamped to 0 and P/3 - 1. Then
 
     H(p) = sat12(floor((sum over t of C[set][r][t] x Htilde(index_t) + 512) / 1024))
 
-for I and Q alike. The coefficients are 12-bit signed, in four sets chosen by
-FIR_SET, produced by ``model/coefficients.py`` for each T:
+for I and Q alike. T multipliers, each sized to its tap's coefficient
+width, are shared between I and Q over the two cycles of a slot, so H_i is
+registered two edges after the position's token and H_q three. The
+estimates in flight are held in a 16-entry FIFO. The FIR set and the last
+pilot index are copied at the delayed symbol's first position.
+
+The coefficients are signed and fit 11 bits. They come in four sets chosen
+by FIR_SET and are produced by ``model/coefficients.py`` for each T. The
+prototypes are listed below.
 
 =====  =============================================================
 Set    Prototype
@@ -321,20 +490,21 @@ Set    Prototype
 3      linear interpolation, max(0, 1 - abs(x))
 =====  =============================================================
 
-where x = r/3 + T/2 - 1 - t is the distance in pilot spacings from the tap to
+Here x = r/3 + T/2 - 1 - t is the distance in pilot spacings from the tap to
 the position. Each phase's taps are normalized to a sum of 0.75, which
 removes the SP boost of 4/3, and quantized as floor(1024 x c + 0.5).
 
-4.6 Equalizer
+4.7 Equalizer
 -------------
 
-For a carrier Y = (yi, yq) and H = (hi, hq):
+For a carrier Y = (yi, yq) and H = (hi, hq), the equalizer computes the
+following.
 
 1. P = hi^2 + hq^2 (24 bits unsigned). If P = 0, the result is I = Q = 0 and
    CSI = 0.
-2. e = index of the most significant one of P. Pn = P << (23 - e).
+2. e = index of the most significant one of P, and Pn = P << (23 - e).
 3. Seed: idx = Pn[22:17], r0 = floor(65536 / (1 + (idx + 0.5) / 64) + 0.5),
-   a 64-entry table.
+   from a 64-entry table.
 4. Newton-Raphson: m16 = Pn[23:8], t = (m16 x r0) >> 15,
    u = 131072 - t, r1 = (r0 x u) >> 16.
 5. Z = Y conj(H): zi = yi hi + yq hq, zq = yq hi - yi hq.
@@ -344,34 +514,48 @@ For a carrier Y = (yi, yq) and H = (hi, hq):
 The result is 16 x Y / H, so unit-power constellation points map to about
 plus or minus 11 (QPSK) and 17 (64QAM outer points).
 
-4.7 Carrier mapping
+4.8 Carrier mapping
 -------------------
 
 For each data carrier of the delayed symbol, ``bin_capture`` gives its group
 segment of origin g_o and its index i before frequency interleaving, by the
-inverse of the transmitter's steps (the standard's section on frequency
-interleaving):
+inverse of the transmitter's steps.
 
-1. r = index of the carrier among the segment's data carriers in this symbol.
-2. u = the carrier-randomization inverse table of the mode, at r.
-3. v = (u - S) mod Nd, undoing the intra-segment rotation, with S the
-   absolute segment number F + g.
-4. t = g x Nd + v; g_o = t mod G and i = t div G, undoing inter-segment
+1. r = index of the carrier among the segment's data carriers in this
+   symbol, counted from local index 0.
+2. u = the carrier-randomization inverse table of the mode at r.
+3. v = (u - S) mod Nd, undoing the intra-segment rotation, with S = F + g.
+4. t = g x Nd + v, and g_o = t mod G, i = t div G, undoing inter-segment
    interleaving.
 
 The delay class is m = (5 x i) mod 96 and the sub-index is q = i div 96.
 
-4.8 Time deinterleaving
+4.9 Time deinterleaving
 -----------------------
 
-Interleaving length I is 4, 2 or 1 in modes 1, 2 and 3 when MODE bit 4 is set,
-and 0 otherwise. Class m is delayed I x (95 - m) symbols. Class 95, and every
-class when I = 0, bypasses the banks. Class m of segment g_o is a ring of
-95 - m words starting at word 4560 x g_o + 95 m - m (m - 1) / 2 of a
-14,336-word space; bank = word[13:11], row = word[10:0]. Each word holds four
-16-bit carriers (quarter 0 in bits 15:0). With c the number of emitted
-delayed symbols since the last restart, spw = 4 / (carriers of a class a
-symbol) symbols share one word in modes 1 and 2:
+Interleaving length I is 4, 2 or 1 in modes 1, 2 and 3 when MODE bit 4 is
+set, and 0 otherwise. Class m is delayed I x (95 - m) symbols. Class 95, and
+every class when I = 0, bypasses the banks with the same latency. Class m of
+segment g_o is a ring of 95 - m words starting at word 4560 x g_o + 95 m -
+m (m - 1) / 2 of a 14,336-word space, in which bank = word[13:11] and row =
+word[10:0]. Each word holds four 16-bit carriers, quarter 0 in bits 15:0.
+
+The three segment regions fall on the banks as listed below. The same map
+serves every mode.
+
+========  ===============  ======================================================
+Segment   Words            Banks (rows)
+========  ===============  ======================================================
+0         0 to 4559        0, 1, 2 (0 to 463)
+1         4560 to 9119     2 (464 to 2047), 3, 4 (0 to 927)
+2         9120 to 13679    4 (928 to 2047), 5, 6 (0 to 1391)
+unused    13680 to 14335   6 (1392 to 2047)
+========  ===============  ======================================================
+
+Let c be the number of emitted delayed symbols since the last delayed symbol
+that emitted nothing. c saturates at 384 in its upper bits, beyond every
+fill span, while its two low bits keep counting. In modes 1 and 2 a word
+holds several symbols of one class, as listed below.
 
 ======  =================  ===========================  =====================
 Mode    Carriers a class   Quarter                      Word in ring
@@ -382,19 +566,193 @@ Mode    Carriers a class   Quarter                      Word in ring
 ======  =================  ===========================  =====================
 
 Each carrier reads its word and quarter, then writes itself there in the next
-cycle. The carrier read out is output in its place. While c < I x (95 - m),
-the carrier read out is replaced by zero (erasure).
+cycle, and the carrier read out is output in its place. While c < I x (95 -
+m), the carrier read out is replaced by zero, an erasure. The ring pointers
+step one class a cycle in a walk of 95 cycles after a delayed symbol's last
+carrier, so at least 96 cycles must separate a delayed symbol's last carrier
+from the next one's first. The 128-bin gap of 1.1 gives about 240.
+
+4.10 Output formatting
+----------------------
+
+AC and TMCC carriers are equalized at their own positions and written to a
+36-entry head buffer in group position order. After the last data carrier
+of a delayed symbol from R+3 on, a marker holding the head length enters
+the 16-entry output queue, and the head is sent from the buffer when the
+marker reaches the front. The worst-case queue occupancy is three entries
+(two data carriers and a marker). ``ddr_out`` takes a carrier only at a
+carrier boundary, every second core cycle.
 
 5 Memories
 ==========
 
 The ten SRAM macros are single-port kit macros behind wrappers
 (``sram_1024x64``, ``sram_2048x64``) with BIST inputs tied inactive and
-``A_DLY`` tied to 1. Read data is captured by flops at each bank's pin edge.
+``A_DLY`` tied to 1. They are listed below.
 
-==========================  ===================================  ===================
-Instance                    Macro                                Use
-==========================  ===================================  ===================
-u_sbank0 to u_sbank2        RM_IHPSG13_1P_1024x64_c2_bm_bist     symbol banks
-u_dibank0 to u_dibank6      RM_IHPSG13_1P_2048x64_c2_bm_bist     deinterleaver banks
-==========================  ===================================  ===================
+==========================  ===================================  ==================  ===================
+Instance                    Macro                                Size (um)           Use
+==========================  ===================================  ==================  ===================
+u_sbank0 to u_sbank2        RM_IHPSG13_1P_1024x64_c2_bm_bist     784.48 x 336.46     symbol banks (4.4)
+u_dibank0 to u_dibank6      RM_IHPSG13_1P_2048x64_c2_bm_bist     784.48 x 626.70     deinterleaver banks
+                                                                                     (4.9)
+==========================  ===================================  ==================  ===================
+
+In mode 3, class m of a segment needs 95 - m words, 4,560 a segment and
+13,680 of the 14,336 in all. Modes 2 and 1 pack two or four symbols into a
+word and need the same. The kit figures at the slow corner bind the design:
+read access 9.0 ns (2048x64) and 7.3 ns (1024x64), hold on address, data and
+mask up to 1.05 ns, and 0.064 pF on each output. Read data is therefore
+captured by flops at each bank's pin edge and moved on in the next cycle.
+A deinterleaver bank port fans one 16-bit data bus and a one-hot quarter
+mask out to the macro's 64 data and 64 mask pins, which leaves about 55
+long nets a bank.
+
+6 Timing budgets
+================
+
+6.1 Board interfaces
+--------------------
+
+Figures are for the slow corner (1.08 V, 125 C) with 5% OCV, a setup
+uncertainty of 0.35 ns and a hold uncertainty of 50 ps. The board budgets
+and the margins that they leave are listed below.
+
+===============  ==============================================  ==================================================
+Interface        Budget                                          Margin before pad, skew and OCV
+===============  ==============================================  ==================================================
+Input bus        data valid 5.3 ns max and 1.0 ns min after      setup window 11.76 - 5.3 = 6.46 ns to the
+                 each ``din_clk`` edge                           opposite edge, hold 1.0 ns
+Output bus       decoder setup 4.7 ns and hold 1.5 ns about      setup 5.88 - 4.7 = 1.18 ns, hold 5.88 - 1.5 =
+                 each ``dout_clk`` edge, 8 pF                    4.38 ns
+SPI              40% of the ``spi_sck`` period in and out        40 ns of 100 ns
+Status, reset    40% of the core period                          4.71 ns of 11.76 ns
+===============  ==============================================  ==================================================
+
+The input bus is captured on the edge opposite the launching one through a
+small local tree, and hold is repaired with delay on the data inputs. The
+output bus launches data from registers beside the pads on rising edges of
+``clk``. ``dout_clk`` comes from the falling-edge register beside its pad,
+so its edges sit half a core period (5.88 ns) after each data change. Data
+and clock leave through the same pad cell (about 3.9 ns into 8 pF), so the
+pad delay cancels to first order, and the skew between the divider and the
+output registers eats directly into the 1.18 ns. The two margins are
+balanced by a delay on the forwarded clock, sized in the I/O budget table.
+SPI is mode 0 with ``spi_miso`` launched on the falling edge. The status
+registers sit beside their pads next to the ``clk`` pad on an early branch
+of the clock tree, and the path from the ``clk`` pad through the tree,
+register and output pad is a row of the I/O budget table.
+
+6.2 Internal budgets
+--------------------
+
+A deinterleaver grant reaches address and data at any bank's pins in one
+cycle, over up to about 2.8 mm of Manhattan distance from the arbiter to
+the top banks of the side columns. SRAM inputs need up to 1.05 ns of hold
+at the slow corner, so hold is repaired at both corners. The asynchronous
+crossings (FIFO pointers, drop count, SPI requests and read data, reset
+releases) pass two-flop synchronizers and are bounded to one core period
+in the constraints.
+
+7 Floorplan
+===========
+
+7.1 Die width
+-------------
+
+The bus edge's pad sites set the die width. Its 32 pads sit at an 85 um
+pitch (80 um cell and a 5 um I/O filler), between 180 um corners, with
+140 um of bond pad and seal ring outside the pad ring on each side.
+
+    die width  = 32 x 85 + 2 x 180 + 2 x 140 = 3,360 um
+
+The core lies 35 um inside the 180 um deep pad ring.
+
+    core width = 3,360 - 2 x (140 + 180 + 35) = 2,650 um
+
+7.2 Macro columns
+-----------------
+
+The macros stand in three columns of 784.48 um, with their pin edges to the
+south (orientation R0) and 40 um halos. The west column holds
+``u_dibank0`` to ``u_dibank2``, the centre column ``u_sbank0`` to
+``u_sbank2`` with ``u_dibank3`` above them, and the east column
+``u_dibank4`` to ``u_dibank6``, each listed from the south. The outer
+columns sit one halo inside the core and the centre column midway.
+
+    gap between columns = (2,650 - 2 x 40 - 3 x 784.48) / 2 = 108.28 um
+
+This leaves 28.28 um of rows between the halos of neighbouring columns.
+Stacked macros are 120 um apart (two halos and 40 um of rows), so every bank
+has rows for its bank port at its pin edge.
+
+    side column   = 3 x 626.70 + 2 x 120 + 2 x 40 = 2,200.1 um
+    centre column = 3 x 336.46 + 626.70 + 3 x 120 + 2 x 40 = 2,076.1 um
+
+7.3 Logic band and depth
+------------------------
+
+The logic band runs along the south edge under the columns. It holds input
+capture and ``bin_capture`` at the west end beside the input pads, the
+symbol-bank schedulers and ``pilot_path`` beside ``eq_core`` under the
+centre column, the deinterleavers and arbiter between the west and centre
+columns, and ``out_formatter`` and ``ddr_out`` at the east end beside the
+output pads. Bank ports sit in the rows at each bank's pin edge.
+
+Utilization U is the standard-cell area of both levels over the core area
+less the SRAMs and their halos. The halos block
+
+    A_block = 7 x 864.48 x 706.70 + 3 x 864.48 x 416.46 = 5.357 mm2
+
+and the core height H for a cell area A_cells at the 52% target is
+
+    H = (A_cells / 0.52 + A_block) / 2,650 um
+
+and at least the side column plus the band. The first estimate took a band
+of about 550 um under the 2,200 um columns, for a core of 2,650 x 2,750 um
+and a die of 3,360 x 3,460 um. That core leaves 1.931 mm2 to the cells,
+room for 1.004 mm2 at 52%. The measured cell area of both levels, and the
+band depth and die height that it sets, are taken from the first synthesis
+run recorded in runs/.
+
+8 Power
+=======
+
+Core supply is 1.2 V typical and I/O supply 3.3 V. The supply pads are the
+only feed points. A core ring on TopMetal2 and TopMetal1 runs in the margin
+between core and pad ring and is joined to every core supply pad. Metal1
+rails follow the rows. TopMetal1 straps run north-south and TopMetal2 straps
+east-west, both at a 90 um pitch, so the TopMetal2 straps carry current from
+the side pads across the band. Metal5 straps cross each SRAM's Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and reach up to TopMetal1.
+``eq_core`` brings its supply pins out as TopMetal1 straps, which the top's
+TopMetal2 straps join. Signals use Metal1 to Metal5 only, and the SRAMs
+block Metal1 to Metal4.
+
+Static IR drop is held within 3% per rail, shared as 2% for ``jibe_dem``
+(pads to the partition's pins and the top's cells) and 1% for ``eq_core``.
+Fill cells carry no decap. Current density on each strap and via is held to
+the technology LEF's DC limits.
+
+9 Test
+======
+
+Every flop is a scan flop. Four chains of about equal length are stitched
+by location after placement, each running through both levels, and
+``eq_core`` carries its own segments on its scan ports. No chain ends on a
+synchronizer's first stage. Shift runs at 20 MHz with ``test_mode`` and
+``scan_en`` at 1. SRAM enables are held off while ``test_mode`` is 1, and
+the clock and reset muxes of 3.2 and 3.3 make every flop a ``clk`` flop
+with its reset on ``rst_n``.
+
+10 Verification
+===============
+
+The reference model ``model/jibe_model.py`` is bit-exact to this
+specification and writes the testbench vectors in ``tests/cases/``. The
+self-checking top-level testbench compares every output carrier with the
+model. Its workload run streams whole mode-3 symbols back to back with every
+bin valid and ``din_clk`` 200 ppm fast of half the core clock, and prints
+``FIGURE cycles_per_bin`` (core cycles over bins accepted in the last
+symbol, at most 2.0) and the FIFO's peak occupancy. It fails on a dropped
+bin or on any output that differs from the model.

@@ -26,6 +26,18 @@ def mode_register(layout):
 # --------------------------------------------------------------------------
 # A plan holds one step a symbol. A symbol that is not whole ends at the
 # earliest bin that keeps 128 bins before the next symbol's group.
+#
+# Lock is gained on the fourth symbol and restarts at the fifth din_start,
+# so a case locks on short first-group symbols and changes its group at that
+# same din_start. After a restart at symbol R the first output symbol (head
+# of R+3, data of R+4) is complete with input symbol R+7, so a group is kept
+# for eight symbols, or twelve when it also acquires lock.
+
+LOCK_SYMBOLS = 4
+GROUP_SYMBOLS = 8
+LAST_ONE = tables.SEGMENTS_IN_BAND - 1
+LAST_THREE = tables.SEGMENTS_IN_BAND - 3
+
 
 def step(layout, fir_set=0, modulation="qpsk", whole=False, written_first=None,
          pause_before=0, pause_inside=0):
@@ -34,39 +46,78 @@ def step(layout, fir_set=0, modulation="qpsk", whole=False, written_first=None,
             "pause_before": pause_before, "pause_inside": pause_inside}
 
 
+def group(layout, count, fir_set=0, modulation="qpsk", written_first=None):
+    return [step(layout, fir_set, modulation, written_first=written_first) for _ in range(count)]
+
+
+def lock_prefix(mode, modulation="qpsk"):
+    return group(Layout(mode, 1, 0, False), LOCK_SYMBOLS, modulation=modulation)
+
+
 def workload():
-    layout = Layout(3, 3, 15, False)
-    return [step(layout, modulation="64qam") for _ in range(11)] + \
-           [step(layout, modulation="64qam", whole=True) for _ in range(4)]
-
-
-def edges(mode):
-    last_one = tables.SEGMENTS_IN_BAND - 1
-    last_three = tables.SEGMENTS_IN_BAND - 3
-    configs = [
-        (Layout(mode, 1, 0, False), 0, None, "16qam"),
-        (Layout(mode, 3, 0, False), 1, None, "qpsk"),
-        (Layout(mode, 1, last_one, False), 2, None, "64qam"),
-        (Layout(mode, 3, last_three, False), 3, last_one if mode == 2 else None, "16qam"),
-    ]
-    plan = []
-    for number, (layout, fir_set, written, modulation) in enumerate(configs):
-        count = 13 if number == 0 else 9
-        for index in range(count):
-            pause_before = 40 if mode == 1 and index == 5 else 0
-            pause_inside = 25 if mode == 1 and index == 6 else 0
-            plan.append(step(layout, fir_set, modulation, written_first=written,
-                             pause_before=pause_before, pause_inside=pause_inside))
-    # FIR_SET change without a restart
-    plan[-2]["fir_set"] = 0
-    plan[-1]["fir_set"] = 0
+    # Whole symbols with the group at the band's end, din_clk fast
+    plan = group(Layout(3, 3, 0, False), LOCK_SYMBOLS, modulation="64qam")
+    plan += group(Layout(3, 3, LAST_THREE, False), GROUP_SYMBOLS, modulation="64qam")
+    for item in plan[LOCK_SYMBOLS:]:
+        item["whole"] = True
     return plan
 
 
-def deep(mode, segments, first):
-    layout = Layout(mode, segments, first, True)
-    length = tables.INTERLEAVE_LENGTH[mode]
-    return [step(layout, fir_set=1, modulation="16qam") for _ in range(11 + 95 * length + 5)]
+def edges(mode):
+    # First and last group of the band for G = 1 and 3. Mode 3 leaves its
+    # first three-segment group to slow_input and its last to the workload.
+    first_one = (Layout(mode, 1, 0, False), 0, None, "16qam")
+    first_three = (Layout(mode, 3, 0, False), 1, None, "qpsk")
+    last_one = (Layout(mode, 1, LAST_ONE, False), 2, None, "64qam")
+    last_three = (Layout(mode, 3, LAST_THREE, False), 3, LAST_ONE if mode == 2 else None, "16qam")
+    configs = [first_one, last_one] if mode == 3 else [first_one, first_three, last_one, last_three]
+    plan = []
+    for number, (layout, fir_set, written, modulation) in enumerate(configs):
+        count = LOCK_SYMBOLS + GROUP_SYMBOLS if number == 0 else GROUP_SYMBOLS
+        plan += group(layout, count, fir_set, modulation, written)
+        # Paused input in the symbols whose delayed side is compared
+        if mode == 1:
+            plan[-2]["pause_inside"] = 25
+            plan[-1]["pause_before"] = 40
+            plan[-1]["pause_inside"] = 40
+    return plan
+
+
+def slow_input():
+    # din_valid pauses inside the group while the delayed side of the
+    # compared symbols runs; the run slows din_clk by 200 ppm
+    plan = group(Layout(3, 3, 0, False), LOCK_SYMBOLS + GROUP_SYMBOLS, 3, "16qam")
+    plan[-3]["pause_inside"] = 40
+    plan[-2]["pause_inside"] = 25
+    plan[-1]["pause_before"] = 40
+    plan[-1]["pause_inside"] = 60
+    return plan
+
+
+def deep_mode3():
+    # Every class of every origin segment read back after its whole delay,
+    # with a FIR_SET change half way, which is no restart
+    layout = Layout(3, 3, 0, True)
+    length = tables.INTERLEAVE_LENGTH[3]
+    plan = lock_prefix(3, "16qam")
+    plan += group(layout, GROUP_SYMBOLS + 95 * length, 1, "16qam")
+    for item in plan[len(plan) // 2:]:
+        item["fir_set"] = 2
+    return plan
+
+
+def deep_mode12():
+    # Words shared over symbols: mode 1 puts one symbol in each quarter,
+    # mode 2 two in each half. Rings of up to eight words are read back.
+    plan = lock_prefix(1, "16qam")
+    plan += group(Layout(1, 3, 0, True), GROUP_SYMBOLS + 4 * 8, 3, "16qam")
+    plan += group(Layout(2, 1, 0, True), GROUP_SYMBOLS + 2 * 8, 0, "64qam")
+    return plan
+
+
+def short_mode1():
+    # Resets, framing and register accesses around compared symbols
+    return group(Layout(1, 1, 0, False), 2 * (LOCK_SYMBOLS + GROUP_SYMBOLS), 0, "qpsk")
 
 
 CASES = {
@@ -74,9 +125,20 @@ CASES = {
     "edges_mode1": (lambda: edges(1), 12, 2),
     "edges_mode2": (lambda: edges(2), 13, 3),
     "edges_mode3": (lambda: edges(3), 14, 0),
-    "deep_mode3": (lambda: deep(3, 3, 0), 15, 2),
-    "deep_mode1": (lambda: deep(1, 1, 0), 16, 1),
+    "slow_input": (slow_input, 17, 3),
+    "deep_mode3": (deep_mode3, 15, 2),
+    "deep_mode12": (deep_mode12, 16, 1),
+    "short_mode1": (short_mode1, 18, 0),
 }
+
+
+def expected_restarts(plan):
+    """Restarts planned: the first symbol, each change of group, and lock."""
+    restarts = {0, LOCK_SYMBOLS}
+    for index in range(1, len(plan)):
+        if plan[index]["layout"] != plan[index - 1]["layout"]:
+            restarts.add(index)
+    return sorted(restarts)
 
 
 # --------------------------------------------------------------------------
@@ -133,6 +195,14 @@ def write_case(directory, name, plan, seed, phase):
     if first_output is None:
         raise RuntimeError(f"{name}: the model never enables the output")
     restarts = sorted({step.restart for step in receiver.trace})
+    if restarts != expected_restarts(plan):
+        raise RuntimeError(f"{name}: restarts at {restarts}, planned at {expected_restarts(plan)}")
+
+    # Emitted symbols of each group; the last has fill count c = emitted - 1
+    emitted = [sum(1 for step in receiver.trace if step.emit and step.restart == restart)
+               for restart in restarts]
+    if 0 in emitted[1:]:
+        raise RuntimeError(f"{name}: a group emits no output symbol ({emitted})")
 
     (directory / f"{name}_in.hex").write_text("".join(f"{word:08X}\n" for word in stimulus))
     expected = output_words(output) + [0xFFFFFFFF]
@@ -141,7 +211,7 @@ def write_case(directory, name, plan, seed, phase):
     (directory / f"{name}_info.txt").write_text(
         f"{name}: {len(symbols)} symbols, {bins} bins, {len(output)} expected carriers\n")
     return {"symbols": len(symbols), "bins": bins, "carriers": len(output),
-            "first_output": first_output, "restarts": restarts}
+            "first_output": first_output, "restarts": restarts, "emitted": emitted}
 
 
 def main():
@@ -159,7 +229,8 @@ def main():
         summary = write_case(arguments.out, name, plan_builder(), seed, phase)
         print(f"{name:<12s} {summary['symbols']:4d} symbols {summary['bins']:8d} bins "
               f"{summary['carriers']:7d} carriers  output from input symbol {summary['first_output']}  "
-              f"restarts at {summary['restarts']}  ({time.time() - began:.1f} s)")
+              f"restarts at {summary['restarts']}  output symbols {summary['emitted']}  "
+              f"({time.time() - began:.1f} s)")
     return 0
 
 

@@ -16,9 +16,15 @@ module carrier_budget_check (
   localparam int FIRST_EDGES  = 12;
   localparam int SECOND_EDGES = 14;
 
-  logic [FIRST_EDGES-1:0]  first_line;
-  logic [SECOND_EDGES-1:0] second_line;
-  logic                    expected;
+  // dr3_request is the output of the request register, so a request
+  // registered at edge E12 is sampled here at E13. The lines are one
+  // stage longer than the budget for that reason.
+  localparam int FIRST_LINE  = FIRST_EDGES + 1;
+  localparam int SECOND_LINE = SECOND_EDGES + 1;
+
+  logic [FIRST_LINE-1:0]  first_line;
+  logic [SECOND_LINE-1:0] second_line;
+  logic                   expected;
 
   // Reads in flight
   always_ff @(posedge clk or negedge rst_n) begin
@@ -26,12 +32,12 @@ module carrier_budget_check (
       first_line  <= '0;
       second_line <= '0;
     end else begin
-      first_line  <= {first_line[FIRST_EDGES-2:0], dr3_read_first};
-      second_line <= {second_line[SECOND_EDGES-2:0], dr3_read_second};
+      first_line  <= {first_line[FIRST_LINE-2:0], dr3_read_first};
+      second_line <= {second_line[SECOND_LINE-2:0], dr3_read_second};
     end
   end
 
-  assign expected = first_line[FIRST_EDGES-1] | second_line[SECOND_EDGES-1];
+  assign expected = first_line[FIRST_LINE-1] | second_line[SECOND_LINE-1];
 
   // A late or early request fails here, and so does one with no read
   always @(posedge clk) begin

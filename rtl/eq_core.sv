@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module eq_core #(
-  parameter int TAPS = 12
+  parameter int TAPS = 8
 ) (
   input  logic        clk,
   // The protocol assertions are disabled by rst_n as well

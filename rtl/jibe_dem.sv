@@ -245,12 +245,14 @@ module jibe_dem (
   logic [1:0]  dly_mode;
   logic        dly_interleave;
 
-  logic        evt_drop;
   logic        evt_framing;
   logic        evt_restart;
   logic        dr3_read_first;
   logic        dr3_read_second;
 
+  // Drops are counted from the FIFO's own pulse, which runs on rst_n alone,
+  // because bin_capture is held in reset for the whole soft reset.
+  /* verilator lint_off PINCONNECTEMPTY */
   bin_capture u_bin_capture (
     .clk             (clk_core),
     .rst_n           (datapath_rst_n),
@@ -294,12 +296,13 @@ module jibe_dem (
     .dly_last_pilot  (dly_last_pilot),
     .dly_mode        (dly_mode),
     .dly_interleave  (dly_interleave),
-    .evt_drop        (evt_drop),
+    .evt_drop        (),
     .evt_framing     (evt_framing),
     .evt_restart     (evt_restart),
     .dr3_read_first  (dr3_read_first),
     .dr3_read_second (dr3_read_second)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   pilot_path u_pilot_path (
     .clk          (clk_core),
@@ -920,8 +923,8 @@ module jibe_dem (
     .cfg_fir_set      (cfg_fir_set),
     .soft_reset       (soft_reset),
     .lock             (lock_state),
-    .output_enabled   (1'b0),
-    .evt_drop         (evt_drop),
+    .carrier_sent     (of_take),
+    .evt_drop         (rd_drop),
     .evt_framing      (evt_framing),
     .evt_restart      (evt_restart),
     .evt_symbol       (evt_symbol),

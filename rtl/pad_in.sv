@@ -7,7 +7,7 @@ module pad_in (
   input  wire  pad
 );
 
-  // Kept while unread, supply pins left to the flow's global connect
+  // Kept when unread (scan_in). Supply pins are left to the flow's global connect.
   (* keep *) sg13g2_IOPadIn u_cell (
     .pad    (pad),
     .p2c    (to_core)

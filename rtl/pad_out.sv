@@ -7,7 +7,7 @@ module pad_out (
   output wire  pad
 );
 
-  // Kept while unread, supply pins left to the flow's global connect
+  // Supply pins are left to the flow's global connect
   (* keep *) sg13g2_IOPadOut16mA u_cell (
     .c2p    (from_core),
     .pad    (pad)

@@ -6,7 +6,7 @@ module pad_supply #(
   parameter string KIND = "VDD"
 );
 
-  // Kept while unread, supply pins left to the flow's global connect
+  // Supply pins are left to the flow's global connect
   if (KIND == "VDD") begin : g_cell
     (* keep *) sg13g2_IOPadVdd u_cell ();
   end else if (KIND == "VSS") begin : g_cell

@@ -8,7 +8,7 @@ module pad_tristate (
   output wire  pad
 );
 
-  // Kept while unread, supply pins left to the flow's global connect
+  // Supply pins are left to the flow's global connect
   (* keep *) sg13g2_IOPadTriOut16mA u_cell (
     .c2p    (from_core),
     .c2p_en (enable),

@@ -28,7 +28,7 @@ module regs (
 
   // Status
   input  logic       lock,
-  input  logic       output_enabled,
+  input  logic       carrier_sent,
   input  logic       evt_drop,
   input  logic       evt_framing,
   input  logic       evt_restart,
@@ -70,6 +70,7 @@ module regs (
   logic [7:0] framing_count;
   logic [7:0] symbol_count;
   logic [7:0] read_value;
+  logic       output_enabled;
 
   // SPI request synchronizers
   sync_cell u_read_sync (
@@ -151,6 +152,17 @@ module regs (
       end else begin
         irq_status <= irq_status | irq_events;
       end
+    end
+  end
+
+  // Output enabled, from the first carrier sent after a restart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_enabled <= 1'b0;
+    end else if (evt_restart) begin
+      output_enabled <= 1'b0;
+    end else if (carrier_sent) begin
+      output_enabled <= 1'b1;
     end
   end
 

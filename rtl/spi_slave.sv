@@ -56,8 +56,9 @@ module spi_slave (
   end
 
   // Ignore flag
-  // Set while rst_n is low and cleared at the first spi_sck edge of a
-  // later frame, so a frame during which rst_n is released commits nothing.
+  // Set while rst_n is low and cleared by the first spi_sck edge of a frame,
+  // so a frame in which rst_n is released after that edge commits nothing.
+  // No spi_csn edge is used as a clock, to keep spi_sck the only SPI clock.
   always_ff @(posedge spi_sck or negedge rst_n) begin
     if (!rst_n) begin
       ignore <= 1'b1;

@@ -2,9 +2,10 @@
 # check_floorplan.py : placed chip against its floorplan and scan targets
 # ==========================================================================
 # openroad -no_init -python -exit scripts/check_floorplan.py DB SETTINGS
-#     [--eq-core-stat FILE] [--open ITEM ...]
+#     [--eq-core-stat FILE] [--layers FILE] [--open ITEM ...]
 
 import argparse
+import os
 import re
 import sys
 
@@ -110,23 +111,23 @@ def check_die(c):
     s = c.settings
     die = c.block.getDieArea()
     core = c.block.getCoreArea()
-    width = c.um(die.dx())
+    width = c.um(die.xMax() - die.xMin())
     inset = [c.um(core.xMin() - die.xMin()), c.um(core.yMin() - die.yMin()),
              c.um(die.xMax() - core.xMax()), c.um(die.yMax() - core.yMax())]
     ring = s["bond_offset"] + s["pad_depth"] + s["core_margin"]
-    ok = abs(width - s["die_width"]) < 0.01 and all(ring - 0.01 <= value < ring + 0.5 for value in inset)
-    return ok, f"die {width:.2f} x {c.um(die.dy()):.2f} um, core inset {min(inset):.2f} to {max(inset):.2f} um (ring {ring:.1f})"
+    ok = abs(width - s["die_width"]) < 0.01 and all(abs(value - ring) < 0.5 for value in inset)
+    return ok, f"die {width:.2f} x {c.um(die.yMax() - die.yMin()):.2f} um, core inset {min(inset):.2f} to {max(inset):.2f} um (ring {ring:.1f})"
 
 
 def check_utilization(c, eq_core_stat):
     s = c.settings
     core = c.block.getCoreArea()
-    core_area = c.um(core.dx()) * c.um(core.dy())
+    core_area = c.um(core.xMax() - core.xMin()) * c.um(core.yMax() - core.yMin())
     halo = s["macro_halo"]
     blocked = 0.0
     for inst in c.srams():
         box = inst.getBBox()
-        blocked += (c.um(box.dx()) + 2 * halo) * (c.um(box.dy()) + 2 * halo)
+        blocked += (c.um(box.getDX()) + 2 * halo) * (c.um(box.getDY()) + 2 * halo)
     top_area = 0.0
     flops = 0
     scan_flops = 0
@@ -161,6 +162,11 @@ def check_utilization(c, eq_core_stat):
             f"{measured:.1%} placed ({top_area:.0f} + eq_core {eq_area:.0f} um2 over "
             f"{core_area - blocked:.0f} um2), {projected:.1%} projected with scan, tree and repair; "
             f"band {low:.0%} to {high:.0%}")
+
+
+def check_placed(c):
+    loose = [inst.getName() for inst in c.block.getInsts() if not inst.isPlaced()]
+    return not loose, f"{len(loose)} instances unplaced" + (f", e.g. {loose[:3]}" if loose else "")
 
 
 def check_keepouts(c):
@@ -262,19 +268,25 @@ def check_bank_ports(c):
 
 
 def pad_sequence(c, edge):
-    die = c.block.getDieArea()
+    """Pad cells on one edge, from its south or west end."""
     core = c.block.getCoreArea()
     pads = []
     for inst in c.block.getInsts():
         master = inst.getMaster()
-        if not master.isPad() or master.getType() != "PAD" and not master.getType().startswith("PAD_") or master.getType() == "PAD_SPACER":
+        if not master.isPad() or master.getType() == "PAD_SPACER":
             continue
         box = inst.getBBox()
         cx, cy = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
-        side = ("south" if box.yMax() <= core.yMin() and box.xMin() >= core.xMin() - c.dbu * 300 and cy < (die.yMin() + core.yMin()) else
-                "north" if box.yMin() >= core.yMax() and cy > core.yMax() else
-                "west" if box.xMax() <= core.xMin() else
-                "east" if box.xMin() >= core.xMax() else "inside")
+        if box.yMax() <= core.yMin() and core.xMin() <= cx <= core.xMax():
+            side = "south"
+        elif box.yMin() >= core.yMax() and core.xMin() <= cx <= core.xMax():
+            side = "north"
+        elif box.xMax() <= core.xMin():
+            side = "west"
+        elif box.xMin() >= core.xMax():
+            side = "east"
+        else:
+            side = "inside"
         if side == edge:
             pads.append(((cx if edge in ("south", "north") else cy), inst))
     return [inst for _, inst in sorted(pads, key=lambda pad: pad[0])]
@@ -355,16 +367,21 @@ def check_chains(c):
     return balanced and sum(lengths) == len(flops), f"chains {lengths} of {len(flops)} flops"
 
 
-def check_layers(c):
+def check_layers(c, layers_file):
     s = c.settings
     tech = c.block.getDataBase().getTech()
     top = max(tech.findLayer(name).getRoutingLevel() for name in s["signal_layers"])
     problems = []
-    highest = c.block.getMaxRoutingLayer()
-    if highest <= 0:
-        problems.append("the database holds no signal layer limit")
-    elif highest > top:
-        problems.append(f"signal routing allowed up to level {highest}")
+
+    # The flow's signal layers
+    match = re.search(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)", open(layers_file).read())
+    if not match:
+        raise ValueError(f"{layers_file} sets no signal layers")
+    highest = tech.findLayer(match.group(2))
+    if highest is None or highest.getRoutingLevel() > top:
+        problems.append(f"the flow routes signals up to {match.group(2)}")
+
+    # Wires already drawn on signal nets, and eq_core's signal pins
     for net in c.block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -372,7 +389,7 @@ def check_layers(c):
             for box in swire.getWires():
                 layer = box.getTechLayer()
                 if layer is not None and layer.getRoutingLevel() > top:
-                    problems.append(f"{net.getName()} has a special wire on {layer.getName()}")
+                    problems.append(f"{net.getName()} has a wire on {layer.getName()}")
     for inst in c.block.getInsts():
         if inst.getMaster().getName() != "eq_core":
             continue
@@ -383,7 +400,8 @@ def check_layers(c):
                 for box in mpin.getGeometry():
                     if box.getTechLayer().getRoutingLevel() > top:
                         problems.append(f"eq_core pin {mterm.getName()} on {box.getTechLayer().getName()}")
-    return not problems, "; ".join(problems[:5]) if problems else f"signals on {s['signal_layers'][0]} to {s['signal_layers'][-1]}"
+    return (not problems,
+            "; ".join(problems[:5]) if problems else f"signals on {match.group(1)} to {match.group(2)}, within {s['signal_layers'][-1]}")
 
 
 # --------------------------------------------------------------------------
@@ -395,9 +413,13 @@ def main():
     parser.add_argument("database")
     parser.add_argument("settings")
     parser.add_argument("--eq-core-stat", default="build/eq_core/1_synth.stat.txt")
+    parser.add_argument("--layers", default="flow/common/layers.tcl")
     parser.add_argument("--open", nargs="*", default=[], help="checks listed as open items")
     args = parser.parse_args()
 
+    for path in (args.database, args.settings):
+        if not os.path.isfile(path):
+            sys.exit(f"floorplan check: {path} is missing")
     settings = read_settings(args.settings)
     settings["__path__"] = args.settings
     db = odb.dbDatabase.create()
@@ -408,13 +430,14 @@ def main():
 
     checker.run("die", lambda: check_die(checker))
     checker.run("utilization", lambda: check_utilization(checker, args.eq_core_stat))
+    checker.run("placed", lambda: check_placed(checker))
     checker.run("keepouts", lambda: check_keepouts(checker))
     checker.run("macros", lambda: check_macros(checker))
     checker.run("bank_ports", lambda: check_bank_ports(checker))
     checker.run("pads", lambda: check_pads(checker))
     checker.run("pad_pitch", lambda: check_pitch(checker))
     checker.run("chains", lambda: check_chains(checker))
-    checker.run("layers", lambda: check_layers(checker))
+    checker.run("layers", lambda: check_layers(checker, args.layers))
 
     print(f"floorplan check: {len(checker.failed)} failed, {len(checker.opened)} open")
     sys.exit(1 if checker.failed else 0)

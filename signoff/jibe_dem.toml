@@ -52,7 +52,7 @@ lib  = { slow = "build/eq_core/views/eq_core_slow.lib", typical = "build/eq_core
 
 # Ports the specification gives no load or shift budget for
 [[timing.port]]
-name    = ["lock", "irq", "spi_miso", "scan_out*"]
+name    = ["dout_clk", "lock", "irq", "spi_miso", "scan_out*"]
 load_ff = 8000
 
 [[timing.port]]

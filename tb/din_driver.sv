@@ -3,8 +3,8 @@
 // ==========================================================================
 
 // A queue entry is {valid_i, start_i, valid_q, start_q, 4'b0, i[11:0], q[11:0]}.
-// The I half is launched launch_ns after a rising edge, the Q half with its
-// own flags launch_ns after the following falling edge.
+// The I half is launched after a rising edge, the Q half with its own flags
+// after the following falling edge.
 
 module din_driver (
   output logic        din_clk,
@@ -15,8 +15,10 @@ module din_driver (
 
   localparam int DEPTH = 4;
 
-  real         period_ns   = 23.529;
-  real         launch_ns   = 3.0;
+  real         period_ns    = 23.529;
+  real         launch_ns    = 3.0;
+  real         core_half_ns = 5.882;
+  real         window_ns [2] = '{1.0, 5.3};
   bit          running     = 1'b1;
   bit          stop_request = 1'b0;
   bit          closed       = 1'b0;
@@ -40,12 +42,18 @@ module din_driver (
   end
 
   // ------------------------------------------------------------------------
-  // Clock source
+  // Clock source and launch
   // ------------------------------------------------------------------------
   // Edges are scheduled on an absolute time grid, so rounding to the time
-  // precision never accumulates into a frequency error.
+  // precision never accumulates into a frequency error. Each half is
+  // launched inside the input delay window after its edge, on a core clock
+  // edge where one falls inside the window and launch_ns after it otherwise.
+  // Sharing the core clock's time steps saves most of the simulator's
+  // evaluations of the launch.
   initial begin : clock_source
     real next_edge_ns;
+    real edge_ns;
+    real launch_at_ns;
     #(7.3);
     next_edge_ns = $realtime;
     forever begin
@@ -56,43 +64,48 @@ module din_driver (
       next_edge_ns = next_edge_ns + period_ns / 2.0;
       #(next_edge_ns - $realtime);
       din_clk = ~din_clk;
-      if (!din_clk && stop_request) begin
+      edge_ns = $realtime;
+      if (din_clk)
+        take_next();
+      else if (stop_request) begin
         running      = 1'b0;
         stop_request = 1'b0;
+      end
+
+      launch_at_ns = $ceil((edge_ns + window_ns[0]) / core_half_ns) * core_half_ns;
+      if (launch_at_ns > edge_ns + window_ns[1])
+        launch_at_ns = edge_ns + launch_ns;
+      #(launch_at_ns - $realtime);
+      if (din_clk) begin
+        din_data  = current[23:12];
+        din_valid = current[31];
+        din_start = current[30];
+      end else begin
+        din_data  = current[11:0];
+        din_valid = current[29];
+        din_start = current[28];
       end
     end
   end
 
-  // ------------------------------------------------------------------------
-  // Launch
-  // ------------------------------------------------------------------------
-  always @(posedge din_clk) begin
-    rise_count   <= rise_count + 1;
-    last_rise_ns  = $realtime;
+  // At a rising edge the Q half of the current entry is written, and the
+  // next entry is taken
+  function automatic void take_next();
+    rise_count++;
+    last_rise_ns = $realtime;
     if (current[29] && record_writes)
       write_time_ns.push_back($realtime);
     if (current[29])
-      bins_written <= bins_written + 1;
+      bins_written++;
     if (current[29] && current[28])
-      starts_written <= starts_written + 1;
+      starts_written++;
     if (closed)
       pending.delete();
     if (pending.size() > 0)
       current = pending.pop_front();
     else
       current = 32'h0;
-    #(launch_ns);
-    din_data  = current[23:12];
-    din_valid = current[31];
-    din_start = current[30];
-  end
-
-  always @(negedge din_clk) begin
-    #(launch_ns);
-    din_data  = current[11:0];
-    din_valid = current[29];
-    din_start = current[28];
-  end
+  endfunction
 
   // ------------------------------------------------------------------------
   // Tasks

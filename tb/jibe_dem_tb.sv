@@ -26,6 +26,7 @@ module jibe_dem_tb;
   localparam int SOFT_CYCLES  = 8;
   localparam int WRITE_CYCLES = 4;
   localparam int ERROR_LIMIT  = 20;
+  localparam int SHORT_SYMBOL = 236;
 
   // ==========================================================================
   // Ports
@@ -159,8 +160,15 @@ module jibe_dem_tb;
     end
   end
 
-  always @(posedge clk)
+  // The error limit is checked every 1024 cycles on the core clock, so it
+  // adds no time step of its own
+  always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (cycle[9:0] == 10'd0 && total_errors() > ERROR_LIMIT) begin
+      $display("ERROR %0.3f ns: more than %0d errors, stopping", $realtime, ERROR_LIMIT);
+      finish();
+    end
+  end
 
   always @(posedge lock)
     lock_rose = 1'b1;
@@ -170,16 +178,6 @@ module jibe_dem_tb;
     #(1000.0 * timeout_us);
     fail($sformatf("watchdog: no verdict after %0d us", timeout_us));
     finish();
-  end
-
-  initial begin : error_limit
-    forever begin
-      #(1000.0);
-      if (total_errors() > ERROR_LIMIT) begin
-        $display("ERROR %0.3f ns: more than %0d errors, stopping", $realtime, ERROR_LIMIT);
-        finish();
-      end
-    end
   end
 
   // ==========================================================================
@@ -396,9 +394,9 @@ module jibe_dem_tb;
     return first * segment_size;
   endfunction
 
-  // Streams the loaded case. Register words are skipped when the registers
-  // already hold them (after a soft reset). The stream ends early when
-  // stream_stop is set or after stop_bins bins.
+  // Streams the loaded case. Register words are skipped after a soft reset,
+  // which keeps the registers. The stream ends early when stream_stop is set
+  // or after stop_bins bins.
   task automatic stream_case(input bit apply_writes, input int stop_bins);
     logic [31:0] word;
     bins_sent    = 0;
@@ -555,7 +553,7 @@ module jibe_dem_tb;
       if (in_count == 0)
         continue;
       u_mon.start_compare();
-      u_din.record_writes = 1'b1;
+      u_din.record_writes = figure_run;
       u_din.write_time_ns.delete();
       stream_stop = 1'b0;
       fork
@@ -720,12 +718,13 @@ module jibe_dem_tb;
     u_mon.set_mode(u_mon.FREE);
     check_after_case("pass 2", symbols_before);
 
-    // Soft reset with din_clk stopped, start bins last in the FIFO
+    // Soft reset with din_clk stopped, a start among the last bins written
     cut = random_range(stream_bins / 4, stream_bins / 2);
     stream_stop = 1'b0;
     stream_case(1'b0, cut);
-    for (int n = 0; n < FIFO_DEPTH + 3; n++)
-      u_din.push_bin(1'b1, 12'(random32()), 12'(random32()));
+    u_din.push_bin(1'b1, 12'(random32()), 12'(random32()));
+    for (int n = 0; n < 3; n++)
+      u_din.push_bin(1'b0, 12'(random32()), 12'(random32()));
     u_din.stop();
     wait_cycles(30);
     read_reg(ADDR_SYMBOLS, symbols_before);
@@ -742,6 +741,11 @@ module jibe_dem_tb;
     if (value != drops)
       fail($sformatf("soft reset with din_clk stopped: DROP_COUNT %0d, was %0d", value, drops));
     first_frame_check("soft reset with din_clk stopped", 8'h03);
+
+    // The start bin may fall inside the group, so its framing error is
+    // cleared here
+    spi_write(ADDR_FRAMING, 8'h00);
+    spi_write(ADDR_IRQ_STATUS, 8'h0F);
     u_din.restart();
     u_din.wait_rises(3);
 
@@ -757,6 +761,17 @@ module jibe_dem_tb;
   // ==========================================================================
   // Test: minimum-length resets swept across clock crossings
   // ==========================================================================
+
+  // Whole symbols of SHORT_SYMBOL bins, legal for one segment with F = 0 in mode 1
+  task automatic legal_symbols(input int count);
+    for (int symbol = 0; symbol < count; symbol++)
+      for (int n = 0; n < SHORT_SYMBOL; n++) begin
+        u_din.push_bin(n == 0, 12'(random32()), 12'(random32()));
+        bins_sent++;
+      end
+    u_din.wait_empty();
+    u_din.wait_rises(2);
+  endtask
 
   // Start bins, one a din_clk cycle, until stream_stop
   task automatic start_bins();
@@ -831,6 +846,7 @@ module jibe_dem_tb;
     int     sent;
     int     low_bound;
     int     high_bound;
+    real    start_ns;
 
     pulse_rst_n(RESET_CYCLES);
     u_mon.set_mode(u_mon.FREE);
@@ -870,22 +886,23 @@ module jibe_dem_tb;
       first_frame_check($sformatf("rst_n across a SPI write, step %0d", step), 8'h05);
     end
 
-    // Soft reset swept across a bin's FIFO crossing, every bin accounted for
+    // Soft reset swept across the start bin of a symbol. Symbols are kept
+    // legal (mode 1, one segment, F = 0, 236 bins), so a start is only
+    // counted as a symbol or as a dropped bin.
+    spi_write(ADDR_MODE, 8'h01);
+    spi_write(ADDR_FIRST_SEG, 8'h00);
     for (int step = 0; step < 24; step++) begin
       spi_write(ADDR_DROP, 8'h00);
       read_reg(ADDR_SYMBOLS, symbols_before);
       u_din.write_time_ns.delete();
       u_din.record_writes = 1'b1;
-      stream_stop = 1'b0;
+      bins_sent = 0;
       fork
-        start_bins();
+        legal_symbols(3);
         begin
-          u_din.wait_rises(4);
-          #(real'(step) * u_din.period_ns / 24.0);
+          wait (bins_sent >= SHORT_SYMBOL + step / 2 - 103);
+          #(real'(step % 2) * u_din.period_ns / 2.0 + real'(step) * 0.37);
           soft_reset(edge24_ns);
-          while ($realtime < edge24_ns + (WRITE_CYCLES + SOFT_CYCLES + 12) * period_ns)
-            @(posedge clk);
-          stream_stop = 1'b1;
         end
       join
       u_din.wait_empty();
@@ -913,27 +930,31 @@ module jibe_dem_tb;
       read_reg(ADDR_SYMBOLS, value);
       read_reg(ADDR_DROP, drops);
       value = (value - symbols_before) & 255;
-      if (drops < low_bound || drops > high_bound) begin
+      if (drops < low_bound || drops > high_bound)
         fail($sformatf("soft reset step %0d: DROP_COUNT %0d outside %0d to %0d", step, drops, low_bound, high_bound));
-        for (int n = 0; n < sent; n++)
-          if (u_din.write_time_ns[n] > edge24_ns - 2.0 * u_din.period_ns &&
-              u_din.write_time_ns[n] < edge24_ns + 20.0 * period_ns)
-            note($sformatf("bin written %0.2f core cycles after edge 24", (u_din.write_time_ns[n] - edge24_ns) / period_ns));
-      end
-      if (value + drops > sent)
-        fail($sformatf("soft reset step %0d: %0d bins read and %0d dropped of %0d sent, a stale bin was read",
-                       step, value, drops, sent));
-      if (value + drops < sent - 2)
-        fail($sformatf("soft reset step %0d: %0d bins read and %0d dropped of %0d sent, bins lost uncounted",
-                       step, value, drops, sent));
+
+      // The middle start is taken when written well before the reset, and
+      // dropped when written while the write side is surely in reset
+      start_ns = u_din.write_time_ns[SHORT_SYMBOL];
+      if (start_ns < edge24_ns - 2.0 * u_din.period_ns && value != 3)
+        fail($sformatf("soft reset step %0d: start written %0.2f cycles before edge 24, %0d of 3 symbols counted",
+                       step, (edge24_ns - start_ns) / period_ns, value));
+      else if (start_ns > window_start && start_ns < window_end && value != 2)
+        fail($sformatf("soft reset step %0d: start written %0.2f cycles after edge 24 in reset, %0d of 3 symbols counted",
+                       step, (start_ns - edge24_ns) / period_ns, value));
+      else if (value < 2 || value > 3)
+        fail($sformatf("soft reset step %0d: %0d of 3 symbols counted", step, value));
       first_frame_check($sformatf("soft reset step %0d", step), 8'h0A);
     end
 
-    // Soft reset with din_clk stopped: start bins from the first edge after restart
+    // Soft reset with din_clk stopped, a start among the last bins written.
+    // After the restart the bin written at the second edge is dropped and
+    // the one written at the third is taken.
     for (int step = 0; step < 4; step++) begin
-      stream_stop = 1'b0;
-      for (int n = 0; n < 5 + step; n++)
-        u_din.push_bin(1'b1, 12'(random32()), 12'(random32()));
+      legal_symbols(1);
+      u_din.push_bin(1'b1, 12'(random32()), 12'(random32()));
+      for (int n = 0; n < 2 + step; n++)
+        u_din.push_bin(1'b0, 12'(random32()), 12'(random32()));
       u_din.stop();
       wait_cycles(30);
       spi_write(ADDR_DROP, 8'h00);
@@ -948,19 +969,18 @@ module jibe_dem_tb;
       if (value != 0)
         fail($sformatf("din_clk stopped, step %0d: DROP_COUNT %0d with no bin sent", step, value));
       u_din.restart();
-      sent = 6;
-      for (int n = 0; n < sent; n++)
-        u_din.push_bin(1'b1, 12'(random32()), 12'(random32()));
-      u_din.wait_empty();
-      u_din.wait_rises(2);
+      u_din.push_bin(1'b1, 12'(random32()), 12'(random32()));
+      legal_symbols(1);
       wait_cycles(20);
       read_reg(ADDR_SYMBOLS, value);
       read_reg(ADDR_DROP, drops);
       value = (value - symbols_before) & 255;
-      if (drops != 1 || value != sent - 1)
-        fail($sformatf("din_clk restarted after a soft reset, step %0d: %0d read and %0d dropped of %0d, expected %0d and 1",
-                       step, value, drops, sent, sent - 1));
+      if (drops != 1 || value != 1)
+        fail($sformatf("din_clk restarted after a soft reset, step %0d: %0d symbols and %0d drops, expected 1 and 1",
+                       step, value, drops));
     end
+    spi_write(ADDR_MODE, 8'h17);
+    spi_write(ADDR_FIRST_SEG, 8'h0F);
 
     // From a random state, each reset alone and all together
     for (int step = 0; step < 9; step++) begin
@@ -1017,7 +1037,7 @@ module jibe_dem_tb;
           check_reset_outputs($sformatf("all resets together, random state %0d", step));
           after_rst_n($sformatf("all resets together, random state %0d", step));
           for (int address = 0; address < 11; address++)
-            if (address != ADDR_IRQ_STATUS && address != ADDR_FIFO_PEAK && address != ADDR_STATUS)
+            if (address != int'(ADDR_IRQ_STATUS) && address != int'(ADDR_FIFO_PEAK) && address != int'(ADDR_STATUS))
               expect_reg(address[6:0], reset_value[address], "register after all resets together");
           spi_write(ADDR_IRQ_STATUS, 8'h0F);
         end
@@ -1358,6 +1378,7 @@ module jibe_dem_tb;
     else
       u_din.set_period(23.529);
     u_mon.period_ns = period_ns;
+    u_din.core_half_ns = period_ns / 2.0;
     note($sformatf("test %s, clk %0.3f ns, din_clk %0.4f ns, spi_sck %0.1f ns",
                    test_name, period_ns, u_din.period_ns, 2.0 * u_spi.half_ns));
 

@@ -49,7 +49,7 @@ module spi_master (
     logic [23:0] shift_out;
     logic [23:0] shift_in;
     while (busy)
-      #(10.0);
+      wait (!busy);
     busy = 1'b1;
     if ($realtime < last_rise_ns + gap_ns)
       #(last_rise_ns + gap_ns - $realtime);

@@ -66,11 +66,15 @@ set_output_delay -clock dout_clk -clock_fall -min -1.5 -add_delay $dout
 # SPI, mode 0, 40% of the spi_sck period
 # --------------------------------------------------------------------------
 
-# The host changes spi_mosi and spi_csn after the falling edge and samples
-# spi_miso on the rising edge
+# The host changes spi_mosi after the falling edge and samples spi_miso on
+# the rising edge. spi_csn falls at least 50 ns before the first rising
+# edge, so it is budgeted from the rising edge; it also enables the
+# spi_miso pad directly.
 set spi_budget 40.0
-set_input_delay -clock spi_sck -clock_fall -max $spi_budget [get_ports {spi_mosi spi_csn}]
-set_input_delay -clock spi_sck -clock_fall -min 0.0         [get_ports {spi_mosi spi_csn}]
+set_input_delay -clock spi_sck -clock_fall -max $spi_budget [get_ports spi_mosi]
+set_input_delay -clock spi_sck -clock_fall -min 0.0         [get_ports spi_mosi]
+set_input_delay -clock spi_sck -max $spi_budget [get_ports spi_csn]
+set_input_delay -clock spi_sck -min 0.0         [get_ports spi_csn]
 set_output_delay -clock spi_sck -max $spi_budget [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0         [get_ports spi_miso]
 

@@ -39,9 +39,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 set utilization 55
 puts [format "cell area %.0f um2, %d instances, core at %d%%" $cell_area [llength [[ord::get_db_block] getInsts]] $utilization]
 
+# The top's logic band leaves about 470 um of height under the centre
+# column, so a larger block grows in width instead
+set core_area [expr {$cell_area * 100.0 / $utilization}]
+set height    [expr {min(sqrt($core_area), 470.0)}]
+set aspect    [expr {$height * $height / $core_area}]
+
 initialize_floorplan \
   -utilization  $utilization \
-  -aspect_ratio 1.0 \
+  -aspect_ratio $aspect \
   -core_space   4.0 \
   -site         CoreSite
 

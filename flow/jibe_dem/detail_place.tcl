@@ -9,12 +9,6 @@ source flow/common/layers.tcl
 
 read_constraints $::env(SDC)
 
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isPad] || [$master isBlock] || [$master isCover]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     set_dont_touch [get_nets [[$bterm getNet] getName]]
@@ -38,6 +32,19 @@ detailed_placement
 global_connect
 check_placement -verbose
 
+# Repair buffers too have both supplies
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose} {
+  error "$loose supply pins are on no net"
+}
+
 # --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------
@@ -46,19 +53,14 @@ estimate_parasitics -placement
 set reports $::env(REPORTS)
 report_corners $reports/3_2_detail_place_slack.txt
 
-tee -file $reports/3_2_detail_place_paths.txt -quiet {
-  report_checks -path_delay max -corner slow -group_path_count 5 \
-    -fields {slew cap fanout} -digits 3
-  report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
-}
-tee -file $reports/3_2_detail_place_summary.txt -quiet {
-  report_wns -corner slow
-  report_tns -corner slow
-  report_wns -corner fast
-  report_tns -corner fast
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  report_design_area
-}
+set paths   $reports/3_2_detail_place_paths.txt
+set summary $reports/3_2_detail_place_summary.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 \
+  -fields {slew capacitance fanout} -digits 3 > $paths
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $paths
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end > $summary
+report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators >> $summary
+report_design_area >> $summary
 
 # Cells and area by kind; fill and tie cells count as standard cells
 set count(CORE) 0

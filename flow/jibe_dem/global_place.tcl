@@ -9,13 +9,9 @@ source flow/common/layers.tcl
 
 read_constraints $::env(SDC)
 
-# Pads, macros and the nets on the ports keep what synthesis gave them
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isPad] || [$master isBlock] || [$master isCover]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
+# The nets between pads and ports stay as they are. Pads are never
+# swapped (dont_use), and are not held otherwise, since the timing-driven
+# placer stops on a held load (RSZ-3006).
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     set_dont_touch [get_nets [[$bterm getNet] getName]]
@@ -65,6 +61,8 @@ foreach {port memory_path} $bank_ports {
       set used($row) {}
     }
   }
+  # The outer rows stay free, so that legalizing later finds room inside
+  set rows [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows] 1 end-1]
   if {![llength $rows]} {
     error "no rows under $memory_path for $port"
   }
@@ -98,7 +96,8 @@ foreach {port memory_path} $bank_ports {
       set rbox [$row getBBox]
       set shift [expr {($step / [llength $rows]) * $site}]
       set x [expr {[$rbox xMin] + (($target - [$rbox xMin]) / $site) * $site + $shift}]
-      set x [expr {max([$rbox xMin], min($x, [$rbox xMax] - $width))}]
+      set x [expr {max(max([$rbox xMin], [$box xMin]), min($x, min([$rbox xMax], [$box xMax]) - $width))}]
+      set x [expr {[$rbox xMin] + (($x - [$rbox xMin]) / $site) * $site}]
       set free 1
       foreach span $used($row) {
         if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {

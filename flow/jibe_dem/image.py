@@ -18,6 +18,7 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 view.add_missing_layers()
 
 # Outlines of every cell, and the upper metals lightly

@@ -2,7 +2,7 @@
 # jibe_dem.mk : chip top stages from synthesis to placement
 # ==========================================================================
 
-JD        := build/jibe_dem
+JD        ?= build/jibe_dem
 JD_FLOW   := flow/jibe_dem
 JD_ORFS   := $(JD)/orfs
 JD_SYNTH  := $(JD_ORFS)/results/ihp-sg13g2/jibe_dem/base
@@ -22,7 +22,7 @@ JD_OPENROAD := openroad -no_init -threads $(JD_THREADS) -exit
 .PHONY: jibe_dem-synth jibe_dem-floorplan jibe_dem-place jibe_dem-check
 jibe_dem-synth:     $(JD)/1_synth.v
 jibe_dem-floorplan: $(JD)/2_3_pdn.odb
-jibe_dem-place:     $(JD)/3_2_detail_place.odb
+jibe_dem-place:     $(JD)/3_2_detail_place.odb $(JD)/3_2_detail_place.png
 jibe_dem-check:     $(JD)/3_2_detail_place.odb
 	openroad -no_init -python -exit scripts/check_floorplan.py $< $(JD_FLOW)/settings.tcl
 
@@ -43,7 +43,7 @@ $(JD)/3_2_detail_place.sha: $(JD)/3_1_global_place.odb FORCE
 # Synthesis by ORFS, hierarchy kept, at the slow corner
 $(JD)/1_synth.v: $(JD)/1_synth.sha
 	rm -rf $(JD_ORFS) && mkdir -p $(JD)/logs
-	$(MAKE) -C $(FLOW_HOME) $(PROJECT_ROOT)/$(JD_SYNTH)/1_2_yosys.v \
+	time $(MAKE) -C $(FLOW_HOME) $(PROJECT_ROOT)/$(JD_SYNTH)/1_2_yosys.v \
 	  DESIGN_CONFIG=$(PROJECT_ROOT)/$(JD_FLOW)/config.mk \
 	  WORK_HOME=$(PROJECT_ROOT)/$(JD_ORFS) \
 	  JIBE_DEM_RTL="$(addprefix $(PROJECT_ROOT)/,$(JIBE_DEM_RTL))" \
@@ -57,9 +57,9 @@ $(JD)/1_synth.v: $(JD)/1_synth.sha
 define jd_stage
 $(JD)/$(1).odb: $(JD)/$(1).sha
 	mkdir -p $(JD)/logs $(JD)/reports
-	STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(JIBE_DEM_SDC) EQ_CORE_LEF=$(EQ_CORE_LEF) \
+	{ time STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(JIBE_DEM_SDC) EQ_CORE_LEF=$(EQ_CORE_LEF) \
 	  EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) REPORTS=$(JD)/reports \
-	  $(JD_OPENROAD) $(JD_FLOW)/$(3).tcl > $(JD)/logs/$(1).log 2>&1 \
+	  $(JD_OPENROAD) $(JD_FLOW)/$(3).tcl; } > $(JD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(JD)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
 $(eval $(call jd_stage,2_1_floorplan,$(JD)/1_synth.v,floorplan))
@@ -67,3 +67,15 @@ $(eval $(call jd_stage,2_2_macros,$(JD)/2_1_floorplan.odb,macros))
 $(eval $(call jd_stage,2_3_pdn,$(JD)/2_2_macros.odb,pdn))
 $(eval $(call jd_stage,3_1_global_place,$(JD)/2_3_pdn.odb,global_place))
 $(eval $(call jd_stage,3_2_detail_place,$(JD)/3_1_global_place.odb,detail_place))
+
+# Placement picture, from the DEF that the last stage writes
+JD_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+           $(EQ_CORE_LEF)
+$(JD)/3_2_detail_place.png: $(JD)/3_2_detail_place.odb $(JD_FLOW)/image.py
+	klayout -b -r $(JD_FLOW)/image.py -rd def_file=$(JD)/3_2_detail_place.def \
+	  -rd png_file=$@ -rd lefs="$(abspath $(JD_LEFS))" > $(JD)/logs/image.log 2>&1
