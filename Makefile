@@ -81,6 +81,12 @@ $(EQ)/views/eq_core.lef: $(EQ)/views.sha
 	    || { tail -30 $(EQ)/logs/views_$$corner.log; exit 1; }; \
 	done
 
+# Placement picture
+.PHONY: eq_core-image
+eq_core-image: $(EQ)/5_place.png
+$(EQ)/5_place.png: $(EQ)/5_place.odb flow/common/image.py
+	openroad -no_init -python -exit flow/common/image.py $< $@
+
 # ==========================================================================
 # jibe_dem top
 # ==========================================================================

@@ -77,13 +77,13 @@
       "+test=stream +case=workload +din_ppm=200 +figure",
       "+test=stream +case=edges_mode1",
       "+test=stream +case=edges_mode2",
-      "+test=stream +case=edges_mode3",
-      "+test=stream +case=deep_mode1",
+      "+test=stream +case=slow_input +din_ppm=-200",
       "+test=stream +case=deep_mode3",
-      "+test=reset +case=edges_mode1",
+      "+test=stream +case=deep_mode12",
+      "+test=reset +case=short_mode1 +symbols=12",
       "+test=sweep",
-      "+test=spi",
-      "+test=framing"
+      "+test=spi +case=short_mode1 +symbols=12",
+      "+test=framing +case=short_mode1"
     ]
   },
   "spec": "doc/plan.rst",

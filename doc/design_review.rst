@@ -24,27 +24,31 @@ DR-1   Four mode-3 symbols with din_clk 200 ppm fast:   high      Bins outside t
        at one bin a slot the FIFO gains 2.85 bins a               cycle, so the FIFO empties before every group, and   +figure prints cycles_per_bin and the FIFO peak
        symbol and drops one in the second or third.               the delayed symbol has its own slot counter.         and fails on DROP_COUNT > 0
 DR-2   Mode 3, G = 3, T = 12 paced by data carriers:    high      The delayed symbol runs one position a slot at a     +test=stream with +case=edges_mode1,
-       the FIR needs a pilot 60 slots before it                   constant lag L = 32 positions (LP = 16 pairs),       edges_mode2 and edges_mode3 (G = 1 and 3),
-       arrives by the end of segment F+1.                         which covers the look-ahead of 3T/2 = 24 positions   bit-exact against the model, and the estimate
-                                                                  for T up to 16.                                      FIFO assertion in freq_interp
+       the FIR needs a pilot 60 slots before it                   constant lag L = 32 positions (LP = 16 pairs),       edges_mode2, slow_input and workload (G = 1 and
+       arrives by the end of segment F+1.                         which covers the look-ahead of 3T/2 = 24 positions   3 at both band edges) at the default T = 8,
+                                                                  for T up to 16.                                      bit-exact against the model, and the estimate
+                                                                                                                       FIFO assertion in freq_interp
 DR-3   Packing two stored carriers a word around a      high      A word holds the two positions of one input pair.    carrier_budget_check assertions in every bench
        pilot makes a carrier request its deinterleaver            The first position requests at 12 cycles and the     run
        write 18 cycles after its read.                            second at 14.
-DR-4   Delay class taken from the received index: a     high      Per-mode tables give the segment of origin and the   +test=stream with +case=deep_mode1 and
-       carrier received at index 1 but sent as 0 is               index before frequency interleaving, and the class   deep_mode3, compared with the model's
-       delayed 90 symbols instead of 95.                          comes from that index.                               transmitter
+DR-4   Delay class taken from the received index: a     high      Per-mode tables give the segment of origin and the   +test=stream +case=deep_mode3 reads every class
+       carrier received at index 1 but sent as 0 is               index before frequency interleaving, and the class   of every origin segment back after its whole
+       delayed 90 symbols instead of 95.                          comes from that index.                               delay, and +case=deep_mode12 the shared words
+                                                                                                                       of modes 1 and 2, compared with the model's
+                                                                                                                       transmitter
 DR-5   One 40 um halo between stacked macros leaves no  high      Stacked macros are 120 um apart, with 40 um of rows  make jibe_dem-check in CI places every bank
        row for the bank ports, and SRAM outputs see               at each pin edge.                                    port in its rows, and sign-off's electrical
        more than 0.064 pF.                                                                                             check holds the SRAM outputs (no routed design
                                                                                                                        yet)
 DR-6   In shift, a 0 through the reset synchronizer     high      In test mode every domain reset and the soft reset   scan shift simulation on the final netlist, not
        clears most flops of all four chains.                      come from rst_n through a reset mux.                 yet run because the chains are not stitched yet
-DR-7   A reset synchronizer clocked by spi_sck loses    high      The SPI frame logic is reset while spi_csn is high   +test=reset +case=edges_mode1 and +test=sweep
-       the first two bits of the first frame.                     and needs no synchronizer on spi_sck.                write and read back a register in the first
-                                                                                                                       frame after each reset
-DR-8   Soft reset mid-symbol: the write side takes      medium    The soft reset is asserted asynchronously on the     +test=reset +case=edges_mode1 and +test=sweep,
-       bins during its synchronizer delay, and never              write side and released through its synchronizer.    soft reset with din_clk running and stopped,
-       resets with din_clk stopped.                                                                                    checking DROP_COUNT and SYMBOL_COUNT
+DR-7   A reset synchronizer clocked by spi_sck loses    high      The SPI frame logic is reset while spi_csn is high   +test=reset +case=short_mode1 +symbols=12 and
+       the first two bits of the first frame.                     and needs no synchronizer on spi_sck.                +test=sweep write and read back a register in
+                                                                                                                       the first frame after each reset
+DR-8   Soft reset mid-symbol: the write side takes      medium    The soft reset is asserted asynchronously on the     +test=reset +case=short_mode1 +symbols=12 and
+       bins during its synchronizer delay, and never              write side and released through its synchronizer.    +test=sweep, soft reset with din_clk running
+       resets with din_clk stopped.                                                                                    and stopped, checking DROP_COUNT and
+                                                                                                                       SYMBOL_COUNT
 DR-9   lock and irq leave 2.09 ns for the clock pad     medium    lock and irq sit next to clk, and their registers    sign-off timing of the status outputs and a row
        and tree, with registers 2.7 mm from the clk               sit beside their pads on an early branch of the      of the I/O budget table, neither run yet
        pad.                                                       tree.
@@ -59,17 +63,18 @@ A second reading of the revised plan gave the cases below.
 ID     Failing case                                     Severity  Fix                                                  Cover
 =====  ===============================================  ========  ===================================================  ===============================================
 DR-10  Mode 3, G = 3: AC and TMCC carriers read first   high      AC and TMCC carriers are equalized at their own      +test=stream with +case=edges_mode1,
-       to lead the output need pilots of symbol n some            positions and kept in a 36-entry buffer, which is    edges_mode2 and edges_mode3 compare every head
-       800 positions later, and the FIR cannot jump               sent as the head of the next output symbol. The      with the model
+       to lead the output need pilots of symbol n some            positions and kept in a 36-entry buffer, which is    edges_mode2, slow_input and workload compare
+       800 positions later, and the FIR cannot jump               sent as the head of the next output symbol. The      every head with the model
        between 36 scattered positions.                            one-symbol offset is specified.
-DR-11  din_clk 200 ppm slow or din_valid paused: a      high      A frame starts only when its input pair is complete  +test=stream +case=edges_mode1 pauses the input
-       delayed counter that advances every slot                   and runs both delayed positions without a stall,     40 bins before a symbol and 25 bins inside a
-       shortens the lag and reads pilot history before            and frames free-run only after the group's last      group, bit-exact against the model. No run has
-       it is written.                                             pair.                                                din_clk slow.
-DR-12  F changes from 30 to 0 while streaming: the      high      The delayed side keeps its own configuration copy.   +test=stream with +case=edges_mode1,
-       delayed symbol's last 50 positions use the new             A change of mode, G, F or interleaving restarts the  edges_mode2 and edges_mode3, register writes
-       configuration and old pilots mix with new.                 history, and output resumes with delayed symbol      between groups, FIR_SET changed without a
-                                                                  R+4.                                                 restart
+DR-11  din_clk 200 ppm slow or din_valid paused: a      high      A frame starts only when its input pair is complete  +test=stream +case=slow_input +din_ppm=-200
+       delayed counter that advances every slot                   and runs both delayed positions without a stall,     runs din_clk 200 ppm slow with din_valid paused
+       shortens the lag and reads pilot history before            and frames free-run only after the group's last      inside the compared groups, and
+       it is written.                                             pair.                                                +case=edges_mode1 pauses it too, both bit-exact
+                                                                                                                       against the model
+DR-12  F changes from 30 to 0 while streaming: the      high      The delayed side keeps its own configuration copy.   +test=stream with +case=edges_mode1 and
+       delayed symbol's last 50 positions use the new             A change of mode, G, F or interleaving restarts the  edges_mode2 (register writes between groups),
+       configuration and old pilots mix with new.                 history, and output resumes with delayed symbol      and +case=deep_mode3 (FIR_SET changed half way
+                                                                  R+4.                                                 without a restart)
 DR-13  Scan capture with test_mode = 1 and scan_en =    high      The shift constraints hold only test_mode and leave  sign-off timing of mode shift
        0: a Gray pointer flop on the din_clk tree                 scan_en free, so functional paths between all
        feeds a synchronizer on the core tree untimed.             domains are timed on the shared clock.
@@ -77,10 +82,10 @@ DR-14  rst_n released in the middle of an SPI read      medium    An ignore flag
        frame: the remaining 18 bits decode as a write.            by the first spi_sck edge of a frame, makes a frame  only around the 24th edge of a write, and no
                                                                   in which rst_n rises after that edge commit          run releases it between the first and 24th
                                                                   nothing.                                             edges of a whole frame
-DR-15  Soft reset while a carrier is on the output      medium    ddr_out and the dout_clk divider are reset by rst_n  +test=reset +case=edges_mode1, soft reset
-       bus: the second byte shows dout_valid low and a            only. On a soft reset the current carrier finishes   during output traffic, with the monitor
-       dout_clk pulse is cut short.                               and valid falls at the next boundary.                checking valid in both halves and every
-                                                                                                                       dout_clk half period
+DR-15  Soft reset while a carrier is on the output      medium    ddr_out and the dout_clk divider are reset by rst_n  +test=reset +case=short_mode1 +symbols=12, soft
+       bus: the second byte shows dout_valid low and a            only. On a soft reset the current carrier finishes   reset during output traffic, with the monitor
+       dout_clk pulse is cut short.                               and valid falls at the next boundary.                checking the flags in both halves and a
+                                                                                                                       dout_clk edge in every clk cycle
 =====  ===============================================  ========  ===================================================  ===============================================
 
 3 Findings from the specification
@@ -91,14 +96,14 @@ Completing the specification against the RTL gave the cases below.
 =====  ===============================================  ========  ===================================================  ===============================================
 ID     Failing case                                     Severity  Fix                                                  Cover
 =====  ===============================================  ========  ===================================================  ===============================================
-DR-16  The restart is noted at din_start but raised at  low       The event and IRQ_STATUS bit 2 are specified at the  +test=spi, which reads IRQ_STATUS after one
-       the first group bin of symbol R. With F = 15, a            first group bin of symbol R. A symbol that ends      start bin and fails until it sends bins up to
-       symbol of one start bin never raises it, and               before its group raises no restart and is itself a   the group
+DR-16  The restart is noted at din_start but raised at  low       The event and IRQ_STATUS bit 2 are specified at the  +test=spi +case=short_mode1 +symbols=12 sets F
+       the first group bin of symbol R. With F = 15, a            first group bin of symbol R. A symbol that ends      = 0, so that its one start bin is the first
+       symbol of one start bin never raises it, and               before its group raises no restart and is itself a   group bin, and reads IRQ_STATUS bit 2
        IRQ_STATUS bit 2 reads 0 after the first                   framing error.
        din_start.
-DR-17  A write of FIRST_SEG lands while the next start  low       The order is specified as free in that window. A     +test=stream runs, which write registers only
-       bin waits in the FIFO: whether the symbol uses             write that takes effect before the previous          after the FIFO has drained
-       the old or the new F depends on the FIFO                   symbol's last bin is launched always applies to the
+DR-17  A write of FIRST_SEG lands while the next start  low       The order is specified as free in that window. A     None needed, because the order is free. The
+       bin waits in the FIFO: whether the symbol uses             write that takes effect before the previous          +test=stream runs write registers only after
+       the old or the new F depends on the FIFO                   symbol's last bin is launched always applies to the  the FIFO has drained, outside the window.
        latency.                                                   next symbol.
 =====  ===============================================  ========  ===================================================  ===============================================
 

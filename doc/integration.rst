@@ -15,7 +15,7 @@ SRAM macros, and is timed flat. ``eq_core`` is a hardened partition with
 the frequency interpolator and the equalizer and no macros. It has
 registered inputs and outputs and one clock (``clk``), and is instantiated
 as ``u_eq_core`` with no parameter override, so its tap count is the
-default of TAPS (12). The chip's function, pads, clocks and budgets are
+default of TAPS (8). The chip's function, pads, clocks and budgets are
 specified in "Jibe-DEM demodulator back end", and its ports and registers in
 "Jibe-DEM interface".
 
@@ -60,23 +60,24 @@ TopMetal1 straps (2.2 um wide at a 37.8 um pitch).
 3 Clocks
 ========
 
-The clocks at the chip's pins and their sources are listed below.
+The clocks at the chip's pins and their sources are listed below. Their
+periods are given in the specification, section 3.1.
 
-============  =========================================  =============  ==================
-Clock         Source                                     Period         Mode
-============  =========================================  =============  ==================
-clk           board oscillator on the ``clk`` pad        11.764 ns      func
-din_clk       front end, forwarded with its bus          23.529 ns      func
-dout_clk      this part, ``clk`` divided by 2            23.529 ns      func
-spi_sck       host, asynchronous                         100 ns min     func
-clk           tester on the ``clk`` pad                  50 ns          shift
-============  =========================================  =============  ==================
+============  =========================================  ==================
+Clock         Source                                     Mode
+============  =========================================  ==================
+clk           board clock on the ``clk`` pad             func
+din_clk       front end, forwarded with its bus          func
+dout_clk      this part, ``clk`` divided by 2            func
+spi_sck       host, asynchronous                         func
+clk           tester on the ``clk`` pad                  shift
+============  =========================================  ==================
 
 ``din_clk`` and ``spi_sck`` are asynchronous to ``clk`` and may stop. In
 ``shift`` the test clock muxes put ``clk`` on the ``din_clk`` and
 ``spi_sck`` domains, so the tester drives only ``clk``. The ``dout_clk``
-output is toggled on falling edges of ``clk`` by the register
-``u_ddr_out`` feeding ``u_ddr_out/u_clock_buffer``.
+output is toggled on falling edges of ``clk`` by a register in
+``u_ddr_out`` and leaves through ``u_ddr_out/u_clock_buffer``.
 
 4 Constraints by mode
 =====================
@@ -114,7 +115,7 @@ The state of the outputs while ``rst_n`` is low, and the effect of
 ==================  ==========================  ===================================================
 Pin                 While rst_n is low          With test_mode at 1
 ==================  ==========================  ===================================================
-dout_data           0                           scan-captured state of the output registers
+dout_data           0                           driven by its registers, which are on the chains
 dout_clk            0                           from its register, clocked by ``clk``
 dout_valid,         0                           as dout_data
 dout_start
@@ -122,15 +123,16 @@ lock, irq           0                           as dout_data
 spi_miso            high impedance while        the frame reset comes from ``rst_n``, not from
                     ``spi_csn`` is high, 0      ``spi_csn``
                     while it is low
-scan_out            chain outputs               chain outputs
+scan_out            0                           chain outputs
 ==================  ==========================  ===================================================
 
 With ``test_mode`` at 1, every reset (the datapath, ``din_clk``, FIFO write
 side and SPI frame resets and the soft reset) is taken from ``rst_n``
 through a reset mux, the SRAM enables are held off, and ``scan_en`` at 1
 shifts the four chains at 20 MHz. ``rst_n`` must be high during shift. The
-RTL ties ``scan_out`` low, and the chains are stitched by the flow after
-placement.
+RTL ties ``scan_out`` low. Both flows replace the flops with scan flops
+at floorplan. The chains are to be stitched by location after placement, a
+stage that neither flow has yet.
 
 6 Power pads and grid feed points
 =================================
@@ -179,7 +181,8 @@ Netlist, synthesized                          ``make eq_core-synth``, ``make jib
 Netlist, final                                no, it comes from the routed database
 SPEF                                          no, it comes from the routed database
 SDC                                           the constraint files of section 4, used as written
-Placed database and picture                   ``make jibe_dem-place`` (database and placement picture)
+Placed database and picture                   ``make jibe_dem-place``, and ``make eq_core-image`` for the
+                                              partition's picture
 Pad list and bonding diagram                  no
 I/O budget table                              no, it comes from flat timing with extracted parasitics
 ============================================  ===============================================================

@@ -59,7 +59,7 @@ Byte     spi_mosi                            spi_miso
 
 The turnaround byte gives the read time to cross into the ``clk`` domain and
 back. The read request leaves at the 8th rising edge, the value is taken in
-the ``clk`` domain three or four core cycles later, and it is loaded into the
+the ``clk`` domain within four core cycles, and it is loaded into the
 output shift register at the falling edge after the 16th rising edge. A
 value that has not returned by then reads as 0, which cannot happen with
 ``clk`` running and ``spi_sck`` at 10 MHz or less. A write request leaves at
@@ -74,9 +74,11 @@ Parameter                                      Value
 =============================================  ==========
 spi_sck period                                 100 ns min
 spi_csn falling edge to first spi_sck rise     50 ns min
-spi_csn high between frames                    100 ns min
 spi_sck level while spi_csn changes            low
 =============================================  ==========
+
+The least time that ``spi_csn`` stays high between frames is the minimum
+length of the SPI frame reset (section 5).
 
 3 Registers
 ===========
@@ -105,10 +107,11 @@ Addr   Name            Access  Reset    Fields
 Three of the read-only registers act on a write. A write of any value to
 DROP_COUNT or FRAMING_COUNT clears it, and an event in the same cycle still
 counts, so the register then reads 1. A write to FIFO_PEAK loads the
-current occupancy. STATUS bit 1 is set when ``ddr_out`` takes the first
-carrier after a restart and cleared by the restart event. An IRQ_STATUS bit
-is set by its event (IRQ_STATUS bit 2 at the first group bin of symbol R,
-as the specification's section 3.4 defines) and cleared by writing 1 to it.
+current occupancy. STATUS bit 1 is cleared by the restart event and set
+when ``ddr_out`` next takes a carrier, so it shows that output has resumed
+since the last restart. An IRQ_STATUS bit is set by its event (bit 2 at
+the first group bin of symbol R, as the specification's section 3.4
+defines) and cleared by writing 1 to it.
 ``irq`` and ``lock`` leave through registers in ``regs``, one ``clk`` cycle
 after the state they show. MODE, FIRST_SEG and FIR_SET take effect at a
 later ``din_start`` (6.5).
@@ -127,29 +130,26 @@ rising edge. A bin is written to the FIFO when ``din_valid`` is high in
 either half, and the start flag of the first half marks it as a start bin.
 Carriers arrive in ascending k, from k = 0 on the start bin.
 
-Bins are taken from the FIFO as follows.
+Bins are handled as follows.
 
-- Bins before the first start bin after a reset are discarded without
-  count.
+- Bins before the first start bin after a reset are discarded. Only a
+  mismatched one among them counts, as below.
 - A bin whose ``din_valid`` or ``din_start`` differs between its halves is
   discarded, does not advance k and counts as one framing error.
 - Bins with k >= N are discarded, and the first of them in a symbol counts
   as a framing error.
 - A start bin that arrives before the group of the current symbol is
   complete, including a group not yet started, is a framing error. A
-  started group is then abandoned, and the delayed symbol in progress stops
-  without output of its last position.
+  started group is then abandoned, and the delayed symbol in progress
+  stops, so its remaining positions are never processed.
 - A bin that arrives at a full FIFO is dropped and counted in DROP_COUNT. It
   does not advance k, so the rest of that symbol is shifted by one
   position.
 
 Every framing error increments FRAMING_COUNT, sets IRQ_STATUS bit 1 and
-starts a restart. Bins outside the group are taken at one a core cycle, and
-group bins at one every second cycle at most, so a front end up to 200 ppm
-fast of half the core clock never fills the FIFO. While the 16 tail frames
-of a group run, group bins of the next symbol wait in the FIFO. At least
-128 bins must separate the group's last bin from the next symbol's first
-group bin.
+starts a restart. The rate at which bins leave the FIFO, and the gap that
+must separate a group from the next symbol's group, are given in the
+specification, sections 4.2 and 1.1.
 
 4.2 Output bus
 --------------
@@ -309,3 +309,23 @@ A carrier on the output bus during ``rst_n`` is cut and ``dout_valid`` falls
 at once. A carrier on the output bus during a soft reset is finished. An
 SPI frame cut by ``spi_csn`` commits nothing, and one cut by ``rst_n`` is
 handled by the ignore flag of section 5.
+
+6.7 Bin FIFO
+------------
+
+The write and read sides of the bin FIFO never use one entry at once,
+because full and empty come from Gray-coded pointers passed through
+two-flop synchronizers. A bin written in one cycle reaches the read side
+two or three ``clk`` edges later, and an entry freed by the read side is
+seen by the write side two or three ``din_clk`` edges later. Full and empty
+are therefore pessimistic, and no bin is read twice or overwritten.
+
+6.8 Head buffer
+---------------
+
+The AC and TMCC buffer is written while delayed symbol d is processed and
+read as d's head after its last data carrier. The head of at most 36
+carriers is sent before the first AC or TMCC carrier of delayed symbol d+1
+arrives, which the gap between groups (specification, section 1.1)
+guarantees. An assertion
+checks that no entry is written while the head is sent.

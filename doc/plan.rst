@@ -54,7 +54,10 @@ on a position with k mod 3 = 0. Every other position is a data carrier in
 that symbol, so positions with k mod 3 = 0 are SP in one symbol of four and
 data in the other three. The pilot positions are those with p mod 3 = 0 (P/3
 of them, 432 in mode 3 with G = 3). Ns is a multiple of 12, so the rule
-holds for k and p alike. Position P-1 is never an SP.
+holds for k and p alike. The input side therefore classifies only pilot
+positions, while the delayed side classifies every position. Position P-1
+is never an SP, so the last position of a delayed symbol always carries a
+carrier and its tag.
 
 A symbol may end early. The next ``din_start`` may come at any bin after the
 group's last bin, provided that at least 128 bins separate the group's last
@@ -100,10 +103,11 @@ Table                                             Use                      Sourc
 ================================================  =======================  ===========================================
 Table 3-13, carrier randomization                 carrier mapping (4.8)    three to four transcriptions that agree,
                                                                            each a full permutation
-Table 3-15, AC and TMCC arrangement               carrier classes (1.1)    mode 3 from two transcriptions, modes 1
-(synchronous modulation)                                                   and 2 from one for every segment but 0
-Table 3-16, initial values of the pilot PRBS      pilot path (4.5)         one transcription, passing the consistency
-                                                                           check below
+Table 3-15, AC and TMCC arrangement               carrier classes (1.1)    mode 3 from two transcriptions, in modes
+(synchronous modulation)                                                   1 and 2 the columns other than segment 0
+                                                                           from one only
+Table 3-16, initial values of the pilot PRBS      pilot path (4.5)         a transcription, confirmed by the
+                                                                           consistency check below
 Section on frequency interleaving                 carrier mapping (4.8)    intra-segment rotation and inter-segment
                                                                            interleaving as written there
 ================================================  =======================  ===========================================
@@ -130,21 +134,20 @@ reduced.
 
 The chip has 68 pads, listed below by interface.
 
-=====================  ============================================  ====  ========================
-Interface              Ports                                         Pads  Pad cell
-=====================  ============================================  ====  ========================
-Input bus              din_data[11:0], din_clk, din_valid, din_start 15    sg13g2_IOPadIn
-Output bus             dout_data[7:0], dout_clk, dout_valid,         11    sg13g2_IOPadOut16mA
-                       dout_start
-Core clock and reset   clk, rst_n                                    2     sg13g2_IOPadIn
-SPI                    spi_sck, spi_csn, spi_mosi                    3     sg13g2_IOPadIn
-SPI                    spi_miso                                      1     sg13g2_IOPadTriOut16mA
-Scan inputs            scan_in[3:0], scan_en, test_mode              6     sg13g2_IOPadIn
-Scan outputs           scan_out[3:0]                                 4     sg13g2_IOPadOut16mA
-Status                 lock, irq                                     2     sg13g2_IOPadOut16mA
-Core supply            8 x VDD, 8 x VSS                              16    sg13g2_IOPadVdd, Vss
-I/O supply             4 x IOVDD, 4 x IOVSS                          8     sg13g2_IOPadIOVdd, IOVss
-=====================  ============================================  ====  ========================
+=====================  ================================================  ====  ========================
+Interface              Ports                                             Pads  Pad cell
+=====================  ================================================  ====  ========================
+Input bus              din_data[11:0], din_clk, din_valid, din_start     15    sg13g2_IOPadIn
+Output bus             dout_data[7:0], dout_clk, dout_valid, dout_start  11    sg13g2_IOPadOut16mA
+Core clock and reset   clk, rst_n                                        2     sg13g2_IOPadIn
+SPI                    spi_sck, spi_csn, spi_mosi                        3     sg13g2_IOPadIn
+SPI                    spi_miso                                          1     sg13g2_IOPadTriOut16mA
+Scan inputs            scan_in[3:0], scan_en, test_mode                  6     sg13g2_IOPadIn
+Scan outputs           scan_out[3:0]                                     4     sg13g2_IOPadOut16mA
+Status                 lock, irq                                         2     sg13g2_IOPadOut16mA
+Core supply            8 x VDD, 8 x VSS                                  16    sg13g2_IOPadVdd, Vss
+I/O supply             4 x IOVDD, 4 x IOVSS                              8     sg13g2_IOPadIOVdd, IOVss
+=====================  ================================================  ====  ========================
 
 Every pad is instantiated through a wrapper (``pad_in``, ``pad_out``,
 ``pad_tristate``, ``pad_supply``) with a keep attribute. The output pads
@@ -191,8 +194,7 @@ clk (shift)   pad                       50 ns         every flop, through the te
 ``ddr_out`` and leaves through a kit buffer (``u_ddr_out/u_clock_buffer``,
 sg13g2_buf_4) to its pad. The constraints define it as a clock generated
 from ``clk`` at the ``dout_clk`` port, with its edges on the falling edges
-of ``clk``. The front end's ``din_clk`` may run up to 200 ppm fast of half
-the core clock.
+of ``clk``.
 
 3.2 Modes
 ---------
@@ -272,8 +274,9 @@ A change of FIR_SET is not a restart. A bin dropped at a full FIFO is not a
 restart either, and shifts the rest of that symbol by one position.
 
 Delayed symbols from R+3 on send their AC and TMCC carriers as a head, and
-delayed symbols from R+4 on emit their data carriers, so output symbol R+4
-is the first one sent and nothing is output for input symbols R to R+6.
+delayed symbols from R+4 on emit their data carriers. Output symbol R+4 is
+therefore the first one sent. Its head leaves after the group of input
+symbol R+6, and its data follow with the group of input symbol R+7.
 Output does not wait for lock. The deinterleaver's fill count starts at
 delayed symbol R+4 (4.9).
 
@@ -308,17 +311,12 @@ x7                                           quarter select
 =================================  ========  ===================================================  =======
 
 The tap count T is the sizing parameter of ``eq_core`` (parameter TAPS,
-even, 8 to 16, default 12), and throughput does not depend on it. The cell
-counts of ``eq_core`` by tap count, from yosys with abc on the slow
-library before scan insertion, are listed below.
-
-==========  =======
-T           Cells
-==========  =======
-8           17,832
-12          19,884
-16          21,797
-==========  =======
+even, 8 to 16), and throughput does not depend on it. The plan set 12. The
+first synthesis at full size counted far more cells than the estimates
+above, so TAPS defaults to 8, the accepted value nearest the planned
+32,000 cells, and the design still stays above that estimate. The cell
+counts of both levels, by unit and by tap count, are recorded in run R01
+(First synthesis and choice of TAPS) in runs/.
 
 4.2 Data flow and lag
 ---------------------
@@ -376,12 +374,15 @@ Edge   Step
 E0     symbol-bank read address sampled by the macro
 E1     read data captured at the bank's pin edge (access 7.3 ns)
 E2     data registered at the ``eq_core`` input
-E3-4   Y conj(H) and abs(H)^2 on three shared multipliers
+E3     Y conj(H) and abs(H)^2, H_i terms on three shared multipliers
+E4     the same for the H_q terms
 E5     normalize and seed
 E6     Newton-Raphson t and u
 E7     reciprocal r1
-E8-10  scale, shift by e and saturate, I then Q
-E11    ``eq_core`` output register
+E8     Z times r1 as two byte products (I, then Q a cycle later)
+E9     byte products summed
+E10    I shifted by e, rounded and saturated
+E11    ``eq_core`` output register, with Q quantized into it
 E12    deinterleaver write request registered
 E13    ring pointer read
 E14    word address in the arbiter's request slot
@@ -407,15 +408,16 @@ received (pilot positions included), and bits 63:48 are zero. The pilot
 history of pilot position p is word 864 + (p mod Ns) div 3, with bits 47:24
 the newest observation and bits 23:0 the one before.
 
-The words in use in each mode are listed below.
+The words in use in each mode are listed below for slot s = 0 to 3. Words
+above the last history word are unused.
 
-======  ==============  ============================  ======================  ===========
-Mode    Pairs a slot    Data words                    History words           Words used
-======  ==============  ============================  ======================  ===========
-1       54              216 s to 216 s + 53, s = 0-3  864 to 899              252
-2       108             216 s to 216 s + 107          864 to 935              504
-3       216             216 s to 216 s + 215          864 to 1007             1,008
-======  ==============  ============================  ======================  ===========
+======  ==============  ======================  ======================  ===========
+Mode    Pairs a slot    Data words              History words           Words used
+======  ==============  ======================  ======================  ===========
+1       54              216 s to 216 s + 53     864 to 899              252
+2       108             216 s to 216 s + 107    864 to 935              504
+3       216             216 s to 216 s + 215    864 to 1007             1,008
+======  ==============  ======================  ======================  ===========
 
 4.5 Pilot path
 --------------
@@ -455,7 +457,7 @@ is the sum of abs(I) + abs(Q) over the group's positions with k mod 12 = 3c,
 c = 0 to 3. Each E(c) sums P/12 positions in a 20-bit accumulator, which
 cannot overflow because 108 x 4,096 < 2^20. The candidate phase is the c of
 the largest E, the lowest c on a tie. Incomplete groups leave the search
-unchanged. phi(n) = (n + offset) mod 4. Lock is set after four consecutive
+unchanged. The phase is phi(n) = (n + offset) mod 4. Lock is set after four consecutive
 candidates step by +1 mod 4, and the offset is then set so that phi(n)
 continues that sequence. Once locked, four consecutive symbols whose
 candidate differs from phi(n) clear lock. Lock survives restarts and is
@@ -477,8 +479,9 @@ registered two edges after the position's token and H_q three. The
 estimates in flight are held in a 16-entry FIFO. The FIR set and the last
 pilot index are copied at the delayed symbol's first position.
 
-The coefficients are signed and fit 11 bits. They come in four sets chosen
-by FIR_SET and are produced by ``model/coefficients.py`` for each T. The
+The coefficients are stored as 12-bit signed words and every one fits 11
+bits. They come in four sets chosen by FIR_SET and are produced by
+``model/coefficients.py`` for each T. The
 prototypes are listed below.
 
 =====  =============================================================
@@ -570,16 +573,16 @@ cycle, and the carrier read out is output in its place. While c < I x (95 -
 m), the carrier read out is replaced by zero, an erasure. The ring pointers
 step one class a cycle in a walk of 95 cycles after a delayed symbol's last
 carrier, so at least 96 cycles must separate a delayed symbol's last carrier
-from the next one's first. The 128-bin gap of 1.1 gives about 240.
+from the next one's first. The 128-bin gap of 1.1 gives about 240 cycles.
 
 4.10 Output formatting
 ----------------------
 
 AC and TMCC carriers are equalized at their own positions and written to a
-36-entry head buffer in group position order. After the last data carrier
-of a delayed symbol from R+3 on, a marker holding the head length enters
-the 16-entry output queue, and the head is sent from the buffer when the
-marker reaches the front. The worst-case queue occupancy is three entries
+36-entry head buffer in group position order, indexed from position 0 of
+the delayed symbol. After the last data carrier of a delayed symbol from
+R+3 on, a marker holding the head length enters the 16-entry output queue,
+and the head is sent from the buffer when the marker reaches the front. The worst-case queue occupancy is three entries
 (two data carriers and a marker). ``ddr_out`` takes a carrier only at a
 carrier boundary, every second core cycle.
 
@@ -712,8 +715,10 @@ and at least the side column plus the band. The first estimate took a band
 of about 550 um under the 2,200 um columns, for a core of 2,650 x 2,750 um
 and a die of 3,360 x 3,460 um. That core leaves 1.931 mm2 to the cells,
 room for 1.004 mm2 at 52%. The measured cell area of both levels, and the
-band depth and die height that it sets, are taken from the first synthesis
-run recorded in runs/.
+band depth and die height that it sets, are taken from run R01 (First
+synthesis and choice of TAPS) in runs/. The flow holds the band depth in its floorplan
+settings and rounds the core height up to whole rows (3.78 um) plus one,
+so that each macro can sit on the nearest row.
 
 8 Power
 =======
@@ -749,7 +754,8 @@ with its reset on ``rst_n``.
 ===============
 
 The reference model ``model/jibe_model.py`` is bit-exact to this
-specification and writes the testbench vectors in ``tests/cases/``. The
+specification, and ``model/gen_cases.py`` uses it to write the testbench
+vectors in ``tests/cases/``. The
 self-checking top-level testbench compares every output carrier with the
 model. Its workload run streams whole mode-3 symbols back to back with every
 bin valid and ``din_clk`` 200 ppm fast of half the core clock, and prints

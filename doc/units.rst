@@ -71,7 +71,7 @@ soft_reset          1      8-cycle pulse, to clock_reset only
 ``bin_capture`` stages them every cycle and copies them at ``din_start``
 (3.4). The delayed side's copy goes to ``eq_core`` (cfg_fir_set,
 cfg_last_pilot), to the deinterleavers (mode, interleaving) and to
-``out_formatter`` (mode, G).
+``out_formatter`` (mode, and G as ``dly_three``).
 
 The status signals into ``regs`` are listed below.
 
@@ -83,7 +83,7 @@ carrier_sent        1      ddr_out (of_take)       a carrier taken for the outpu
 evt_drop            1      bin_fifo (rd_drop)      one pulse a dropped bin
 evt_framing         1      bin_capture             one pulse a framing error
 evt_restart         1      bin_capture             pulse at the first group bin of R
-evt_symbol          1      FIFO read side          one pulse a start bin taken
+evt_symbol          1      bin_capture             one pulse a start bin taken
 fifo_level          4      bin_fifo (rd_level)     read-side occupancy
 ==================  =====  ======================  ==================================
 

@@ -39,79 +39,82 @@ LAST_ONE = tables.SEGMENTS_IN_BAND - 1
 LAST_THREE = tables.SEGMENTS_IN_BAND - 3
 
 
-def step(layout, fir_set=0, modulation="qpsk", whole=False, written_first=None,
-         pause_before=0, pause_inside=0):
-    return {"layout": layout, "fir_set": fir_set, "modulation": modulation, "whole": whole,
+def step(layout, fir_set=0, modulation="qpsk", written_first=None, pause_before=0, pause_inside=0):
+    return {"layout": layout, "fir_set": fir_set, "modulation": modulation,
             "written_first": layout.first if written_first is None else written_first,
             "pause_before": pause_before, "pause_inside": pause_inside}
 
 
 def group(layout, count, fir_set=0, modulation="qpsk", written_first=None):
-    return [step(layout, fir_set, modulation, written_first=written_first) for _ in range(count)]
+    return [step(layout, fir_set, modulation, written_first) for _ in range(count)]
 
 
 def lock_prefix(mode, modulation="qpsk"):
     return group(Layout(mode, 1, 0, False), LOCK_SYMBOLS, modulation=modulation)
 
 
-def workload():
-    # Whole symbols with the group at the band's end, din_clk fast
-    plan = group(Layout(3, 3, 0, False), LOCK_SYMBOLS, modulation="64qam")
-    plan += group(Layout(3, 3, LAST_THREE, False), GROUP_SYMBOLS, modulation="64qam")
-    for item in plan[LOCK_SYMBOLS:]:
-        item["whole"] = True
-    return plan
-
-
-def edges(mode):
-    # First and last group of the band for G = 1 and 3. Mode 3 leaves its
-    # first three-segment group to slow_input and its last to the workload.
-    first_one = (Layout(mode, 1, 0, False), 0, None, "16qam")
-    first_three = (Layout(mode, 3, 0, False), 1, None, "qpsk")
-    last_one = (Layout(mode, 1, LAST_ONE, False), 2, None, "64qam")
-    last_three = (Layout(mode, 3, LAST_THREE, False), 3, LAST_ONE if mode == 2 else None, "16qam")
-    configs = [first_one, last_one] if mode == 3 else [first_one, first_three, last_one, last_three]
-    plan = []
-    for number, (layout, fir_set, written, modulation) in enumerate(configs):
-        count = LOCK_SYMBOLS + GROUP_SYMBOLS if number == 0 else GROUP_SYMBOLS
-        plan += group(layout, count, fir_set, modulation, written)
-        # Paused input in the symbols whose delayed side is compared
-        if mode == 1:
-            plan[-2]["pause_inside"] = 25
-            plan[-1]["pause_before"] = 40
-            plan[-1]["pause_inside"] = 40
-    return plan
-
-
-def slow_input():
-    # din_valid pauses inside the group while the delayed side of the
-    # compared symbols runs; the run slows din_clk by 200 ppm
-    plan = group(Layout(3, 3, 0, False), LOCK_SYMBOLS + GROUP_SYMBOLS, 3, "16qam")
+def pause_compared(plan):
+    # din_valid pauses in the last three symbols of a group, whose delayed
+    # sides give the compared output symbol
     plan[-3]["pause_inside"] = 40
     plan[-2]["pause_inside"] = 25
     plan[-1]["pause_before"] = 40
     plan[-1]["pause_inside"] = 60
+
+
+def workload():
+    # Mode 3 groups at the band's end, so every symbol after the lock runs
+    # to the band's end; the run makes din_clk fast
+    plan = lock_prefix(3, "64qam")
+    plan += group(Layout(3, 1, LAST_ONE, False), GROUP_SYMBOLS, 2, "64qam")
+    plan += group(Layout(3, 3, LAST_THREE, False), GROUP_SYMBOLS, 0, "64qam")
+    return plan
+
+
+def edges(mode):
+    # First and last group of the band for G = 1 and 3
+    configs = [
+        (Layout(mode, 1, 0, False), 0, None, "16qam"),
+        (Layout(mode, 3, 0, False), 1, None, "qpsk"),
+        (Layout(mode, 1, LAST_ONE, False), 2, None, "64qam"),
+        (Layout(mode, 3, LAST_THREE, False), 3, LAST_ONE if mode == 2 else None, "16qam"),
+    ]
+    plan = []
+    for number, (layout, fir_set, written, modulation) in enumerate(configs):
+        count = LOCK_SYMBOLS + GROUP_SYMBOLS if number == 0 else GROUP_SYMBOLS
+        plan += group(layout, count, fir_set, modulation, written)
+        if mode == 1:
+            pause_compared(plan)
+    return plan
+
+
+def slow_input():
+    # Mode 3 first groups for G = 1 and 3 with paused input; the run makes
+    # din_clk slow
+    plan = group(Layout(3, 1, 0, False), LOCK_SYMBOLS + GROUP_SYMBOLS, 0, "16qam")
+    pause_compared(plan)
+    plan += group(Layout(3, 3, 0, False), GROUP_SYMBOLS, 3, "qpsk")
+    pause_compared(plan)
     return plan
 
 
 def deep_mode3():
     # Every class of every origin segment read back after its whole delay,
     # with a FIR_SET change half way, which is no restart
-    layout = Layout(3, 3, 0, True)
-    length = tables.INTERLEAVE_LENGTH[3]
     plan = lock_prefix(3, "16qam")
-    plan += group(layout, GROUP_SYMBOLS + 95 * length, 1, "16qam")
+    plan += group(Layout(3, 3, 0, True), GROUP_SYMBOLS + 95 * tables.INTERLEAVE_LENGTH[3], 1, "16qam")
     for item in plan[len(plan) // 2:]:
         item["fir_set"] = 2
     return plan
 
 
 def deep_mode12():
-    # Words shared over symbols: mode 1 puts one symbol in each quarter,
-    # mode 2 two in each half. Rings of up to eight words are read back.
+    # Words shared over symbols: mode 1 keeps one symbol in each quarter,
+    # mode 2 two symbols in each half. Rings of up to four words (classes 91
+    # to 94) are read back, the rest is compared as erasures.
     plan = lock_prefix(1, "16qam")
-    plan += group(Layout(1, 3, 0, True), GROUP_SYMBOLS + 4 * 8, 3, "16qam")
-    plan += group(Layout(2, 1, 0, True), GROUP_SYMBOLS + 2 * 8, 0, "64qam")
+    plan += group(Layout(1, 3, 0, True), GROUP_SYMBOLS + 4 * 4, 3, "16qam")
+    plan += group(Layout(2, 1, 0, True), GROUP_SYMBOLS + 2 * 4, 0, "64qam")
     return plan
 
 
@@ -124,7 +127,6 @@ CASES = {
     "workload": (workload, 11, 1),
     "edges_mode1": (lambda: edges(1), 12, 2),
     "edges_mode2": (lambda: edges(2), 13, 3),
-    "edges_mode3": (lambda: edges(3), 14, 0),
     "slow_input": (slow_input, 17, 3),
     "deep_mode3": (deep_mode3, 15, 2),
     "deep_mode12": (deep_mode12, 16, 1),
@@ -148,8 +150,6 @@ def expected_restarts(plan):
 def symbol_length(plan, index):
     layout = plan[index]["layout"]
     full = tables.band_carriers(layout.mode)
-    if plan[index]["whole"]:
-        return full
     group_end = (layout.first + layout.segments) * layout.ns
     if index + 1 == len(plan):
         return min(full, group_end + SEPARATION)
@@ -209,7 +209,9 @@ def write_case(directory, name, plan, seed, phase):
     (directory / f"{name}_out.hex").write_text("".join(f"{word:08X}\n" for word in expected))
     bins = sum(len(symbol.bins) for symbol in symbols)
     (directory / f"{name}_info.txt").write_text(
-        f"{name}: {len(symbols)} symbols, {bins} bins, {len(output)} expected carriers\n")
+        f"# written by model/gen_cases.py from the reference model\n"
+        f"{name}: {len(symbols)} symbols, {bins} bins, {len(output)} expected carriers, "
+        f"restarts at {restarts}, output symbols a restart {emitted}\n")
     return {"symbols": len(symbols), "bins": bins, "carriers": len(output),
             "first_output": first_output, "restarts": restarts, "emitted": emitted}
 

@@ -165,8 +165,8 @@ def test_restarts_and_band_edges():
     receiver.run_symbols(symbols)
     counts = compare(transmitter, receiver)
     restarts = sorted({entry[4] for entry in receiver.trace})
-    assert restarts == [0, 4, 13, 22, 31], restarts
-    assert counts["symbols"] == 2 + 3 * 2 and counts["wrong"] == 0 and counts["head_wrong"] == 0, counts
+    assert restarts == [0, 4, 12, 20, 28], restarts
+    assert counts["symbols"] == 4 and counts["wrong"] == 0 and counts["head_wrong"] == 0, counts
 
 
 def test_wrong_rotation_is_detected():

@@ -8,12 +8,12 @@ module bin_capture (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_en,
 
   // Bin FIFO read side
   output logic        rd_en,
   input  logic [25:0] rd_data,
   input  logic        rd_empty,
-  input  logic        rd_drop,
 
   // Configuration from regs
   input  logic [1:0]  cfg_mode,
@@ -57,10 +57,11 @@ module bin_capture (
   output logic [1:0]  dly_fir_set,
   output logic [8:0]  dly_last_pilot,
   output logic [1:0]  dly_mode,
+  output logic        dly_three,
   output logic        dly_interleave,
 
   // Events and budget check
-  output logic        evt_drop,
+  output logic        evt_symbol,
   output logic        evt_framing,
   output logic        evt_restart,
   output logic        dr3_read_first,
@@ -148,14 +149,29 @@ module bin_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_word  <= 26'd0;
     end else begin
       if (rd_en) begin
         head_valid <= 1'b1;
-        head_word  <= rd_data;
       end else if (head_take) begin
         head_valid <= 1'b0;
       end
+    end
+  end
+
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_word <= 26'd0;
+    end else begin
+      head_word <= rd_data;
     end
   end
 
@@ -212,12 +228,14 @@ module bin_capture (
   logic       restart_pending;
   logic [2:0] since_restart;
   logic [1:0] symbol_number;
+  logic       start_taken;
   logic       start_error;
   logic       abort;
   logic       config_changed;
   logic       framing_now;
 
-  assign start_error    = head_take & ~head_mismatch & head_start & symbol_active & ~group_done;
+  assign start_taken    = head_take & ~head_mismatch & head_start;
+  assign start_error    = start_taken & symbol_active & ~group_done;
   assign abort          = start_error & group_started;
   assign config_changed = symbol_seen & ((next_mode != in_mode) | (next_three != in_three) |
                                          (next_first != in_first) | (next_interleave != in_interleave));
@@ -226,11 +244,6 @@ module bin_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_mode         <= 2'd1;
-      in_three        <= 1'b0;
-      in_first        <= 6'd0;
-      in_interleave   <= 1'b0;
-      in_fir_set      <= 2'd0;
       symbol_active   <= 1'b0;
       symbol_seen     <= 1'b0;
       symbol_number   <= 2'd0;
@@ -244,24 +257,19 @@ module bin_capture (
       beyond_reported <= 1'b0;
       restart_pending <= 1'b1;
       since_restart   <= 3'd0;
+      evt_symbol      <= 1'b0;
       evt_framing     <= 1'b0;
       evt_restart     <= 1'b0;
-      evt_drop        <= 1'b0;
     end else begin
+      evt_symbol  <= start_taken;
       evt_framing <= framing_now;
       evt_restart <= 1'b0;
-      evt_drop    <= rd_drop;
 
       if (framing_now || lock_gain) begin
         restart_pending <= 1'b1;
       end
 
-      if (head_take && !head_mismatch && head_start) begin
-        in_mode         <= next_mode;
-        in_three        <= next_three;
-        in_first        <= next_first;
-        in_interleave   <= next_interleave;
-        in_fir_set      <= next_fir_set;
+      if (start_taken) begin
         symbol_active   <= 1'b1;
         symbol_seen     <= 1'b1;
         symbol_number   <= symbol_number + 2'd1;
@@ -309,6 +317,32 @@ module bin_capture (
     end
   end
 
+  // Input symbol configuration copy
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_taken),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_mode       <= 2'd1;
+      in_three      <= 1'b0;
+      in_first      <= 6'd0;
+      in_interleave <= 1'b0;
+      in_fir_set    <= 2'd0;
+    end else begin
+      in_mode       <= next_mode;
+      in_three      <= next_three;
+      in_first      <= next_first;
+      in_interleave <= next_interleave;
+      in_fir_set    <= next_fir_set;
+    end
+  end
+
   // ========================================================================
   // Group bins
   // ========================================================================
@@ -327,10 +361,29 @@ module bin_capture (
   logic [10:0] prbs_current;
   logic        g_prbs;
   logic        g_pilot_flag;
+  logic        group_take;
+  logic        group_clk;
+  logic        prbs_clk;
+
+  assign group_take = position_ok & head_in_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      g_valid   <= 1'b0;
+      g_valid <= 1'b0;
+    end else begin
+      g_valid <= group_take;
+    end
+  end
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_take),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
       g_segment <= 2'd0;
       g_index   <= 9'd0;
       g_mod12   <= 4'd0;
@@ -341,18 +394,15 @@ module bin_capture (
       g_sample  <= 24'd0;
       g_seed    <= 11'd0;
     end else begin
-      g_valid <= position_ok & head_in_group;
-      if (position_ok && head_in_group) begin
-        g_segment <= position_group_segment;
-        g_index   <= position_index;
-        g_mod12   <= position_mod12;
-        g_pilot   <= position_pilot;
-        g_first   <= position_group_first;
-        g_last    <= position_group_last;
-        g_symbol  <= head_start ? symbol_number + 2'd1 : symbol_number;
-        g_sample  <= head_word[23:0];
-        g_seed    <= seed_value;
-      end
+      g_segment <= position_group_segment;
+      g_index   <= position_index;
+      g_mod12   <= position_mod12;
+      g_pilot   <= position_pilot;
+      g_first   <= position_group_first;
+      g_last    <= position_group_last;
+      g_symbol  <= head_start ? symbol_number + 2'd1 : symbol_number;
+      g_sample  <= head_word[23:0];
+      g_seed    <= seed_value;
     end
   end
 
@@ -361,10 +411,17 @@ module bin_capture (
   assign g_prbs       = prbs_current[10];
   assign g_pilot_flag = (g_mod12 == 4'd0) | (g_mod12 == 4'd3) | (g_mod12 == 4'd6) | (g_mod12 == 4'd9);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_prbs_gate (
+    .clk         (clk),
+    .enable      (g_valid),
+    .test_enable (scan_en),
+    .gated_clk   (prbs_clk)
+  );
+
+  always_ff @(posedge prbs_clk or negedge rst_n) begin
     if (!rst_n) begin
       prbs_state <= 11'd0;
-    end else if (g_valid) begin
+    end else begin
       prbs_state <= {prbs_current[9:0], prbs_current[10] ^ prbs_current[8]};
     end
   end
@@ -375,7 +432,6 @@ module bin_capture (
 
   logic [23:0] even_sample;
   logic        even_pilot_flag;
-  logic [23:0] even_pilot_sample;
   logic        even_prbs;
   logic [1:0]  even_class;
   logic [7:0]  even_pilot;
@@ -400,6 +456,10 @@ module bin_capture (
   logic [1:0]  g_class;
   logic [1:0]  pilot_class;
   logic [7:0]  pilot_number;
+  logic        even_take;
+  logic        odd_take;
+  logic        even_clk;
+  logic        pair_clk;
 
   always_comb begin
     case (g_mod12)
@@ -422,16 +482,53 @@ module bin_capture (
     endcase
   end
 
+  assign even_take = g_valid & ~g_index[0];
+  assign odd_take  = g_valid & g_index[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      even_sample       <= 24'd0;
-      even_pilot_flag   <= 1'b0;
-      even_pilot_sample <= 24'd0;
-      even_prbs         <= 1'b0;
-      even_class        <= 2'd0;
-      even_pilot        <= 8'd0;
-      even_first        <= 1'b0;
-      pair_ready        <= 1'b0;
+      pair_ready <= 1'b0;
+    end else begin
+      pair_ready <= odd_take;
+    end
+  end
+
+  // Even position
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_take),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_sample     <= 24'd0;
+      even_pilot_flag <= 1'b0;
+      even_prbs       <= 1'b0;
+      even_class      <= 2'd0;
+      even_pilot      <= 8'd0;
+      even_first      <= 1'b0;
+    end else begin
+      even_sample     <= g_sample;
+      even_pilot_flag <= g_pilot_flag;
+      even_prbs       <= g_prbs;
+      even_class      <= g_class;
+      even_pilot      <= g_pilot;
+      even_first      <= g_first;
+    end
+  end
+
+  // Completed pair
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (odd_take),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pair_word         <= 48'd0;
       pair_segment      <= 2'd0;
       pair_symbol       <= 2'd0;
@@ -447,33 +544,20 @@ module bin_capture (
       pair_sp           <= 1'b0;
       pair_history_addr <= 10'd0;
     end else begin
-      pair_ready <= 1'b0;
-      if (g_valid && !g_index[0]) begin
-        even_sample       <= g_sample;
-        even_pilot_flag   <= g_pilot_flag;
-        even_pilot_sample <= g_sample;
-        even_prbs         <= g_prbs;
-        even_class        <= g_class;
-        even_pilot        <= g_pilot;
-        even_first        <= g_first;
-      end
-      if (g_valid && g_index[0]) begin
-        pair_ready        <= 1'b1;
-        pair_word         <= {even_sample, g_sample};
-        pair_segment      <= g_segment;
-        pair_symbol       <= g_symbol;
-        pair_addr         <= slot_base + {2'd0, g_index[8:1]};
-        pair_index        <= even_first ? 10'd0 : pair_count;
-        pair_count        <= (even_first ? 10'd0 : pair_count) + 10'd1;
-        pair_last         <= g_last;
-        pair_pilot_flag   <= g_pilot_flag | even_pilot_flag;
-        pair_pilot_sample <= g_pilot_flag ? g_sample : even_pilot_sample;
-        pair_prbs         <= g_pilot_flag ? g_prbs : even_prbs;
-        pair_class        <= pilot_class;
-        pair_first        <= even_first;
-        pair_sp           <= (pilot_class == g_symbol + phase_offset);
-        pair_history_addr <= 10'd864 + {2'd0, pilot_number};
-      end
+      pair_word         <= {even_sample, g_sample};
+      pair_segment      <= g_segment;
+      pair_symbol       <= g_symbol;
+      pair_addr         <= slot_base + {2'd0, g_index[8:1]};
+      pair_index        <= even_first ? 10'd0 : pair_count;
+      pair_count        <= (even_first ? 10'd0 : pair_count) + 10'd1;
+      pair_last         <= g_last;
+      pair_pilot_flag   <= g_pilot_flag | even_pilot_flag;
+      pair_pilot_sample <= g_pilot_flag ? g_sample : even_sample;
+      pair_prbs         <= g_pilot_flag ? g_prbs : even_prbs;
+      pair_class        <= pilot_class;
+      pair_first        <= even_first;
+      pair_sp           <= (pilot_class == g_symbol + phase_offset);
+      pair_history_addr <= 10'd864 + {2'd0, pilot_number};
     end
   end
 
@@ -563,45 +647,23 @@ module bin_capture (
   logic        f2_pilot_flag;
   logic        f2_sp;
   logic [9:0]  f2_history_addr;
+  logic [23:0] f2_pilot_sample;
+  logic        f2_prbs;
+  logic [1:0]  f2_class;
+  logic [1:0]  f2_symbol;
+  logic        f2_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase              <= 8'd0;
-      tail_active        <= 1'b0;
-      tail_left          <= 5'd0;
-      delayed_active     <= 1'b0;
-      d_mode             <= 2'd1;
-      d_three            <= 1'b0;
-      d_first            <= 6'd0;
-      d_slot             <= 2'd0;
-      d_phase            <= 2'd0;
-      d_head_enable      <= 1'b0;
-      d_emit_enable      <= 1'b0;
-      dly_fir_set        <= 2'd0;
-      dly_interleave     <= 1'b0;
-      d_group_segment    <= 2'd0;
-      d_pair             <= 8'd0;
-      d_pair_mod6        <= 3'd0;
-      f1_input           <= 1'b0;
-      f1_delayed         <= 1'b0;
-      f1_delayed_addr    <= 10'd0;
-      f1_delayed_segment <= 2'd0;
-      f1_delayed_first   <= 1'b0;
-      f1_delayed_last    <= 1'b0;
-      f1_delayed_pair    <= 8'd0;
-      f1_delayed_mod6    <= 3'd0;
-      f2_input           <= 1'b0;
-      f2_delayed         <= 1'b0;
-      f2_delayed_segment <= 2'd0;
-      f2_delayed_first   <= 1'b0;
-      f2_delayed_last    <= 1'b0;
-      f2_word            <= 48'd0;
-      f2_segment         <= 2'd0;
-      f2_addr            <= 10'd0;
-      f2_last            <= 1'b0;
-      f2_pilot_flag      <= 1'b0;
-      f2_sp              <= 1'b0;
-      f2_history_addr    <= 10'd0;
+      phase           <= 8'd0;
+      tail_active     <= 1'b0;
+      tail_left       <= 5'd0;
+      delayed_active  <= 1'b0;
+      d_group_segment <= 2'd0;
+      d_pair          <= 8'd0;
+      d_pair_mod6     <= 3'd0;
+      f1_input        <= 1'b0;
+      f1_delayed      <= 1'b0;
     end else begin
       phase <= {phase[6:0], frame_go};
 
@@ -616,17 +678,7 @@ module bin_capture (
         end
       end
 
-      // Delayed configuration copy, taken as the delayed symbol starts
       if (delayed_start) begin
-        d_mode         <= in_mode;
-        d_three        <= in_three;
-        d_first        <= in_first;
-        d_slot         <= pair_symbol + 2'd1;
-        d_phase        <= pair_symbol + phase_offset + 2'd1;
-        d_head_enable  <= (since_restart >= 3'd6);
-        d_emit_enable  <= (since_restart == 3'd7);
-        dly_fir_set    <= in_fir_set;
-        dly_interleave <= in_interleave;
         delayed_active <= 1'b1;
       end
 
@@ -635,12 +687,6 @@ module bin_capture (
         f1_input   <= pair_ready;
         f1_delayed <= delayed_frame;
         if (delayed_frame) begin
-          f1_delayed_addr    <= d_slot_base + {2'd0, d_pair};
-          f1_delayed_segment <= d_group_segment;
-          f1_delayed_first   <= (d_group_segment == 2'd0) & (d_pair == 8'd0);
-          f1_delayed_last    <= (d_group_segment == d_segment_last) & (d_pair == d_pair_last);
-          f1_delayed_pair    <= d_pair;
-          f1_delayed_mod6    <= d_pair_mod6;
           if (d_group_segment == d_segment_last && d_pair == d_pair_last) begin
             delayed_active  <= 1'b0;
             d_group_segment <= 2'd0;
@@ -657,21 +703,6 @@ module bin_capture (
         end
       end
 
-      if (phase[2]) begin
-        f2_input           <= f1_input;
-        f2_delayed         <= f1_delayed;
-        f2_delayed_segment <= f1_delayed_segment;
-        f2_delayed_first   <= f1_delayed_first;
-        f2_delayed_last    <= f1_delayed_last;
-        f2_word            <= pair_word;
-        f2_segment         <= pair_segment;
-        f2_addr            <= pair_addr;
-        f2_last            <= pair_last;
-        f2_pilot_flag      <= pair_pilot_flag;
-        f2_sp              <= pair_sp;
-        f2_history_addr    <= pair_history_addr;
-      end
-
       // A din_start inside the group abandons the input group and the delayed symbol
       if (abort) begin
         tail_active     <= 1'b0;
@@ -683,72 +714,191 @@ module bin_capture (
     end
   end
 
+  // Delayed configuration copy, taken as the delayed symbol starts
+  logic delayed_config_clk;
+
+  clock_gate u_delayed_config_gate (
+    .clk         (clk),
+    .enable      (delayed_start),
+    .test_enable (scan_en),
+    .gated_clk   (delayed_config_clk)
+  );
+
+  always_ff @(posedge delayed_config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_mode         <= 2'd1;
+      d_three        <= 1'b0;
+      d_first        <= 6'd0;
+      d_slot         <= 2'd0;
+      d_phase        <= 2'd0;
+      d_head_enable  <= 1'b0;
+      d_emit_enable  <= 1'b0;
+      dly_fir_set    <= 2'd0;
+      dly_interleave <= 1'b0;
+    end else begin
+      d_mode         <= in_mode;
+      d_three        <= in_three;
+      d_first        <= in_first;
+      d_slot         <= pair_symbol + 2'd1;
+      d_phase        <= pair_symbol + phase_offset + 2'd1;
+      d_head_enable  <= (since_restart >= 3'd6);
+      d_emit_enable  <= (since_restart == 3'd7);
+      dly_fir_set    <= in_fir_set;
+      dly_interleave <= in_interleave;
+    end
+  end
+
+  // Delayed read address of the frame
+  logic delayed_frame_clk;
+
+  clock_gate u_delayed_frame_gate (
+    .clk         (clk),
+    .enable      (delayed_frame),
+    .test_enable (scan_en),
+    .gated_clk   (delayed_frame_clk)
+  );
+
+  always_ff @(posedge delayed_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_delayed_addr    <= 10'd0;
+      f1_delayed_segment <= 2'd0;
+      f1_delayed_first   <= 1'b0;
+      f1_delayed_last    <= 1'b0;
+      f1_delayed_pair    <= 8'd0;
+      f1_delayed_mod6    <= 3'd0;
+    end else begin
+      f1_delayed_addr    <= d_slot_base + {2'd0, d_pair};
+      f1_delayed_segment <= d_group_segment;
+      f1_delayed_first   <= (d_group_segment == 2'd0) & (d_pair == 8'd0);
+      f1_delayed_last    <= (d_group_segment == d_segment_last) & (d_pair == d_pair_last);
+      f1_delayed_pair    <= d_pair;
+      f1_delayed_mod6    <= d_pair_mod6;
+    end
+  end
+
+  // Stage 2 and the pilot path hand-off, loaded in G0+3
+  logic stage2_clk;
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (phase[2]),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f2_input           <= 1'b0;
+      f2_delayed         <= 1'b0;
+      f2_delayed_segment <= 2'd0;
+      f2_delayed_first   <= 1'b0;
+      f2_delayed_last    <= 1'b0;
+      f2_word            <= 48'd0;
+      f2_segment         <= 2'd0;
+      f2_addr            <= 10'd0;
+      f2_last            <= 1'b0;
+      f2_pilot_flag      <= 1'b0;
+      f2_sp              <= 1'b0;
+      f2_history_addr    <= 10'd0;
+      f2_pilot_sample    <= 24'd0;
+      f2_prbs            <= 1'b0;
+      f2_class           <= 2'd0;
+      f2_symbol          <= 2'd0;
+      f2_first           <= 1'b0;
+    end else begin
+      f2_input           <= f1_input;
+      f2_delayed         <= f1_delayed;
+      f2_delayed_segment <= f1_delayed_segment;
+      f2_delayed_first   <= f1_delayed_first;
+      f2_delayed_last    <= f1_delayed_last;
+      f2_word            <= pair_word;
+      f2_segment         <= pair_segment;
+      f2_addr            <= pair_addr;
+      f2_last            <= pair_last;
+      f2_pilot_flag      <= pair_pilot_flag;
+      f2_sp              <= pair_sp;
+      f2_history_addr    <= pair_history_addr;
+      f2_pilot_sample    <= pair_pilot_sample;
+      f2_prbs            <= pair_prbs;
+      f2_class           <= pair_class;
+      f2_symbol          <= pair_symbol;
+      f2_first           <= pair_first;
+    end
+  end
+
   // ========================================================================
   // Bank accesses, one cycle ahead of the pin registers
   // ========================================================================
+
+  logic access_input_history;
+  logic access_delayed;
+  logic access_input;
+  logic access_history_write;
+  logic access_clk;
+  logic access_data_clk;
+
+  assign access_input_history = phase[1] & f1_input & pair_pilot_flag;
+  assign access_delayed       = phase[2] & f1_delayed;
+  assign access_input         = phase[3] & f2_input;
+  assign access_history_write = phase[4] & f2_input & f2_pilot_flag & f2_sp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_read    <= 1'b0;
       acc_write   <= 1'b0;
       acc_history <= 1'b0;
+    end else begin
+      acc_read    <= access_input_history | access_delayed;
+      acc_write   <= access_input | access_history_write;
+      acc_history <= access_history_write;
+    end
+  end
+
+  // Access address and data
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_input_history | access_delayed | access_input | access_history_write),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
       acc_segment <= 2'd0;
       acc_addr    <= 10'd0;
-      acc_data    <= 48'd0;
+    end else if (access_history_write) begin
+      acc_segment <= f2_segment;
+      acc_addr    <= f2_history_addr;
+    end else if (access_input) begin
+      acc_segment <= f2_segment;
+      acc_addr    <= f2_addr;
+    end else if (access_delayed) begin
+      acc_segment <= f1_delayed_segment;
+      acc_addr    <= f1_delayed_addr;
     end else begin
-      acc_read    <= 1'b0;
-      acc_write   <= 1'b0;
-      acc_history <= 1'b0;
-      if (phase[1] && f1_input && pair_pilot_flag) begin
-        acc_read    <= 1'b1;
-        acc_segment <= pair_segment;
-        acc_addr    <= pair_history_addr;
-      end
-      if (phase[2] && f1_delayed) begin
-        acc_read    <= 1'b1;
-        acc_segment <= f1_delayed_segment;
-        acc_addr    <= f1_delayed_addr;
-      end
-      if (phase[3] && f2_input) begin
-        acc_write   <= 1'b1;
-        acc_segment <= f2_segment;
-        acc_addr    <= f2_addr;
-        acc_data    <= f2_word;
-      end
-      if (phase[4] && f2_input && f2_pilot_flag && f2_sp) begin
-        acc_write   <= 1'b1;
-        acc_history <= 1'b1;
-        acc_segment <= f2_segment;
-        acc_addr    <= f2_history_addr;
-      end
+      acc_segment <= pair_segment;
+      acc_addr    <= pair_history_addr;
+    end
+  end
+
+  clock_gate u_access_data_gate (
+    .clk         (clk),
+    .enable      (access_input),
+    .test_enable (scan_en),
+    .gated_clk   (access_data_clk)
+  );
+
+  always_ff @(posedge access_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_data <= 48'd0;
+    end else begin
+      acc_data <= f2_word;
     end
   end
 
   // ========================================================================
   // Pilot path hand-off, in G0+4
   // ========================================================================
-
-  logic [23:0] f2_pilot_sample;
-  logic        f2_prbs;
-  logic [1:0]  f2_class;
-  logic [1:0]  f2_symbol;
-  logic        f2_first;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      f2_pilot_sample <= 24'd0;
-      f2_prbs         <= 1'b0;
-      f2_class        <= 2'd0;
-      f2_symbol       <= 2'd0;
-      f2_first        <= 1'b0;
-    end else if (phase[2]) begin
-      f2_pilot_sample <= pair_pilot_sample;
-      f2_prbs         <= pair_prbs;
-      f2_class        <= pair_class;
-      f2_symbol       <= pair_symbol;
-      f2_first        <= pair_first;
-    end
-  end
 
   assign pl_go        = phase[3] & f2_input & f2_pilot_flag;
   assign pl_group_end = phase[3] & f2_input & f2_last;
@@ -764,48 +914,63 @@ module bin_capture (
   // Delayed positions: tokens, class and carriers
   // ========================================================================
 
-  logic       map_valid;
-  logic [1:0] map_segment;
-  logic [8:0] map_index;
-  logic [3:0] map_mod12;
-  logic       map_first;
-  logic       map_last;
-  logic       class_valid;
-  logic       class_emit_data;
-  logic       map_car_valid;
+  logic        map_valid;
+  logic [1:0]  map_segment;
+  logic [8:0]  map_index;
+  logic [3:0]  map_mod12;
+  logic        map_first;
+  logic        map_last;
+  logic        class_valid;
+  logic        class_emit_data;
+  logic        map_car_valid;
   logic [15:0] map_car_tag;
+  logic        map_load;
+  logic        map_clk;
 
   // First position at G0+1, second at G0+3
+  assign map_load = (frame_go & delayed_frame) | (phase[1] & f1_delayed);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      map_valid   <= 1'b0;
+      map_valid <= 1'b0;
+    end else begin
+      map_valid <= map_load;
+    end
+  end
+
+  clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (map_load),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
       map_segment <= 2'd0;
       map_index   <= 9'd0;
       map_mod12   <= 4'd0;
       map_first   <= 1'b0;
       map_last    <= 1'b0;
+    end else if (phase[1]) begin
+      map_segment <= f1_delayed_segment;
+      map_index   <= {f1_delayed_pair, 1'b1};
+      map_mod12   <= {f1_delayed_mod6, 1'b1};
+      map_first   <= 1'b0;
+      map_last    <= f1_delayed_last;
     end else begin
-      map_valid <= (frame_go & delayed_frame) | (phase[1] & f1_delayed);
-      if (frame_go) begin
-        map_segment <= d_group_segment;
-        map_index   <= {d_pair, 1'b0};
-        map_mod12   <= {d_pair_mod6, 1'b0};
-        map_first   <= (d_group_segment == 2'd0) & (d_pair == 8'd0);
-        map_last    <= 1'b0;
-      end
-      if (phase[1]) begin
-        map_segment <= f1_delayed_segment;
-        map_index   <= {f1_delayed_pair, 1'b1};
-        map_mod12   <= {f1_delayed_mod6, 1'b1};
-        map_first   <= 1'b0;
-        map_last    <= f1_delayed_last;
-      end
+      map_segment <= d_group_segment;
+      map_index   <= {d_pair, 1'b0};
+      map_mod12   <= {d_pair_mod6, 1'b0};
+      map_first   <= (d_group_segment == 2'd0) & (d_pair == 8'd0);
+      map_last    <= 1'b0;
     end
   end
 
   carrier_mapper u_carrier_mapper (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .mode              (d_mode),
     .three             (d_three),
     .first_segment     (d_first),
@@ -886,6 +1051,7 @@ module bin_capture (
     endcase
   end
 
-  assign dly_mode = d_mode;
+  assign dly_mode  = d_mode;
+  assign dly_three = d_three;
 
 endmodule

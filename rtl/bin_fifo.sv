@@ -9,6 +9,7 @@ module bin_fifo (
   input  logic        din_rst_n,
   input  logic        bin_write,
   input  logic [25:0] bin_word,
+  input  logic        scan_en,
 
   // Read side, clk
   input  logic        clk,
@@ -61,10 +62,23 @@ module bin_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept) begin
-      storage[wr_bin[2:0]] <= bin_word;
+  // One gate a word, so a write clocks only its own word
+  for (genvar k = 0; k < 8; k++) begin : g_storage
+    logic        word_clk;
+    logic [25:0] word;
+
+    clock_gate u_word_gate (
+      .clk         (wr_clk),
+      .enable      (wr_accept & (wr_bin[2:0] == 3'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= bin_word;
     end
+
+    assign storage[k] = word;
   end
 
   // Drop count, Gray coded for the crossing

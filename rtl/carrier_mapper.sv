@@ -5,6 +5,7 @@
 module carrier_mapper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Delayed symbol configuration
   input  logic [1:0]  mode,
@@ -105,28 +106,40 @@ module carrier_mapper (
   logic [8:0] s2_rank;
   logic [5:0] s2_head;
   logic [1:0] s2_group_segment;
+  logic       s2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= is_data | is_special;
+    end
+  end
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       data_count       <= 9'd0;
       head_count       <= 6'd0;
-      s2_valid         <= 1'b0;
       s2_data          <= 1'b0;
       s2_last          <= 1'b0;
       s2_rank          <= 9'd0;
       s2_head          <= 6'd0;
       s2_group_segment <= 2'd0;
     end else begin
-      s2_valid <= is_data | is_special;
-      if (s1_valid) begin
-        data_count       <= data_index + {8'd0, is_data};
-        head_count       <= head_index + {5'd0, is_special};
-        s2_data          <= is_data;
-        s2_last          <= s1_last;
-        s2_rank          <= data_index;
-        s2_head          <= head_index;
-        s2_group_segment <= s1_group_segment;
-      end
+      data_count       <= data_index + {8'd0, is_data};
+      head_count       <= head_index + {5'd0, is_special};
+      s2_data          <= is_data;
+      s2_last          <= s1_last;
+      s2_rank          <= data_index;
+      s2_head          <= head_index;
+      s2_group_segment <= s1_group_segment;
     end
   end
 
@@ -148,24 +161,36 @@ module carrier_mapper (
   logic [8:0] s3_value;
   logic [5:0] s3_head;
   logic [1:0] s3_group_segment;
+  logic       s3_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_valid         <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s3_data          <= 1'b0;
       s3_last          <= 1'b0;
       s3_value         <= 9'd0;
       s3_head          <= 6'd0;
       s3_group_segment <= 2'd0;
     end else begin
-      s3_valid <= s2_valid;
-      if (s2_valid) begin
-        s3_data          <= s2_data;
-        s3_last          <= s2_last;
-        s3_value         <= random_value;
-        s3_head          <= s2_head;
-        s3_group_segment <= s2_group_segment;
-      end
+      s3_data          <= s2_data;
+      s3_last          <= s2_last;
+      s3_value         <= random_value;
+      s3_head          <= s2_head;
+      s3_group_segment <= s2_group_segment;
     end
   end
 
@@ -197,24 +222,36 @@ module carrier_mapper (
   logic [8:0] s4_rotated;
   logic [5:0] s4_head;
   logic [1:0] s4_group_segment;
+  logic       s4_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s4_valid         <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s4_data          <= 1'b0;
       s4_last          <= 1'b0;
       s4_rotated       <= 9'd0;
       s4_head          <= 6'd0;
       s4_group_segment <= 2'd0;
     end else begin
-      s4_valid <= s3_valid;
-      if (s3_valid) begin
-        s4_data          <= s3_data;
-        s4_last          <= s3_last;
-        s4_rotated       <= rotated[9] ? rotated_wrapped : rotated[8:0];
-        s4_head          <= s3_head;
-        s4_group_segment <= s3_group_segment;
-      end
+      s4_data          <= s3_data;
+      s4_last          <= s3_last;
+      s4_rotated       <= rotated[9] ? rotated_wrapped : rotated[8:0];
+      s4_head          <= s3_head;
+      s4_group_segment <= s3_group_segment;
     end
   end
 
@@ -236,10 +273,25 @@ module carrier_mapper (
   logic [6:0] s5_third;
   logic [5:0] s5_head;
   logic [1:0] s5_group_segment;
+  logic       s5_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s5_valid         <= 1'b0;
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s5_data          <= 1'b0;
       s5_last          <= 1'b0;
       s5_rotated       <= 9'd0;
@@ -247,15 +299,12 @@ module carrier_mapper (
       s5_head          <= 6'd0;
       s5_group_segment <= 2'd0;
     end else begin
-      s5_valid <= s4_valid;
-      if (s4_valid) begin
-        s5_data          <= s4_data;
-        s5_last          <= s4_last;
-        s5_rotated       <= s4_rotated;
-        s5_third         <= third_product[15:9];
-        s5_head          <= s4_head;
-        s5_group_segment <= s4_group_segment;
-      end
+      s5_data          <= s4_data;
+      s5_last          <= s4_last;
+      s5_rotated       <= s4_rotated;
+      s5_third         <= third_product[15:9];
+      s5_head          <= s4_head;
+      s5_group_segment <= s4_group_segment;
     end
   end
 
@@ -281,22 +330,35 @@ module carrier_mapper (
   assign origin_index      = three ? segment_offset + {2'd0, s5_third} : s5_rotated;
   assign origin_segment    = three ? s5_rotated[1:0] - third_times_three : 2'd0;
 
+  logic tag_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       car_valid <= 1'b0;
-      car_tag   <= 16'd0;
     end else begin
       car_valid <= s5_valid;
-      if (s5_valid) begin
-        car_tag[15] <= s5_last;
-        car_tag[14] <= s5_last & head_enable;
-        car_tag[13] <= s5_data & emit_enable;
-        car_tag[12] <= ~s5_data;
-        if (s5_data) begin
-          car_tag[11:0] <= {origin_segment, 1'b0, origin_index};
-        end else begin
-          car_tag[11:0] <= {6'd0, s5_head};
-        end
+    end
+  end
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (s5_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      car_tag <= 16'd0;
+    end else begin
+      car_tag[15] <= s5_last;
+      car_tag[14] <= s5_last & head_enable;
+      car_tag[13] <= s5_data & emit_enable;
+      car_tag[12] <= ~s5_data;
+      if (s5_data) begin
+        car_tag[11:0] <= {origin_segment, 1'b0, origin_index};
+      end else begin
+        car_tag[11:0] <= {6'd0, s5_head};
       end
     end
   end

@@ -187,6 +187,7 @@ module jibe_dem (
     .din_rst_n (din_rst_n),
     .bin_write (bin_write),
     .bin_word  (bin_word),
+    .scan_en   (scan_en_core),
     .clk       (clk_core),
     .rst_n     (datapath_rst_n),
     .sys_rst_n (clk_rst_n),
@@ -243,23 +244,22 @@ module jibe_dem (
   logic [1:0]  dly_fir_set;
   logic [8:0]  dly_last_pilot;
   logic [1:0]  dly_mode;
+  logic        dly_three;
   logic        dly_interleave;
 
+  logic        evt_symbol;
   logic        evt_framing;
   logic        evt_restart;
   logic        dr3_read_first;
   logic        dr3_read_second;
 
-  // Drops are counted from the FIFO's own pulse, which runs on rst_n alone,
-  // because bin_capture is held in reset for the whole soft reset.
-  /* verilator lint_off PINCONNECTEMPTY */
   bin_capture u_bin_capture (
     .clk             (clk_core),
     .rst_n           (datapath_rst_n),
+    .scan_en         (scan_en_core),
     .rd_en           (rd_en),
     .rd_data         (rd_data),
     .rd_empty        (rd_empty),
-    .rd_drop         (rd_drop),
     .cfg_mode        (cfg_mode),
     .cfg_three       (cfg_three),
     .cfg_first_seg   (cfg_first_seg),
@@ -295,18 +295,19 @@ module jibe_dem (
     .dly_fir_set     (dly_fir_set),
     .dly_last_pilot  (dly_last_pilot),
     .dly_mode        (dly_mode),
+    .dly_three       (dly_three),
     .dly_interleave  (dly_interleave),
-    .evt_drop        (),
+    .evt_symbol      (evt_symbol),
     .evt_framing     (evt_framing),
     .evt_restart     (evt_restart),
     .dr3_read_first  (dr3_read_first),
     .dr3_read_second (dr3_read_second)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   pilot_path u_pilot_path (
     .clk          (clk_core),
     .rst_n        (datapath_rst_n),
+    .scan_en      (scan_en_core),
     .pl_go        (pl_go),
     .pl_first     (pl_first),
     .pl_group_end (pl_group_end),
@@ -344,6 +345,7 @@ module jibe_dem (
   symbol_bank #(.SEGMENT (2'd0)) u_symbol_bank0 (
     .clk         (clk_core),
     .rst_n       (datapath_rst_n),
+    .scan_en     (scan_en_core),
     .acc_read    (acc_read),
     .acc_write   (acc_write),
     .acc_history (acc_history),
@@ -364,6 +366,7 @@ module jibe_dem (
   symbol_bank #(.SEGMENT (2'd1)) u_symbol_bank1 (
     .clk         (clk_core),
     .rst_n       (datapath_rst_n),
+    .scan_en     (scan_en_core),
     .acc_read    (acc_read),
     .acc_write   (acc_write),
     .acc_history (acc_history),
@@ -384,6 +387,7 @@ module jibe_dem (
   symbol_bank #(.SEGMENT (2'd2)) u_symbol_bank2 (
     .clk         (clk_core),
     .rst_n       (datapath_rst_n),
+    .scan_en     (scan_en_core),
     .acc_read    (acc_read),
     .acc_write   (acc_write),
     .acc_history (acc_history),
@@ -829,17 +833,6 @@ module jibe_dem (
   logic [15:0] of_data;
   logic        of_start;
   logic        of_take;
-  logic        dly_three;
-
-  // Delayed group size
-  // G = 3 when P/3 - 1 reaches Ns/3 of the delayed symbol's mode.
-  always_comb begin
-    case (dly_mode)
-      2'd3:    dly_three = (dly_last_pilot >= 9'd144);
-      2'd2:    dly_three = (dly_last_pilot >= 9'd72);
-      default: dly_three = (dly_last_pilot >= 9'd36);
-    endcase
-  end
 
   out_formatter u_out_formatter (
     .clk       (clk_core),
@@ -884,10 +877,6 @@ module jibe_dem (
   logic       write_toggle;
   logic [6:0] write_address;
   logic [7:0] write_data;
-  logic       evt_symbol;
-
-  // Input symbols, counted as start bins leave the FIFO
-  assign evt_symbol = rd_en & ~rd_empty & rd_data[25] & ~rd_data[24];
 
   spi_slave u_spi_slave (
     .spi_sck          (spi_sck_muxed),
@@ -924,6 +913,7 @@ module jibe_dem (
     .soft_reset       (soft_reset),
     .lock             (lock_state),
     .carrier_sent     (of_take),
+    // Drops come from the FIFO, which counts them through a soft reset
     .evt_drop         (rd_drop),
     .evt_framing      (evt_framing),
     .evt_restart      (evt_restart),

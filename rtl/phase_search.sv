@@ -5,6 +5,7 @@
 module phase_search (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        pilot_valid,
   input  logic        pilot_first,
@@ -32,20 +33,32 @@ module phase_search (
   assign magnitude_q = pilot_q[11] ? 12'd0 - pilot_q : pilot_q;
   assign magnitude   = {1'b0, magnitude_i} + {1'b0, magnitude_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        energy[c] <= 20'd0;
-      end
-    end else if (pilot_valid) begin
-      for (int c = 0; c < 4; c++) begin
-        if (pilot_class == c[1:0]) begin
-          energy[c] <= (pilot_first ? 20'd0 : energy[c]) + {7'd0, magnitude};
-        end else if (pilot_first) begin
-          energy[c] <= 20'd0;
-        end
+  // Each accumulator adds its own class and clears at the group's first pilot
+  for (genvar c = 0; c < 4; c++) begin : g_energy
+    logic        own_class;
+    logic        energy_clk;
+    logic [19:0] accumulator;
+
+    assign own_class = (pilot_class == 2'(c));
+
+    clock_gate u_energy_gate (
+      .clk         (clk),
+      .enable      (pilot_valid & (own_class | pilot_first)),
+      .test_enable (scan_en),
+      .gated_clk   (energy_clk)
+    );
+
+    always_ff @(posedge energy_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulator <= 20'd0;
+      end else if (own_class) begin
+        accumulator <= (pilot_first ? 20'd0 : accumulator) + {7'd0, magnitude};
+      end else begin
+        accumulator <= 20'd0;
       end
     end
+
+    assign energy[c] = accumulator;
   end
 
   // ------------------------------------------------------------------------
@@ -63,28 +76,40 @@ module phase_search (
   logic [1:0]  low_phase;
   logic [1:0]  high_phase;
   logic [1:0]  candidate;
+  logic        best_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      end_1      <= 1'b0;
-      end_2      <= 1'b0;
-      symbol_1   <= 2'd0;
-      symbol_2   <= 2'd0;
-      low_best   <= 20'd0;
-      high_best  <= 20'd0;
-      low_phase  <= 2'd0;
-      high_phase <= 2'd0;
+      end_1    <= 1'b0;
+      end_2    <= 1'b0;
+      symbol_1 <= 2'd0;
+      symbol_2 <= 2'd0;
     end else begin
       end_1    <= group_end;
       end_2    <= end_1;
       symbol_1 <= group_symbol;
       symbol_2 <= symbol_1;
-      if (end_1) begin
-        low_best   <= low_pick ? energy[1] : energy[0];
-        low_phase  <= {1'b0, low_pick};
-        high_best  <= high_pick ? energy[3] : energy[2];
-        high_phase <= {1'b1, high_pick};
-      end
+    end
+  end
+
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (end_1),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_best   <= 20'd0;
+      high_best  <= 20'd0;
+      low_phase  <= 2'd0;
+      high_phase <= 2'd0;
+    end else begin
+      low_best   <= low_pick ? energy[1] : energy[0];
+      low_phase  <= {1'b0, low_pick};
+      high_best  <= high_pick ? energy[3] : energy[2];
+      high_phase <= {1'b1, high_pick};
     end
   end
 

@@ -5,6 +5,7 @@
 module pilot_path (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Pilot position of an input pair, from bin_capture
   input  logic        pl_go,
@@ -49,6 +50,7 @@ module pilot_path (
   logic        go_2;
   logic        go_3;
   logic        go_4;
+  logic        observation_clk;
 
   // -2048 negates to 2047
   assign negated_i = (pl_i == 12'h800) ? 12'h7FF : 12'd0 - pl_i;
@@ -56,27 +58,38 @@ module pilot_path (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      obs_i     <= 12'd0;
-      obs_q     <= 12'd0;
-      delta     <= 2'd0;
-      first_1   <= 1'b0;
-      segment_1 <= 2'd0;
-      go_1      <= 1'b0;
-      go_2      <= 1'b0;
-      go_3      <= 1'b0;
-      go_4      <= 1'b0;
+      go_1 <= 1'b0;
+      go_2 <= 1'b0;
+      go_3 <= 1'b0;
+      go_4 <= 1'b0;
     end else begin
       go_1 <= pl_go;
       go_2 <= go_1;
       go_3 <= go_2;
       go_4 <= go_3;
-      if (pl_go) begin
-        obs_i     <= pl_prbs ? negated_i : pl_i;
-        obs_q     <= pl_prbs ? negated_q : pl_q;
-        delta     <= pl_symbol + phase_offset - pl_class;
-        first_1   <= pl_first;
-        segment_1 <= pl_segment;
-      end
+    end
+  end
+
+  clock_gate u_observation_gate (
+    .clk         (clk),
+    .enable      (pl_go),
+    .test_enable (scan_en),
+    .gated_clk   (observation_clk)
+  );
+
+  always_ff @(posedge observation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      obs_i     <= 12'd0;
+      obs_q     <= 12'd0;
+      delta     <= 2'd0;
+      first_1   <= 1'b0;
+      segment_1 <= 2'd0;
+    end else begin
+      obs_i     <= pl_prbs ? negated_i : pl_i;
+      obs_q     <= pl_prbs ? negated_q : pl_q;
+      delta     <= pl_symbol + phase_offset - pl_class;
+      first_1   <= pl_first;
+      segment_1 <= pl_segment;
     end
   end
 
@@ -91,6 +104,8 @@ module pilot_path (
   logic [11:0] h1_q;
   logic [11:0] h0_i;
   logic [11:0] h0_q;
+  logic        first_2;
+  logic        history_clk;
 
   always_comb begin
     case (segment_1)
@@ -100,17 +115,26 @@ module pilot_path (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (go_2),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
-      h1_i <= 12'd0;
-      h1_q <= 12'd0;
-      h0_i <= 12'd0;
-      h0_q <= 12'd0;
-    end else if (go_2) begin
-      h1_i <= bank_word[47:36];
-      h1_q <= bank_word[35:24];
-      h0_i <= bank_word[23:12];
-      h0_q <= bank_word[11:0];
+      h1_i    <= 12'd0;
+      h1_q    <= 12'd0;
+      h0_i    <= 12'd0;
+      h0_q    <= 12'd0;
+      first_2 <= 1'b0;
+    end else begin
+      h1_i    <= bank_word[47:36];
+      h1_q    <= bank_word[35:24];
+      h0_i    <= bank_word[23:12];
+      h0_q    <= bank_word[11:0];
+      first_2 <= first_1;
     end
   end
 
@@ -125,17 +149,28 @@ module pilot_path (
   logic [13:0] weight_b_q;
   logic [13:0] triple_h1_i;
   logic [13:0] triple_h1_q;
+  logic        first_3;
+  logic        weight_clk;
 
   assign triple_h1_i = {{2{h1_i[11]}}, h1_i} + {h1_i[11], h1_i, 1'b0};
   assign triple_h1_q = {{2{h1_q[11]}}, h1_q} + {h1_q[11], h1_q, 1'b0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (go_3),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_a_i <= 14'd0;
       weight_a_q <= 14'd0;
       weight_b_i <= 14'd0;
       weight_b_q <= 14'd0;
-    end else if (go_3) begin
+      first_3    <= 1'b0;
+    end else begin
+      first_3 <= first_2;
       case (delta)
         2'd0: begin
           weight_a_i <= triple_h1_i;
@@ -170,33 +205,35 @@ module pilot_path (
   logic [13:0] sum_i;
   logic [13:0] sum_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        first_2;
-  logic        first_3;
+  logic        estimate_clk;
 
   assign sum_i = weight_a_i + weight_b_i + 14'd2;
   assign sum_q = weight_a_q + weight_b_q + 14'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_2   <= 1'b0;
-      first_3   <= 1'b0;
       est_valid <= 1'b0;
+    end else begin
+      est_valid <= go_4;
+    end
+  end
+
+  clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (go_4),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
       est_first <= 1'b0;
       est_i     <= 12'd0;
       est_q     <= 12'd0;
     end else begin
-      if (go_2) begin
-        first_2 <= first_1;
-      end
-      if (go_3) begin
-        first_3 <= first_2;
-      end
-      est_valid <= go_4;
-      if (go_4) begin
-        est_first <= first_3;
-        est_i     <= sum_i[13:2];
-        est_q     <= sum_q[13:2];
-      end
+      est_first <= first_3;
+      est_i     <= sum_i[13:2];
+      est_q     <= sum_q[13:2];
     end
   end
 
@@ -207,6 +244,7 @@ module pilot_path (
   phase_search u_phase_search (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pilot_valid  (pl_go),
     .pilot_first  (pl_first),
     .pilot_class  (pl_class),

@@ -29,17 +29,6 @@ module dout_monitor (
   longint      starts         = 0;
   longint      cycle          = 0;
 
-  real         period_ns      = 11.764;
-  real         last_edge_ns   = 0.0;
-  bit          edge_seen      = 1'b0;
-  bit          reset_seen     = 1'b0;
-  longint      release_cycle  = 0;
-
-  logic [7:0]  high_byte      = 8'h00;
-  logic        high_valid     = 1'b0;
-  logic        high_start     = 1'b0;
-  bit          high_taken     = 1'b0;
-
   task automatic report(input string text);
     errors++;
     if (errors <= 20)
@@ -123,30 +112,59 @@ module dout_monitor (
   // ------------------------------------------------------------------------
   // DDR sampling
   // ------------------------------------------------------------------------
-  always @(posedge dout_clk) begin
-    high_byte  = dout_data;
-    high_valid = dout_valid;
-    high_start = dout_start;
-    high_taken = rst_n;
-  end
+  // The bus is sampled just before each rising clk edge. dout_clk has then
+  // made its one edge of the cycle, and the byte and flags launched at the
+  // previous rising edge are the ones held across it. A process woken by
+  // dout_clk itself would cost the simulator one more evaluation round at
+  // every clk edge.
+  logic        level          = 1'b0;
+  logic        sampled_rst_n  = 1'b0;
+  bit          edge_seen      = 1'b0;
+  bit          reset_seen     = 1'b0;
+  longint      release_cycle  = 0;
 
-  always @(negedge dout_clk) begin
-    if (high_taken && rst_n) begin
-      if (dout_valid !== high_valid || dout_start !== high_start)
-        report($sformatf("flags differ between halves: valid %b/%b start %b/%b",
-                         high_valid, dout_valid, high_start, dout_start));
-      else if (dout_start === 1'b1 && dout_valid !== 1'b1)
-        report("dout_start without dout_valid");
-      else if (dout_valid === 1'b1)
-        carrier({high_byte, dout_data}, dout_start);
-      else if (dout_valid !== 1'b0)
-        report("dout_valid unknown");
+  logic [7:0]  high_byte      = 8'h00;
+  logic        high_valid     = 1'b0;
+  logic        high_start     = 1'b0;
+  bit          high_taken     = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && !sampled_rst_n)
+      release_cycle = cycle;
+    sampled_rst_n = rst_n;
+    if (!rst_n) begin
+      edge_seen  = 1'b0;
+      high_taken = 1'b0;
+    end else if (dout_clk === level) begin
+      if (edge_seen)
+        report("dout_clk made no edge in a clk cycle, its period is not two clk periods");
+      else if (reset_seen && cycle - release_cycle > 8)
+        report("dout_clk does not start after the release of rst_n");
+    end else begin
+      edge_seen = 1'b1;
+      if (dout_clk === 1'b1) begin
+        high_byte  = dout_data;
+        high_valid = dout_valid;
+        high_start = dout_start;
+        high_taken = 1'b1;
+      end else if (high_taken) begin
+        if (dout_valid !== high_valid || dout_start !== high_start)
+          report($sformatf("flags differ between halves: valid %b/%b start %b/%b",
+                           high_valid, dout_valid, high_start, dout_start));
+        else if (dout_start === 1'b1 && dout_valid !== 1'b1)
+          report("dout_start without dout_valid");
+        else if (dout_valid === 1'b1)
+          carrier({high_byte, dout_data}, dout_start);
+        else if (dout_valid !== 1'b0)
+          report("dout_valid unknown");
+        high_taken = 1'b0;
+      end
     end
-    high_taken = 1'b0;
+    level = dout_clk;
   end
 
   // ------------------------------------------------------------------------
-  // Reset behaviour and dout_clk continuity
+  // Reset behaviour
   // ------------------------------------------------------------------------
   always @(negedge rst_n) begin
     reset_seen = 1'b1;
@@ -158,33 +176,5 @@ module dout_monitor (
   always @(posedge dout_valid)
     if (reset_seen && !rst_n)
       report("dout_valid rises in reset");
-
-  always @(posedge rst_n) begin
-    edge_seen     = 1'b0;
-    release_cycle = cycle;
-  end
-
-  always @(dout_clk) begin
-    if (reset_seen && rst_n) begin
-      if (edge_seen && ($realtime - last_edge_ns > period_ns + 0.01 || $realtime - last_edge_ns < period_ns - 0.01))
-        report($sformatf("dout_clk half period %0.3f ns, not %0.3f ns", $realtime - last_edge_ns, period_ns));
-      edge_seen    = 1'b1;
-      last_edge_ns = $realtime;
-    end
-  end
-
-  // dout_clk starts within a few cycles of the release and never stops
-  // rst_n is taken one cycle late to avoid a race with its own release
-  logic rst_n_late = 1'b0;
-
-  always @(posedge clk) begin
-    if (reset_seen && rst_n && rst_n_late) begin
-      if (!edge_seen && cycle - release_cycle > 8)
-        report("dout_clk does not start after the release of rst_n");
-      if (edge_seen && $realtime - last_edge_ns > 2.5 * period_ns)
-        report("dout_clk stopped");
-    end
-    rst_n_late = rst_n;
-  end
 
 endmodule

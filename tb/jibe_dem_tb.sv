@@ -1106,7 +1106,9 @@ module jibe_dem_tb;
       expect_reg(ADDR_IRQ_MASK, 8'h00, $sformatf("frame aborted after %0d edges", edges));
     end
 
-    // Restart event from the first din_start
+    // Restart event from the first din_start. The event is raised at the
+    // first group bin, so the group is moved onto the start bin.
+    spi_write(ADDR_FIRST_SEG, 8'h00);
     u_din.push_bin(1'b1, 12'h001, 12'h002);
     u_din.wait_empty();
     u_din.wait_rises(2);
@@ -1115,6 +1117,7 @@ module jibe_dem_tb;
     read_reg(ADDR_IRQ_STATUS, value);
     if (value[2] !== 1'b1)
       fail($sformatf("IRQ_STATUS 0x%02h, restart not set after the first din_start", value));
+    spi_write(ADDR_FIRST_SEG, 8'h0F);
 
     // Framing event from a flag mismatch
     u_din.push({1'b1, 1'b0, 1'b0, 1'b0, 4'h0, 12'h00F, 12'h0F0});
@@ -1377,7 +1380,6 @@ module jibe_dem_tb;
       u_din.set_period(2.0 * period_ns / (1.0 + din_ppm * 1.0e-6));
     else
       u_din.set_period(23.529);
-    u_mon.period_ns = period_ns;
     u_din.core_half_ns = period_ns / 2.0;
     note($sformatf("test %s, clk %0.3f ns, din_clk %0.4f ns, spi_sck %0.1f ns",
                    test_name, period_ns, u_din.period_ns, 2.0 * u_spi.half_ns));

@@ -8,6 +8,7 @@ source flow/common/dont_use.tcl
 source flow/common/layers.tcl
 
 read_constraints $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -24,8 +25,17 @@ estimate_parasitics -placement
 # --------------------------------------------------------------------------
 
 # Slew, capacitance and fanout first; the SRAM outputs' 0.064 pF limit
-# binds on the bank ports' capture nets.
+# binds on the bank ports' capture nets. Repair skips a net held by case
+# analysis, so test_mode is freed for this step: it selects every clock
+# and reset mux and the SRAMs' test inputs.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair at both corners; hold waits for the clock tree
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
 detailed_placement
 optimize_mirroring
 detailed_placement
@@ -52,6 +62,37 @@ if {$loose} {
 estimate_parasitics -placement
 set reports $::env(REPORTS)
 report_corners $reports/3_2_detail_place_slack.txt
+
+# Worst and total negative slack of each clock at each corner
+proc report_clock_slack {file} {
+  set out [open $file w]
+  puts $out [format "%-10s %-5s %-5s %9s %10s %9s" clock corner check wns tns failing]
+  foreach scene [sta::scenes] {
+    foreach {check side} {setup max hold min} {
+      array unset wns
+      array unset tns
+      array unset failing
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set clock [get_property [get_property $path endpoint_clock] full_name]
+        set wns($clock) [get_property $path slack]
+        set tns($clock) 0.0
+        set failing($clock) 0
+      }
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set clock [get_property [get_property $path endpoint_clock] full_name]
+        set tns($clock) [expr {$tns($clock) + [get_property $path slack]}]
+        incr failing($clock)
+      }
+      foreach clock [lsort [array names wns]] {
+        puts $out [format "%-10s %-5s %-5s %9.3f %10.3f %9d" $clock $scene $check $wns($clock) $tns($clock) $failing($clock)]
+      }
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
+report_clock_slack $reports/3_2_detail_place_clocks.txt
 
 set paths   $reports/3_2_detail_place_paths.txt
 set summary $reports/3_2_detail_place_summary.txt
@@ -83,3 +124,19 @@ close $report
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
+
+# --------------------------------------------------------------------------
+# Propagated clocks
+# --------------------------------------------------------------------------
+
+# Without a tree, ideal clocks leave out the forwarded clock's path through
+# the divider, its buffer and the pad. These reports count it, on clock
+# nets that are not buffered yet.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set propagated $reports/3_2_detail_place_propagated.txt
+report_clock_slack $reports/3_2_detail_place_propagated_clocks.txt
+report_clock_latency -include_internal_latency > $propagated
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end >> $propagated
+report_checks -path_delay max -scenes slow -to [get_ports {dout_*}] -format full_clock_expanded -digits 3 >> $propagated
+report_checks -path_delay min -scenes fast -to [get_ports {dout_*}] -format full_clock_expanded -digits 3 >> $propagated

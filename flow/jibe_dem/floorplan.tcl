@@ -31,6 +31,10 @@ if {[llength $buffers]} {
 }
 unset_dont_touch [get_cells *]
 
+# Scan flops go in before the power grid, which scan_replace cannot pass
+# on this kit. The chains are stitched after placement.
+scan_replace
+
 # --------------------------------------------------------------------------
 # Die and core
 # --------------------------------------------------------------------------

@@ -9,6 +9,14 @@ source flow/common/layers.tcl
 
 read_constraints $::env(SDC)
 
+# The flow leaves scan_en free, so that its net is buffered and shift
+# paths are timed along with the functional ones
+unset_case_analysis [get_ports scan_en]
+
+# The forwarded clock's buffer belongs to ddr_out, and the timing-driven
+# placer's repair took it out otherwise
+set_dont_touch [get_cells u_ddr_out/u_clock_buffer]
+
 # The nets between pads and ports stay as they are. Pads are never
 # swapped (dont_use), and are not held otherwise, since the timing-driven
 # placer stops on a held load (RSZ-3006).
@@ -84,8 +92,11 @@ foreach {port memory_path} $bank_ports {
     error "no cells found under $port"
   }
 
-  # First free sites at or after the target, trying each row in turn
-  set site [to_dbu 0.48]
+  # First free sites at or after the target, trying each row in turn. The
+  # ends of the strip stay free, since legalizing pushed the outermost
+  # cells past the macro's edge.
+  set site  [to_dbu 0.48]
+  set inset [to_dbu 10.0]
   set index 0
   foreach member [lsort -real -index 0 $members] {
     lassign $member target inst
@@ -96,7 +107,7 @@ foreach {port memory_path} $bank_ports {
       set rbox [$row getBBox]
       set shift [expr {($step / [llength $rows]) * $site}]
       set x [expr {[$rbox xMin] + (($target - [$rbox xMin]) / $site) * $site + $shift}]
-      set x [expr {max(max([$rbox xMin], [$box xMin]), min($x, min([$rbox xMax], [$box xMax]) - $width))}]
+      set x [expr {max(max([$rbox xMin], [$box xMin] + $inset), min($x, min([$rbox xMax], [$box xMax] - $inset) - $width))}]
       set x [expr {[$rbox xMin] + (($x - [$rbox xMin]) / $site) * $site}]
       set free 1
       foreach span $used($row) {

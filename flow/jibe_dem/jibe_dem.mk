@@ -23,13 +23,15 @@ JD_OPENROAD := openroad -no_init -threads $(JD_THREADS) -exit
 jibe_dem-synth:     $(JD)/1_synth.v
 jibe_dem-floorplan: $(JD)/2_3_pdn.odb
 jibe_dem-place:     $(JD)/3_2_detail_place.odb $(JD)/3_2_detail_place.png
+# Scan flops are in from the floorplan on, and the chains are stitched
+# after placement, a stage that follows this one: chains stays open.
 jibe_dem-check:     $(JD)/3_2_detail_place.odb
-	openroad -no_init -python -exit scripts/check_floorplan.py $< $(JD_FLOW)/settings.tcl
+	openroad -no_init -python -exit scripts/check_floorplan.py $< $(JD_FLOW)/settings.tcl --open chains
 
 # Stamps: each is rewritten only when the content of its inputs changes
 $(JD)/1_synth.sha: FORCE
 	@$(STAMP) $@ $(JIBE_DEM_RTL) $(JD_FLOW)/config.mk $(JD_FLOW)/black_box.py
-$(JD)/2_1_floorplan.sha: $(JD)/1_synth.v FORCE
+$(JD)/2_1_floorplan.sha: $(JD)/1_synth.v $(EQ_CORE_LEF) FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/floorplan.tcl $(JD_COMMON) $(EQ_CORE_LEF) $(JIBE_DEM_SDC)
 $(JD)/2_2_macros.sha: $(JD)/2_1_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/macros.tcl $(JD_COMMON)
@@ -68,14 +70,6 @@ $(eval $(call jd_stage,2_3_pdn,$(JD)/2_2_macros.odb,pdn))
 $(eval $(call jd_stage,3_1_global_place,$(JD)/2_3_pdn.odb,global_place))
 $(eval $(call jd_stage,3_2_detail_place,$(JD)/3_1_global_place.odb,detail_place))
 
-# Placement picture, from the DEF that the last stage writes
-JD_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
-           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
-           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
-           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
-           $(EQ_CORE_LEF)
-$(JD)/3_2_detail_place.png: $(JD)/3_2_detail_place.odb $(JD_FLOW)/image.py
-	klayout -b -r $(JD_FLOW)/image.py -rd def_file=$(JD)/3_2_detail_place.def \
-	  -rd png_file=$@ -rd lefs="$(abspath $(JD_LEFS))" > $(JD)/logs/image.log 2>&1
+# Placement picture
+$(JD)/3_2_detail_place.png: $(JD)/3_2_detail_place.odb flow/common/image.py
+	openroad -no_init -python -exit flow/common/image.py $< $@
