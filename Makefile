@@ -63,8 +63,8 @@ $(EQ)/1_synth.v: $(EQ)/1_synth.sha
 define stage
 $(EQ)/$(1).odb: $(EQ)/$(1).sha
 	mkdir -p $(EQ)/logs
-	STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(EQ_SDC) \
-	  $(OPENROAD) flow/eq_core/$(3).tcl > $(EQ)/logs/$(1).log 2>&1 \
+	{ time STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(EQ_SDC) \
+	  $(OPENROAD) flow/eq_core/$(3).tcl; } > $(EQ)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(EQ)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
 $(eval $(call stage,2_floorplan,$(EQ)/1_synth.v,floorplan))

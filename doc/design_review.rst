@@ -78,10 +78,10 @@ DR-12  F changes from 30 to 0 while streaming: the      high      The delayed si
 DR-13  Scan capture with test_mode = 1 and scan_en =    high      The shift constraints hold only test_mode and leave  sign-off timing of mode shift
        0: a Gray pointer flop on the din_clk tree                 scan_en free, so functional paths between all
        feeds a synchronizer on the core tree untimed.             domains are timed on the shared clock.
-DR-14  rst_n released in the middle of an SPI read      medium    An ignore flag, set while rst_n is low and cleared   None yet, because +test=sweep releases rst_n
-       frame: the remaining 18 bits decode as a write.            by the first spi_sck edge of a frame, makes a frame  only around the 24th edge of a write, and no
-                                                                  in which rst_n rises after that edge commit          run releases it between the first and 24th
-                                                                  nothing.                                             edges of a whole frame
+DR-14  rst_n released in the middle of an SPI read      medium    An ignore flag, set while rst_n is low and cleared   +test=spi: rst_n is released after the sixth
+       frame: the remaining 18 bits decode as a write.            by the first spi_sck edge of a frame, makes a frame  edge of a 30-bit frame that holds whole writes
+                                                                  in which rst_n rises after that edge commit          of FIR_SET and IRQ_MASK; neither may change.
+                                                                  nothing.                                             Fails with the flag held clear
 DR-15  Soft reset while a carrier is on the output      medium    ddr_out and the dout_clk divider are reset by rst_n  +test=reset +case=short_mode1 +symbols=12, soft
        bus: the second byte shows dout_valid low and a            only. On a soft reset the current carrier finishes   reset during output traffic, with the monitor
        dout_clk pulse is cut short.                               and valid falls at the next boundary.                checking the flags in both halves and a

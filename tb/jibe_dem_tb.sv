@@ -847,6 +847,9 @@ module jibe_dem_tb;
     int     low_bound;
     int     high_bound;
     real    start_ns;
+    real    span_end;
+    real    previous_ns;
+    bit     steady;
 
     pulse_rst_n(RESET_CYCLES);
     u_mon.set_mode(u_mon.FREE);
@@ -932,6 +935,30 @@ module jibe_dem_tb;
       value = (value - symbols_before) & 255;
       if (drops < low_bound || drops > high_bound)
         fail($sformatf("soft reset step %0d: DROP_COUNT %0d outside %0d to %0d", step, drops, low_bound, high_bound));
+
+      // Pulse length seen through the drop count, whatever the pulse start.
+      // With a bin at every din_clk edge, the 8-cycle pulse covers four edges
+      // and the write side drops the bins of two more before the third edge
+      // after the pulse. One more can be dropped when a bin captured before
+      // the pulse is written in it, and one more when the release meets a
+      // synchronizer's setup window.
+      span_end    = edge24_ns + (WRITE_CYCLES + 1 + SOFT_CYCLES) * period_ns + 4.0 * u_din.period_ns;
+      previous_ns = edge24_ns - u_din.period_ns;
+      steady      = 1'b1;
+      for (int n = 0; n < sent; n++) begin
+        if (u_din.write_time_ns[n] > edge24_ns - u_din.period_ns && u_din.write_time_ns[n] <= span_end) begin
+          if (u_din.write_time_ns[n] - previous_ns > 1.5 * u_din.period_ns)
+            steady = 1'b0;
+          previous_ns = u_din.write_time_ns[n];
+        end
+      end
+      if (span_end - previous_ns > 1.5 * u_din.period_ns)
+        steady = 1'b0;
+      if (!steady)
+        fail($sformatf("soft reset step %0d: bin stream not steady around the pulse", step));
+      else if (drops < SOFT_CYCLES / 2 + 2 || drops > SOFT_CYCLES / 2 + 4)
+        fail($sformatf("soft reset step %0d: DROP_COUNT %0d, expected %0d to %0d for an 8-cycle pulse",
+                       step, drops, SOFT_CYCLES / 2 + 2, SOFT_CYCLES / 2 + 4));
 
       // The middle start is taken when written well before the reset, and
       // dropped when written while the write side is surely in reset
@@ -1062,6 +1089,24 @@ module jibe_dem_tb;
     pulse_rst_n(RESET_CYCLES);
     wait_ns(5.0);
     check_reset_outputs("rst_n");
+
+    // rst_n released after the sixth spi_sck edge of a frame (DR-14). The 30
+    // bits hold a whole write of FIR_SET in bits 1 to 24 and a whole write of
+    // IRQ_MASK in bits 7 to 30, so a frame counter that starts at either
+    // point would commit one of them. Neither register may change.
+    rst_n = 1'b0;
+    fork
+      u_spi.raw_frame(64'b000001000001110000000010100101, 30);
+      begin
+        repeat (6) @(posedge spi_sck);
+        #(20.0);
+        rst_n = 1'b1;
+      end
+    join
+    wait_cycles(8);
+    expect_reg(ADDR_FIR_SET, 8'h00, "frame with rst_n released after its sixth bit");
+    expect_reg(ADDR_IRQ_MASK, 8'h00, "frame with rst_n released after its sixth bit");
+    first_frame_check("frame after one with rst_n released inside it", 8'h0A);
 
     // Reset values, unused addresses read 0
     for (int address = 0; address < 128; address++)

@@ -96,6 +96,29 @@ module spi_master (
     frame(1'b1, address, 8'h00, 24, data);
   endtask
 
+  // Frame of any bit pattern, MSB first, with edges rising edges
+  task automatic raw_frame(input logic [63:0] bits, input int edges);
+    while (busy)
+      wait (!busy);
+    busy = 1'b1;
+    if ($realtime < last_rise_ns + gap_ns)
+      #(last_rise_ns + gap_ns - $realtime);
+    spi_csn  = 1'b0;
+    spi_mosi = bits[edges - 1];
+    #(lead_ns);
+    for (int bit_index = 0; bit_index < edges; bit_index++) begin
+      spi_sck = 1'b1;
+      #(half_ns);
+      spi_sck = 1'b0;
+      spi_mosi = (bit_index + 1 < edges) ? bits[edges - 2 - bit_index] : 1'b0;
+      #(bit_index + 1 < edges ? half_ns : 10.0);
+    end
+    spi_csn      = 1'b1;
+    last_rise_ns = $realtime;
+    frames++;
+    busy = 1'b0;
+  endtask
+
   // Aborted frame, spi_csn raised after the given number of rising edges
   task automatic abort(input bit read_frame, input logic [6:0] address, input logic [7:0] data, input int edges);
     logic [7:0] unused;

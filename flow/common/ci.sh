@@ -34,9 +34,20 @@ signoff_step() {
   grep -h "^SIGNOFF" "build/ci/$name.log" | tail -1 | sed 's/^/    /'
 }
 
-# Sources and bench at each level
-signoff_step eq_core-function 20 signoff/eq_core.toml -j 4 --only lock,design,bench --out build/signoff-ci/eq_core
-signoff_step jibe_dem-function 20 signoff/jibe_dem.toml -j 4 --only lock,design,bench --out build/signoff-ci/jibe_dem
+# Sources and bench at each level, beside the flow: they share no files
+# with it, and the bench builds take most of their time.
+bench() {
+  local level
+  for level in eq_core jibe_dem; do
+    local start=$SECONDS
+    timeout --kill-after=60 1200 signoff run signoff/$level.toml -j 4 --only lock,design,bench \
+      --out build/signoff-ci/$level > build/ci/$level-function.log 2>&1
+    echo "$? $((SECONDS - start))" > build/ci/$level-function.status
+  done
+}
+rm -f build/ci/*.status
+bench &
+bench_pid=$!
 
 # eq_core flow through placement, with its own checks at each stage
 step eq_core-place 60 make eq_core-place NUM_CORES=4
@@ -54,6 +65,24 @@ else
   echo "    skipped: scripts/check_floorplan.py is not in the tree"
   skipped=$((skipped + 1))
 fi
+
+# Bench results, once both levels are done
+wait "$bench_pid"
+for level in eq_core jibe_dem; do
+  name=$level-function
+  echo "=== $name"
+  read -r status seconds < "build/ci/$name.status" || status=1
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "    passed in ${seconds:-?} s, beside the flow"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "    FAILED in ${seconds:-?} s, last lines of build/ci/$name.log:"
+    tail -15 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+  grep -h "^SIGNOFF" "build/ci/$name.log" | tail -1 | sed 's/^/    /'
+done
 
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed, $skipped skipped"

@@ -24,7 +24,7 @@ blocks = []
 for inst in block.getInsts():
     master = inst.getMaster()
     box = inst.getBBox()
-    if master.isBlock() or master.isPad() or master.getType().startswith("PAD"):
+    if not master.getType().startswith("CORE"):
         blocks.append((box, master.isBlock()))
         continue
     x0, x1 = (box.xMin() - die.xMin()) * scale, (box.xMax() - die.xMin()) * scale
@@ -38,7 +38,7 @@ for inst in block.getInsts():
 white = (255, 255, 255)
 pixels = [[white] * WIDTH for _ in range(height)]
 
-# Macros dark grey, pads and bond pads light brown, cells blue
+# Macros dark grey, the pad ring and bond pads light brown, cells blue
 for box, macro in blocks:
     colour = (90, 90, 100) if macro else (200, 170, 120)
     for y in range(int((box.yMin() - die.yMin()) * scale), min(height, int((box.yMax() - die.yMin()) * scale) + 1)):

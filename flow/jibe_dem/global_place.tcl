@@ -27,6 +27,16 @@ foreach bterm [$block getBTerms] {
 }
 
 # --------------------------------------------------------------------------
+# Ties
+# --------------------------------------------------------------------------
+
+# One tie cell beside each pin that it drives. A wrapper's single tielo
+# drove an SRAM's 143 test inputs at 1.56 ns slew, against the SRAM's
+# 0.6 ns limit, and repair leaves constant nets alone.
+repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# --------------------------------------------------------------------------
 # Bank ports at their macro's pin edge
 # --------------------------------------------------------------------------
 
@@ -121,7 +131,7 @@ foreach {port memory_path} $bank_ports {
         $inst setOrient [$row getOrient]
         $inst setLocation $x [$rbox yMin]
         $inst setPlacementStatus FIRM
-        lappend held $inst
+        lappend held [$inst getName]
         set done 1
       }
     }
@@ -142,9 +152,14 @@ set_wire_rc -signal -layer Metal3
 set_wire_rc -clock  -layer Metal5
 global_placement -timing_driven -routability_driven -density $place_density
 
-# The bank ports move again only to legalize
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+# The bank ports move again only to legalize. They are found again by
+# name, because the placer's repair can remove a held buffer and leave
+# its handle stale.
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 estimate_parasitics -placement

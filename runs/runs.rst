@@ -1,0 +1,25 @@
+.. ==========================================================================
+.. runs.rst : table of flow runs and their figures
+.. ==========================================================================
+
+==========
+Flow runs
+==========
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner with ideal clocks unless the stage is later than placement;
+hold is the worse of the slow and fast corners. Overflow and DRC are not
+measured before routing.
+
+=====  ========  ================  ========  =========  =========  ========  =====  ==========================
+Run    Level     Stage reached     WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2, std cells)
+=====  ========  ================  ========  =========  =========  ========  =====  ==========================
+R01    both      synthesis         n/a       n/a        n/a        n/a       n/a    330,137 and 454,391
+R02    eq_core   detail place      +1.065    0          +0.090     n/a       n/a    314,822
+R03    jibe_dem  detail place      -1.97     -352.6     -0.66      n/a       n/a    495,975
+R04    eq_core   detail place      +1.164    0          +0.090     n/a       n/a    284,574
+R05    jibe_dem  detail place      +0.155    0          -0.54      n/a       n/a    593,233
+=====  ========  ================  ========  =========  =========  ========  =====  ==========================
+
+R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
+judge, are given in R05.

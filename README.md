@@ -1,0 +1,84 @@
+# Jibe-DEM
+
+Jibe-DEM is the back end of a three-segment ISDB-Tmm connected-transmission
+demodulator in IHP SG13G2 at 85 MHz. It takes every carrier of the 33-segment
+OFDM symbol from a tuner/FFT front end on a 12-bit DDR bus, keeps one
+connected group of one or three segments, estimates the channel from the
+scattered pilots, equalizes the carriers and time-deinterleaves the data for
+a channel decoder on an 8-bit DDR bus. The chip has 68 pads, ten SRAMs and one
+hardened partition, `eq_core` (frequency interpolator and equalizer). The
+specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst).
+
+<img src="runs/r05_jibe_dem_place.png" width="320" alt="jibe_dem after detailed placement">
+
+*The top after detailed placement (run R05): pad ring, the ten SRAMs in three
+columns with pins south, `eq_core` in the logic band under the centre column.*
+
+## Status
+
+The design is not signed off. Both levels are placed at 85 MHz; clock tree,
+routing, scan stitching, GDS and the sign-off run are the next pass. The
+figures below come from the runs named, made on the RTL of commit 3de75ce
+(the RTL has not changed since), and from the sign-off command's
+`--only design,bench` and `mutants` runs on the same RTL.
+
+| Target (from the requirements) | Measured | Run | State |
+|---|---|---|---|
+| Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload` | met |
+| Bench runs all pass | 10 of 10 | `signoff --only design,bench` | met |
+| Bench runs together under 40 s | 58 s (`-j 1`) | same | open |
+| Mutants: 26 of 30 and 14 of 20 caught | bars met, 7 survivors listed below | `signoff --only mutants` | met, survivors open |
+| Coverage 90% of lines and branches | 80.9% lines, 72.1% branches | `signoff --only coverage` | open (due at RTL freeze) |
+| Setup at 85 MHz, slow corner, placed, eq_core | WNS +1.164 ns | [R04](runs/r04_eq_core_place_t8.rst) | met at placement |
+| Setup at 85 MHz, slow corner, placed, jibe_dem clk | WNS +0.155 ns | [R05](runs/r05_jibe_dem_place.rst) | met at placement |
+| Output bus (4.7 ns setup, 1.5 ns hold, 8 pF) | -3.86 ns with ideal clocks; +1.53 ns setup after a trial tree | R05 | open until the tree |
+| Hold, slow and fast | -0.54 ns before the tree | R05 | open until the tree |
+| Core utilization 52% | 44.1% placed, 53.3% projected with scan, tree and repair | R05 | open until routing |
+| About 32,000 standard cells, placed | 53,466 (21,438 eq_core + 32,028 top) at TAPS = 8 | [R01](runs/r01_first_synthesis.rst), R04, R05 | off the estimate |
+| Bus-edge pad order as the previous part's | 68 pads in the plan's order | `scripts/check_floorplan.py` on R05 | met |
+| Board margins, I/O budget table, flat timing, IR drop, EM, DRC, LVS, GDS | not run | | open |
+
+The cell count stays above the plan's estimate with the sizing parameter at
+its floor (TAPS = 8): the equalizer alone is about 9,700 cells. No function
+was cut and nothing was added to reach a size.
+
+Every open sign-off item stands in [signoff/pending](signoff/pending) with its
+figure. The run records and their table are in [runs/](runs/runs.rst).
+
+### Standard's tables
+
+The carrier randomization, PRBS initial values and AC/TMCC positions of ARIB
+STD-B31, chapter 3, were typed from public transcriptions; none was checked
+against a copy of the standard's own text. The PRBS table agrees with an
+internal consistency check of the generator. Segments above 12 use the
+standard's column for segment number s mod 13, which is this part's rule
+(doc/plan.rst).
+
+### Known weaknesses
+
+- Mutant survivors in `carrier_mapper` (s2_data without reset), `regs`
+  (soft-reset counter bit 0 stuck), `phase_search` (end_2 inverted for
+  previous_candidate), `freq_interp` (phase without reset), `di_arbiter`
+  (bank_ren[3] stuck at 1), `time_deint` (in_valid stuck in end_emitted) and
+  `bin_fifo` (rd_drop without reset) have no test that catches them yet.
+- `test=reset` replays a case without its register writes after a soft
+  reset, so it only serves cases with one configuration (it runs on
+  `short_mode1`).
+- The deinterleaver's three instances keep identical ring pointers.
+
+## Using it
+
+Tools needed: the machine's `signoff` command (the project's sign-off),
+OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang,
+Verilator, KLayout and the ihp-sg13g2 kit in `$PDK_ROOT`. The test command,
+which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+`eq_core` flow through placement with its own checks, `signoff run --early`
+on both levels, the top's placement and `scripts/check_floorplan.py`, and the
+model's own test. Other targets: `make eq_core-place`, `make eq_core-views`,
+`make jibe_dem-synth`, `make jibe_dem-place`, `make jibe_dem-check`.
+Vectors are made by `python3 model/gen_cases.py`.
