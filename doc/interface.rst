@@ -203,8 +203,11 @@ soft reset   The pulse starts within five ``clk`` cycles after the 24th ``spi_sc
              the second ``din_clk`` rising edge. Bins in that time are dropped and counted
              (DROP_COUNT, IRQ_STATUS bit 0). The first bin written is the one whose Q half
              is sampled at the third ``din_clk`` rising edge after the pulse ends, also
-             when ``din_clk`` was stopped during the pulse and restarts later. No stale bin
-             is read. ``ddr_out`` finishes the carrier that it is sending and shows
+             when ``din_clk`` was stopped during the pulse and restarts later. With a bin
+             at every ``din_clk`` edge, 6 to 8 bins are dropped: the four edges of the
+             pulse, the two before the release, one bin captured just before the pulse,
+             and one more where the release meets a synchronizer's setup window. No stale
+             bin is read. ``ddr_out`` finishes the carrier that it is sending and shows
              ``dout_valid`` low from the next carrier boundary, and ``dout_clk`` keeps
              running. SPI frames are accepted throughout.
 spi_csn      The frame that starts is decoded from its first bit, provided that ``rst_n``

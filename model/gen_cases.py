@@ -16,6 +16,11 @@ SEPARATION = 128
 MULTIPATH = Channel(taps=((1.0, 0.0, 0.0), (0.45, 7.0, 0.0015), (0.2, 23.0, -0.001)),
                     rotation=0.6, snr_db=30.0)
 
+# Two equal taps: deep nulls, where the estimate reaches zero, and peaks near
+# full scale, where |H|^2 needs all 23 bits and the CSI saturates
+ECHO = Channel(taps=((1.0, 0.0, 0.0), (1.0, 60.0, 0.0)), rotation=0.785, snr_db=None)
+ECHO_SCALE = 1100.0
+
 
 def mode_register(layout):
     return layout.mode | (0x04 if layout.segments == 3 else 0) | (0x10 if layout.interleave else 0)
@@ -125,7 +130,7 @@ def short_mode1():
 
 CASES = {
     "workload": (workload, 11, 1),
-    "edges_mode1": (lambda: edges(1), 12, 2),
+    "edges_mode1": (lambda: edges(1), 12, 2, ECHO, ECHO_SCALE),
     "edges_mode2": (lambda: edges(2), 13, 3),
     "slow_input": (slow_input, 17, 3),
     "deep_mode3": (deep_mode3, 15, 2),
@@ -158,8 +163,8 @@ def symbol_length(plan, index):
     return min(full, group_end + max(0, SEPARATION - ahead))
 
 
-def build(plan, seed, phase, channel=MULTIPATH):
-    transmitter = Transmitter(seed=seed, phase=phase, channel=channel)
+def build(plan, seed, phase, channel=MULTIPATH, scale=256.0):
+    transmitter = Transmitter(seed=seed, phase=phase, channel=channel, scale=scale)
     symbols = []
     words = []
     written = {}
@@ -186,8 +191,8 @@ def build(plan, seed, phase, channel=MULTIPATH):
     return symbols, words, transmitter
 
 
-def write_case(directory, name, plan, seed, phase):
-    symbols, stimulus, _ = build(plan, seed, phase)
+def write_case(directory, name, plan, seed, phase, channel=MULTIPATH, scale=256.0):
+    symbols, stimulus, _ = build(plan, seed, phase, channel, scale)
     receiver = Receiver()
     output = receiver.run_symbols(symbols)
 
@@ -226,9 +231,9 @@ def main():
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     for name in arguments.cases or CASES:
-        plan_builder, seed, phase = CASES[name]
+        plan_builder, seed, phase, *transmission = CASES[name]
         began = time.time()
-        summary = write_case(arguments.out, name, plan_builder(), seed, phase)
+        summary = write_case(arguments.out, name, plan_builder(), seed, phase, *transmission)
         print(f"{name:<12s} {summary['symbols']:4d} symbols {summary['bins']:8d} bins "
               f"{summary['carriers']:7d} carriers  output from input symbol {summary['first_output']}  "
               f"restarts at {summary['restarts']}  output symbols {summary['emitted']}  "

@@ -18,7 +18,7 @@ R01    both      synthesis         n/a       n/a        n/a        n/a       n/a
 R02    eq_core   detail place      +1.065    0          +0.090     n/a       n/a    314,822
 R03    jibe_dem  detail place      -1.97     -352.6     -0.66      n/a       n/a    495,975
 R04    eq_core   detail place      +1.164    0          +0.090     n/a       n/a    284,574
-R05    jibe_dem  detail place      +0.155    0          -0.54      n/a       n/a    593,233
+R05    jibe_dem  detail place      +1.182    0          -0.642     n/a       n/a    563,358
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot

@@ -110,7 +110,7 @@ reason = "Gray read pointer of the bin FIFO, into din_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bin_fifo.storage"]
+from   = ["u_bin_fifo.g_storage*"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]

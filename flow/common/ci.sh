@@ -34,20 +34,23 @@ signoff_step() {
   grep -h "^SIGNOFF" "build/ci/$name.log" | tail -1 | sed 's/^/    /'
 }
 
-# Sources and bench at each level, beside the flow: they share no files
-# with it, and the bench builds take most of their time.
+# Sources, bench and mutants at each level, beside the flow: they share no
+# files with it, and the bench builds take most of their time.
 bench() {
-  local level
-  for level in eq_core jibe_dem; do
-    local start=$SECONDS
-    timeout --kill-after=60 1200 signoff run signoff/$level.toml -j 4 --only lock,design,bench \
-      --out build/signoff-ci/$level > build/ci/$level-function.log 2>&1
-    echo "$? $((SECONDS - start))" > build/ci/$level-function.status
-  done
+  local level=$1
+  local start=$SECONDS
+  timeout --kill-after=60 2400 signoff run signoff/$level.toml -j 4 --only lock,design,bench,mutants \
+    --out build/signoff-ci/$level > build/ci/$level-function.log 2>&1
+  echo "$? $((SECONDS - start))" > build/ci/$level-function.status
 }
 rm -f build/ci/*.status
-bench &
-bench_pid=$!
+bench eq_core &
+bench_eq_core=$!
+bench jibe_dem &
+bench_jibe_dem=$!
+
+# The reference model's own test
+step model-test 20 python3 model/test_model.py
 
 # eq_core flow through placement, with its own checks at each stage
 step eq_core-place 60 make eq_core-place NUM_CORES=4
@@ -67,7 +70,7 @@ else
 fi
 
 # Bench results, once both levels are done
-wait "$bench_pid"
+wait "$bench_eq_core" "$bench_jibe_dem"
 for level in eq_core jibe_dem; do
   name=$level-function
   echo "=== $name"

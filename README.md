@@ -19,7 +19,7 @@ columns with pins south, `eq_core` in the logic band under the centre column.*
 
 The design is not signed off. Both levels are placed at 85 MHz; clock tree,
 routing, scan stitching, GDS and the sign-off run are the next pass. The
-figures below come from the runs named, made on the RTL of commit 3de75ce
+figures below come from the runs named, made on the RTL of commit d43c266
 (the RTL has not changed since), and from the sign-off command's
 `--only design,bench` and `mutants` runs on the same RTL.
 
@@ -28,14 +28,15 @@ figures below come from the runs named, made on the RTL of commit 3de75ce
 | Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload` | met |
 | Bench runs all pass | 10 of 10 | `signoff --only design,bench` | met |
 | Bench runs together under 40 s | 58 s (`-j 1`) | same | open |
-| Mutants: 26 of 30 and 14 of 20 caught | bars met, 7 survivors listed below | `signoff --only mutants` | met, survivors open |
+| Mutants: 26 of 30 and 14 of 20 caught | bars met; 7 survivors, 1 now caught, 6 listed below | `signoff --only mutants` | met, 6 survivors open |
 | Coverage 90% of lines and branches | 80.9% lines, 72.1% branches | `signoff --only coverage` | open (due at RTL freeze) |
 | Setup at 85 MHz, slow corner, placed, eq_core | WNS +1.164 ns | [R04](runs/r04_eq_core_place_t8.rst) | met at placement |
-| Setup at 85 MHz, slow corner, placed, jibe_dem clk | WNS +0.155 ns | [R05](runs/r05_jibe_dem_place.rst) | met at placement |
-| Output bus (4.7 ns setup, 1.5 ns hold, 8 pF) | -3.86 ns with ideal clocks; +1.53 ns setup after a trial tree | R05 | open until the tree |
-| Hold, slow and fast | -0.54 ns before the tree | R05 | open until the tree |
-| Core utilization 52% | 44.1% placed, 53.3% projected with scan, tree and repair | R05 | open until routing |
-| About 32,000 standard cells, placed | 53,466 (21,438 eq_core + 32,028 top) at TAPS = 8 | [R01](runs/r01_first_synthesis.rst), R04, R05 | off the estimate |
+| Setup at 85 MHz, slow corner, placed, jibe_dem clk | WNS +1.182 ns (fast +4.300 ns) | [R05](runs/r05_jibe_dem_place.rst) | met at placement |
+| Output bus (4.7 ns setup, 1.5 ns hold, 8 pF) | -3.86 ns with ideal clocks; +0.98 ns setup, +2.37 ns hold on a trial tree | R05 | open until the tree |
+| Status outputs at 40% of the core period | -2.05 ns on a trial tree (DR-9) | R05 | open |
+| Hold, slow and fast | -0.642 ns and -0.269 ns before the tree | R05 | open until the tree |
+| Core utilization 52% | 42.6% placed, 51.5% projected with tree and repair | R05 | open until routing |
+| About 32,000 standard cells, placed | 50,044 (21,438 eq_core + 28,606 top) at TAPS = 8 | [R01](runs/r01_first_synthesis.rst), R04, R05 | off the estimate |
 | Bus-edge pad order as the previous part's | 68 pads in the plan's order | `scripts/check_floorplan.py` on R05 | met |
 | Board margins, I/O budget table, flat timing, IR drop, EM, DRC, LVS, GDS | not run | | open |
 
@@ -57,11 +58,13 @@ standard's column for segment number s mod 13, which is this part's rule
 
 ### Known weaknesses
 
-- Mutant survivors in `carrier_mapper` (s2_data without reset), `regs`
-  (soft-reset counter bit 0 stuck), `phase_search` (end_2 inverted for
-  previous_candidate), `freq_interp` (phase without reset), `di_arbiter`
-  (bank_ren[3] stuck at 1), `time_deint` (in_valid stuck in end_emitted) and
-  `bin_fifo` (rd_drop without reset) have no test that catches them yet.
+- Six mutant survivors have no test: `s2_data` of `carrier_mapper`, `phase` of
+  `freq_interp` and `rd_drop` of `bin_fifo` without reset, `end_2` inverted
+  for `previous_candidate` in `phase_search`, `bank_ren[3]` stuck at 1 in
+  `di_arbiter`, and `in_valid` stuck in `end_emitted` of `time_deint`. Each was
+  run against the bench and reasoned to change nothing at the ports that the
+  specification constrains; none was proved. A seventh, the soft-reset
+  counter, is caught by `test=sweep`.
 - `test=reset` replays a case without its register writes after a soft
   reset, so it only serves cases with one configuration (it runs on
   `short_mode1`).
