@@ -21,6 +21,10 @@ MULTIPATH = Channel(taps=((1.0, 0.0, 0.0), (0.45, 7.0, 0.0015), (0.2, 23.0, -0.0
 ECHO = Channel(taps=((1.0, 0.0, 0.0), (1.0, 60.0, 0.0)), rotation=0.785, snr_db=None)
 ECHO_SCALE = 1100.0
 
+# The same multipath with segment 1 not transmitted: its estimates are zero,
+# so the equalizer takes its zero-power branch and sends erasures
+SILENT = Channel(taps=MULTIPATH.taps, rotation=MULTIPATH.rotation, snr_db=MULTIPATH.snr_db, silent=(1,))
+
 
 def mode_register(layout):
     return layout.mode | (0x04 if layout.segments == 3 else 0) | (0x10 if layout.interleave else 0)
@@ -132,7 +136,7 @@ CASES = {
     "workload": (workload, 11, 1),
     "edges_mode1": (lambda: edges(1), 12, 2, ECHO, ECHO_SCALE),
     "edges_mode2": (lambda: edges(2), 13, 3),
-    "slow_input": (slow_input, 17, 3),
+    "slow_input": (slow_input, 17, 3, SILENT),
     "deep_mode3": (deep_mode3, 15, 2),
     "deep_mode12": (deep_mode12, 16, 1),
     "short_mode1": (short_mode1, 18, 0),

@@ -47,10 +47,12 @@ class Layout:
 
 @dataclass
 class Channel:
-    """Multipath taps: gain, delay in mode-1 samples, drift in cycles a symbol."""
+    """Multipath taps: gain, delay in mode-1 samples, drift in cycles a symbol;
+    silent segments are not transmitted."""
     taps: tuple = ((1.0, 0.0, 0.0),)
     rotation: float = 0.5
     snr_db: float = None
+    silent: tuple = ()
 
     def response(self, mode, n, k):
         size = 4096 << (mode - 1)
@@ -163,6 +165,9 @@ class Transmitter:
             sigma = np.sqrt(10 ** (-self.channel.snr_db / 10) / 2)
             received += sigma * (self.random.standard_normal(len(k))
                                  + 1j * self.random.standard_normal(len(k)))
+        # segments that are not transmitted arrive as zero bins
+        for s in self.channel.silent:
+            received[s * ns:(s + 1) * ns] = 0
         scaled = received * self.scale
         bins = np.stack([np.round(scaled.real), np.round(scaled.imag)], axis=1)
         bins = np.clip(bins, -FULL_SCALE - 1, FULL_SCALE).astype(np.int64)
