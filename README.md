@@ -28,7 +28,8 @@ figures below come from the runs named, made on the RTL of commit d43c266
 | Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload` | met |
 | Bench runs all pass | 10 of 10 | `signoff --only design,bench` | met |
 | Bench runs together under 40 s | 58 s (`-j 1`) | same | open |
-| Mutants: 26 of 30 and 14 of 20 caught | bars met; 7 survivors, 1 now caught, 6 listed below | `signoff --only mutants` | met, 6 survivors open |
+| Mutants at the top: 26 of 30 and 14 of 20 caught | bars met; 7 survivors, 1 now caught, 6 listed below | `signoff --only mutants` | met, 6 survivors open |
+| Mutants at the eq_core level: 26 of 30 | 24 of 30 (control 15 of 20, met) | `signoff --only mutants` on eq_core | open |
 | Coverage 90% of lines and branches | 80.9% lines, 72.1% branches | `signoff --only coverage` | open (due at RTL freeze) |
 | Setup at 85 MHz, slow corner, placed, eq_core | WNS +1.164 ns | [R04](runs/r04_eq_core_place_t8.rst) | met at placement |
 | Setup at 85 MHz, slow corner, placed, jibe_dem clk | WNS +1.182 ns (fast +4.300 ns) | [R05](runs/r05_jibe_dem_place.rst) | met at placement |
@@ -79,7 +80,7 @@ which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+It takes about 15 minutes on 15 cores and runs `signoff run --only lock,design,bench,mutants` on both levels, the
 `eq_core` flow through placement with its own checks, `signoff run --early`
 on both levels, the top's placement and `scripts/check_floorplan.py`, and the
 model's own test. Other targets: `make eq_core-place`, `make eq_core-views`,
