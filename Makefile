@@ -27,10 +27,14 @@ EQ_SDC   := flow/constraints/eq_core_func.sdc
 EQ_ORFS  := $(EQ)/orfs
 EQ_SYNTH := $(EQ_ORFS)/results/ihp-sg13g2/eq_core/base
 
-.PHONY: eq_core-synth eq_core-floorplan eq_core-place eq_core-views
+.PHONY: eq_core-synth eq_core-floorplan eq_core-place eq_core-cts eq_core-route eq_core-final eq_core-gds eq_core-views
 eq_core-synth:     $(EQ)/1_synth.v
 eq_core-floorplan: $(EQ)/3_pdn.odb
 eq_core-place:     $(EQ)/5_place.odb
+eq_core-cts:       $(EQ)/6_1_cts.odb
+eq_core-route:     $(EQ)/6_2_route.odb
+eq_core-final:     $(EQ)/6_final.odb
+eq_core-gds:       $(EQ)/6_final.gds
 eq_core-views:     $(EQ)/views/eq_core.lef
 
 # Stamps: each is rewritten only when the content of its inputs changes
@@ -43,8 +47,17 @@ $(EQ)/3_pdn.sha: $(EQ)/2_floorplan.odb FORCE
 $(EQ)/4_global_place.sha: $(EQ)/3_pdn.odb FORCE
 	@$(STAMP) $@ $< flow/eq_core/global_place.tcl $(COMMON) $(EQ_SDC)
 $(EQ)/5_place.sha: $(EQ)/4_global_place.odb FORCE
-	@$(STAMP) $@ $< flow/eq_core/detail_place.tcl $(COMMON) $(EQ_SDC)
-$(EQ)/views.sha: $(EQ)/5_place.odb FORCE
+	@$(STAMP) $@ $< flow/eq_core/detail_place.tcl flow/scan/stitch.tcl $(COMMON) $(EQ_SDC)
+$(EQ)/6_1_cts.sha: $(EQ)/5_place.odb FORCE
+	@$(STAMP) $@ $< flow/eq_core/cts.tcl $(COMMON) $(EQ_SDC)
+$(EQ)/6_2_route.sha: $(EQ)/6_1_cts.odb FORCE
+	@$(STAMP) $@ $< flow/eq_core/route.tcl $(COMMON) $(EQ_SDC)
+$(EQ)/6_final.sha: $(EQ)/6_2_route.odb FORCE
+	@$(STAMP) $@ $< flow/eq_core/final.tcl $(COMMON) $(EQ_SDC)
+# Views come from the final database; CI, which stops at placement, takes
+# them from 5_place
+EQ_VIEWS_FROM ?= 6_final
+$(EQ)/views.sha: $(EQ)/$(EQ_VIEWS_FROM).odb FORCE
 	@$(STAMP) $@ $< flow/eq_core/views.tcl $(COMMON) $(EQ_SDC)
 
 # Synthesis by ORFS, at the slow corner
@@ -71,12 +84,27 @@ $(eval $(call stage,2_floorplan,$(EQ)/1_synth.v,floorplan))
 $(eval $(call stage,3_pdn,$(EQ)/2_floorplan.odb,pdn))
 $(eval $(call stage,4_global_place,$(EQ)/3_pdn.odb,global_place))
 $(eval $(call stage,5_place,$(EQ)/4_global_place.odb,detail_place))
+$(eval $(call stage,6_1_cts,$(EQ)/5_place.odb,cts))
+$(eval $(call stage,6_2_route,$(EQ)/6_1_cts.odb,route))
+$(eval $(call stage,6_final,$(EQ)/6_2_route.odb,final))
+
+# Netlist and parasitics come out of the final stage
+$(EQ)/6_final.v $(EQ)/6_final.spef: $(EQ)/6_final.odb
+	@test -f $@
+
+# GDS: the routed DEF streamed with the cells' layouts
+KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+$(EQ)/6_final.gds: $(EQ)/6_final.odb flow/common/gds.sh
+	bash flow/common/gds.sh eq_core $(EQ) "$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef" \
+	  "$(KIT_GDS)/sg13g2_stdcell.gds" > $(EQ)/logs/6_gds.log 2>&1 \
+	  || { tail -30 $(EQ)/logs/6_gds.log; rm -f $@; exit 1; }
 
 # Views, each corner in its own session
 $(EQ)/views/eq_core.lef: $(EQ)/views.sha
 	mkdir -p $(EQ)/views $(EQ)/logs
 	for corner in fast typ slow; do \
-	  CORNERS=$$corner STAGE_IN=$(EQ)/5_place.odb SDC=$(EQ_SDC) VIEWS=$(EQ)/views \
+	  CORNERS=$$corner STAGE_IN=$(EQ)/$(EQ_VIEWS_FROM).odb SDC=$(EQ_SDC) VIEWS=$(EQ)/views \
 	    $(OPENROAD) flow/eq_core/views.tcl > $(EQ)/logs/views_$$corner.log 2>&1 \
 	    || { tail -30 $(EQ)/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -92,6 +120,55 @@ $(EQ)/5_place.png: $(EQ)/5_place.odb flow/common/image.py
 # ==========================================================================
 
 include flow/jibe_dem/jibe_dem.mk
+
+# ==========================================================================
+# The project's own checks
+# ==========================================================================
+
+include scripts/physical.mk
+include scripts/flat.mk
+
+.PHONY: own-checks
+own-checks:
+	$(MAKE) physical CHECK_TOP_DB=$(JD)/6_final.odb CHECK_EQ_DB=$(EQ)/6_final.odb CHECK_CLOCK_DB=$(JD)/6_final.odb
+	$(MAKE) -j 3 flat-timing FLAT_PARASITICS=signoff
+	$(MAKE) io-budget FLAT_PARASITICS=signoff
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(EQ)/6_final.gds $(EQ)/views/eq_core.lef $(JD)/6_final.gds
+	mkdir -p $(HANDOFF)/eq_core $(HANDOFF)/jibe_dem
+	cp $(EQ)/6_final.gds $(HANDOFF)/eq_core/eq_core.gds
+	cp $(EQ)/views/eq_core.lef $(EQ)/views/eq_core_*.lib $(HANDOFF)/eq_core/
+	cp $(EQ)/6_final.v $(HANDOFF)/eq_core/eq_core.v
+	cp $(EQ)/6_final.spef $(HANDOFF)/eq_core/eq_core.spef
+	cp flow/constraints/eq_core_*.sdc $(HANDOFF)/eq_core/
+	cp $(JD)/6_final.gds $(HANDOFF)/jibe_dem/jibe_dem.gds
+	cp $(JD)/6_final.v $(HANDOFF)/jibe_dem/jibe_dem.v
+	cp $(JD)/6_final.spef $(HANDOFF)/jibe_dem/jibe_dem.spef
+	cp flow/constraints/jibe_dem_*.sdc $(HANDOFF)/jibe_dem/
+	ls -l $(HANDOFF)/*
+
+# ==========================================================================
+# Sign-off: both levels to GDS, the command, then the project's own scripts
+# ==========================================================================
+
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff signoff-eq_core signoff-jibe_dem
+signoff: handoff
+	$(MAKE) signoff-eq_core
+	$(MAKE) signoff-jibe_dem
+	$(MAKE) own-checks
+
+signoff-eq_core: $(EQ)/6_final.gds
+	signoff run signoff/eq_core.toml -j $(SIGNOFF_JOBS) --out build/signoff/eq_core
+
+signoff-jibe_dem: $(JD)/6_final.gds
+	signoff run signoff/jibe_dem.toml -j $(SIGNOFF_JOBS) --out build/signoff/jibe_dem
 
 # ==========================================================================
 # CI

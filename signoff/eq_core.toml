@@ -51,6 +51,15 @@ output_pct = [0.0, 40.0]
 driver     = "sg13g2_buf_4"
 load_ff    = 20
 
+# Inputs that only the block's assertions read: the estimate stream's
+# first flag (estimate order) and the position stream's last flag (the
+# last position holds the last pilot). test_mode reaches no logic here,
+# since the block holds no SRAM, clock mux or reset mux.
+[[allow]]
+what   = "unread_input"
+names  = ["est_first", "pos_last", "test_mode"]
+reason = "read only by the block's assertions, or by no logic of this level"
+
 # Scan flops and chains are added by the flow
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -57,7 +57,16 @@ load_ff = 8000
 
 [[timing.port]]
 name       = ["scan_in*", "scan_en"]
+modes      = ["func"]
 input_pct  = [0.0, 40.0]
+
+# In shift the tester switches scan_en and rst_n in the first tenth of a
+# cycle, since the falling-edge flops at the chains' heads take them half a
+# period after the rising edge
+[[timing.port]]
+name       = ["scan_en", "rst_n"]
+modes      = ["shift"]
+input_pct  = [0.0, 10.0]
 
 [[timing.port]]
 name       = ["scan_out*"]

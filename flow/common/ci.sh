@@ -62,7 +62,7 @@ signoff_step jibe_dem-early 30 signoff/jibe_dem.toml -j 4 --early build/jibe_dem
 
 # Floorplan and scan targets of the top
 if [ -f scripts/check_floorplan.py ]; then
-  step jibe_dem-check 60 make jibe_dem-check NUM_CORES=4
+  step jibe_dem-check 60 make jibe_dem-check NUM_CORES=4 EQ_VIEWS_FROM=5_place
 else
   echo "=== check-floorplan"
   echo "    skipped: scripts/check_floorplan.py is not in the tree"

@@ -50,9 +50,10 @@ set_input_delay {*}$outside -min 0.0     $front
 set_input_delay {*}$outside -max $budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0     [get_ports rst_n]
 
-# Scan inputs
-set_input_delay {*}$outside -max $budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0     [get_ports scan_in*]
+# Scan inputs. scan_en is held at 0 above, and the flow frees it so that
+# its net is buffered and the shift paths get hold repair.
+set_input_delay {*}$outside -max $budget [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0.0     [get_ports {scan_in* scan_en}]
 
 # Equalized carriers to the deinterleavers
 set back [get_ports {out_* scan_out*}]

@@ -83,10 +83,15 @@ set_output_delay -clock spi_sck -min 0.0         [get_ports spi_miso]
 # --------------------------------------------------------------------------
 
 set core_budget [expr {0.4 * $core_period}]
-set_input_delay -clock clk -max $core_budget [get_ports {rst_n scan_in[*]}]
-set_input_delay -clock clk -min 0.0          [get_ports {rst_n scan_in[*]}]
+set_input_delay -clock clk -max $core_budget [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay -clock clk -min 0.0          [get_ports {rst_n scan_en scan_in[*]}]
 set_output_delay -clock clk -max $core_budget [get_ports {lock irq scan_out[*]}]
 set_output_delay -clock clk -min 0.0          [get_ports {lock irq scan_out[*]}]
+
+# A scan output carries the last flop of its chain, which the tester reads
+# only in shift mode, where it is timed against the test clock. Its hold
+# check stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # --------------------------------------------------------------------------
 # Asynchronous crossings

@@ -36,10 +36,22 @@ set_timing_derate -late  1.05 -net_delay
 
 # Every functional and scan pin is driven and sampled by the tester on clk
 set budget [expr {0.4 * $period}]
-set inputs [get_ports {din_data[*] din_valid din_start spi_csn spi_mosi rst_n scan_in[*] scan_en}]
+set inputs [get_ports {din_data[*] din_valid din_start spi_csn spi_mosi scan_in[*]}]
 set_input_delay -clock clk -max $budget $inputs
 set_input_delay -clock clk -min 0.0     $inputs
 
-set outputs [get_ports {dout_data[*] dout_clk dout_valid dout_start spi_miso lock irq scan_out[*]}]
+# The tester switches scan_en and rst_n in the first tenth of a cycle,
+# because the falling-edge flops at the chains' heads take them half a
+# period after the rising edge, across the whole die
+set early [expr {0.1 * $period}]
+set_input_delay -clock clk -max $early [get_ports {rst_n scan_en}]
+set_input_delay -clock clk -min 0.0    [get_ports {rst_n scan_en}]
+
+set outputs [get_ports {dout_data[*] dout_valid dout_start spi_miso lock irq scan_out[*]}]
 set_output_delay -clock clk -max $budget $outputs
 set_output_delay -clock clk -min 0.0     $outputs
+
+# dout_clk leaves a falling-edge register, so the tester strobes it
+# against the falling edge of the test clock
+set_output_delay -clock clk -clock_fall -max $budget [get_ports dout_clk]
+set_output_delay -clock clk -clock_fall -min 0.0     [get_ports dout_clk]

@@ -9,6 +9,36 @@ source flow/common/dont_use.tcl
 
 read_constraints $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# Four chains by location, scan_in[i] to scan_out[i]; the top continues
+# each one through its own flops
+source flow/scan/stitch.tcl
+set block  [ord::get_db_block]
+set enable [[$block findBTerm scan_en] getNet]
+set chains {}
+set index 0
+foreach piece [split_even [serpentine [scan_flops] 100.0 10.0] 4] {
+  set head [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set tail [stitch_segment $head $piece $enable]
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tie  [$port getNet]
+  $port disconnect
+  $port connect $tail
+  remove_dead_tie $tie
+  set names {}
+  foreach inst $piece {
+    lappend names [$inst getName]
+  }
+  lappend chains [list chain$index "scan_in\[$index\]" "scan_out\[$index\]" $names]
+  puts "chain$index: [llength $piece] flops"
+  incr index
+}
+write_chain_file [file dirname $::env(STAGE_OUT)]/scan_chains.json $chains
+
 estimate_parasitics -placement
 
 # Electrical repair
@@ -36,3 +66,4 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $repo
 report_design_area
 
 write_db $::env(STAGE_OUT)
+write_verilog [file rootname $::env(STAGE_OUT)].v

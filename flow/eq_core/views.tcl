@@ -11,7 +11,12 @@ source flow/common/checks.tcl
 # SDC leaves its drivers out for this session
 set ::writing_views 1
 read_constraints $::env(SDC)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+if {[file exists [file rootname $::env(STAGE_IN)].spef]} {
+  read_spef [file rootname $::env(STAGE_IN)].spef
+} else {
+  estimate_parasitics -placement
+}
 
 set corner $::env(CORNERS)
 write_timing_model -library_name eq_core_$corner -cell_name eq_core $::env(VIEWS)/eq_core_$corner.lib

@@ -9,6 +9,10 @@ source flow/common/layers.tcl
 
 read_constraints $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+source [file dirname [info script]]/flow_paths.tcl
+
+# Scan chains by location, before repair buffers scan_en
+source [file dirname [info script]]/scan.tcl
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -124,6 +128,7 @@ close $report
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
+write_verilog [file rootname $::env(STAGE_OUT)].v
 
 # --------------------------------------------------------------------------
 # Propagated clocks

@@ -11,6 +11,7 @@ JD_THREADS ?= $(NUM_CORES)
 
 JIBE_DEM_RTL ?= $(if $(wildcard designs/jibe_dem.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/jibe_dem.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 JIBE_DEM_SDC ?= flow/constraints/jibe_dem_func.sdc
+JIBE_DEM_SHIFT_SDC ?= flow/constraints/jibe_dem_shift.sdc
 
 # eq_core enters as its abstract and per-corner Liberty
 EQ_CORE_LEF   ?= build/eq_core/views/eq_core.lef
@@ -19,14 +20,16 @@ EQ_CORE_VIEWS ?= $(dir $(EQ_CORE_LEF))
 JD_COMMON   := $(JD_FLOW)/settings.tcl $(JD_FLOW)/load.tcl $(COMMON)
 JD_OPENROAD := openroad -no_init -threads $(JD_THREADS) -exit
 
-.PHONY: jibe_dem-synth jibe_dem-floorplan jibe_dem-place jibe_dem-check
+.PHONY: jibe_dem-synth jibe_dem-floorplan jibe_dem-place jibe_dem-check jibe_dem-cts jibe_dem-route jibe_dem-final jibe_dem-gds
 jibe_dem-synth:     $(JD)/1_synth.v
 jibe_dem-floorplan: $(JD)/2_3_pdn.odb
 jibe_dem-place:     $(JD)/3_2_detail_place.odb $(JD)/3_2_detail_place.png
-# Scan flops are in from the floorplan on, and the chains are stitched
-# after placement, a stage that follows this one: chains stays open.
+jibe_dem-cts:       $(JD)/4_2_shift.odb
+jibe_dem-route:     $(JD)/5_route.odb
+jibe_dem-final:     $(JD)/6_final.odb
+jibe_dem-gds:       $(JD)/6_final.gds
 jibe_dem-check:     $(JD)/3_2_detail_place.odb
-	openroad -no_init -python -exit scripts/check_floorplan.py $< $(JD_FLOW)/settings.tcl --open chains
+	openroad -no_init -python -exit scripts/check_floorplan.py $< $(JD_FLOW)/settings.tcl
 
 # Stamps: each is rewritten only when the content of its inputs changes
 $(JD)/1_synth.sha: FORCE
@@ -40,7 +43,16 @@ $(JD)/2_3_pdn.sha: $(JD)/2_2_macros.odb FORCE
 $(JD)/3_1_global_place.sha: $(JD)/2_3_pdn.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/global_place.tcl $(JD_COMMON) $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 $(JD)/3_2_detail_place.sha: $(JD)/3_1_global_place.odb FORCE
-	@$(STAMP) $@ $< $(JD_FLOW)/detail_place.tcl $(JD_COMMON) $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+	@$(STAMP) $@ $< $(JD_FLOW)/detail_place.tcl $(JD_FLOW)/scan.tcl flow/scan/stitch.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+
+$(JD)/4_1_cts.sha: $(JD)/3_2_detail_place.odb FORCE
+	@$(STAMP) $@ $< $(JD_FLOW)/cts.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/4_2_shift.sha: $(JD)/4_1_cts.odb FORCE
+	@$(STAMP) $@ $< $(JD_FLOW)/shift_hold.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/5_route.sha: $(JD)/4_2_shift.odb FORCE
+	@$(STAMP) $@ $< $(JD_FLOW)/route.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/6_final.sha: $(JD)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
 # Synthesis by ORFS, hierarchy kept, at the slow corner
 $(JD)/1_synth.v: $(JD)/1_synth.sha
@@ -59,7 +71,7 @@ $(JD)/1_synth.v: $(JD)/1_synth.sha
 define jd_stage
 $(JD)/$(1).odb: $(JD)/$(1).sha
 	mkdir -p $(JD)/logs $(JD)/reports
-	{ time STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(JIBE_DEM_SDC) EQ_CORE_LEF=$(EQ_CORE_LEF) \
+	{ time STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(JIBE_DEM_SDC) SHIFT_SDC=$(JIBE_DEM_SHIFT_SDC) EQ_CORE_LEF=$(EQ_CORE_LEF) \
 	  EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) REPORTS=$(JD)/reports \
 	  $(JD_OPENROAD) $(JD_FLOW)/$(3).tcl; } > $(JD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(JD)/logs/$(1).log; rm -f $$@; exit 1; }
@@ -69,6 +81,27 @@ $(eval $(call jd_stage,2_2_macros,$(JD)/2_1_floorplan.odb,macros))
 $(eval $(call jd_stage,2_3_pdn,$(JD)/2_2_macros.odb,pdn))
 $(eval $(call jd_stage,3_1_global_place,$(JD)/2_3_pdn.odb,global_place))
 $(eval $(call jd_stage,3_2_detail_place,$(JD)/3_1_global_place.odb,detail_place))
+$(eval $(call jd_stage,4_1_cts,$(JD)/3_2_detail_place.odb,cts))
+$(eval $(call jd_stage,4_2_shift,$(JD)/4_1_cts.odb,shift_hold))
+$(eval $(call jd_stage,5_route,$(JD)/4_2_shift.odb,route))
+$(eval $(call jd_stage,6_final,$(JD)/5_route.odb,final))
+
+# Netlist and parasitics come out of the final stage
+$(JD)/6_final.v $(JD)/6_final.spef: $(JD)/6_final.odb
+	@test -f $@
+
+# GDS: the routed DEF with the cells', pads', SRAMs' and eq_core's layouts,
+# inside the seal ring
+JD_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
+  $(KIT_LEF)/bondpad_70x70.lef $(KIT_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  $(KIT_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef $(EQ_CORE_LEF)
+JD_GDS  := $(KIT_GDS)/sg13g2_stdcell.gds $(KIT_GDS)/sg13g2_io.gds $(KIT_GDS)/bondpad_70x70.gds \
+  $(KIT_GDS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(KIT_GDS)/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
+  build/eq_core/6_final.gds
+$(JD)/6_final.gds: $(JD)/6_final.odb build/eq_core/6_final.gds flow/common/gds.sh flow/common/sealring.sh
+	bash flow/common/sealring.sh $(JD)/6_final.odb $(JD)/sealring.gds > $(JD)/logs/6_sealring.log 2>&1
+	bash flow/common/gds.sh jibe_dem $(JD) "$(JD_LEFS)" "$(JD_GDS)" $(JD)/sealring.gds \
+	  > $(JD)/logs/6_gds.log 2>&1 || { tail -30 $(JD)/logs/6_gds.log; rm -f $@; exit 1; }
 
 # Placement picture
 $(JD)/3_2_detail_place.png: $(JD)/3_2_detail_place.odb flow/common/image.py

@@ -1,0 +1,123 @@
+# ==========================================================================
+# route.tcl : edge diodes, global route, repair, fill and detailed route
+# ==========================================================================
+
+source [file dirname [info script]]/load.tcl
+source flow/common/checks.tcl
+source flow/common/dont_use.tcl
+source flow/common/layers.tcl
+
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+source [file dirname [info script]]/flow_paths.tcl
+set_propagated_clock [all_clocks]
+set_dont_touch [get_cells u_ddr_out/u_clock_buffer]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+}
+set reports $::env(REPORTS)
+
+# --------------------------------------------------------------------------
+# Diodes at eq_core's edge
+# --------------------------------------------------------------------------
+
+# The partition's abstract has no antenna areas, so the router cannot see
+# the gates behind its inputs, nor that its outputs' drivers join the top's
+# wires only through upper metal. A diode goes beside each of its inputs
+# and beside each gate that it drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set eq_core [$block findInst $eq_core_instance]
+set core_box [$eq_core getBBox]
+set count 0
+proc add_diode {net x y} {
+  global block diode count
+  set inst [odb::dbInst_create $block $diode "edge_diode_$count"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr count
+}
+foreach iterm [$eq_core getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$iterm isInputSignal]} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # Just outside the block, beyond its halo
+    if {$y >= [$core_box yMax] - [to_dbu 1.0]} {
+      set y [expr {[$core_box yMax] + [to_dbu 12.0]}]
+    } elseif {$y <= [$core_box yMin] + [to_dbu 1.0]} {
+      set y [expr {[$core_box yMin] - [to_dbu 16.0]}]
+    } elseif {$x <= [$core_box xMin] + [to_dbu 1.0]} {
+      set x [expr {[$core_box xMin] - [to_dbu 14.0]}]
+    } else {
+      set x [expr {[$core_box xMax] + [to_dbu 12.0]}]
+    }
+    add_diode $net $x $y
+  } elseif {[$iterm isOutputSignal]} {
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $eq_core || ![$load isInputSignal]} continue
+      set loc [[$load getInst] getLocation]
+      add_diode $net [lindex $loc 0] [lindex $loc 1]
+    }
+  }
+}
+puts "edge diodes: $count"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Global route and repair
+# --------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners $reports/5_grt_slack.txt
+
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners $reports/5_grt_repaired_slack.txt
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Fill without decap, before detailed routing
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $reports/5_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set rounds 0
+while {[check_antennas -report_file $reports/5_antenna.rpt] && $rounds < 2} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $reports/5_antenna.rpt
+check_supplies
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,98 @@
+# ==========================================================================
+# flat.mk : flat timing of both levels and the I/O budget
+# ==========================================================================
+
+FLAT         ?= build/flat
+FLAT_STAGE   ?= final
+FLAT_CORNERS := slow typ fast
+FLAT_MODES   := func shift
+FLAT_SCRIPT  := scripts/flat_timing.tcl
+FLAT_STA     := sta -no_init -no_splash -threads 1 -exit
+
+# Extracted parasitics from the flow (build/LEVEL/6_final.CORNER.spef) or
+# from the sign-off run (build/signoff/LEVEL/parasitics/CORNER.spef)
+FLAT_PARASITICS ?= flow
+flat_corner_slow := slow_1p08V_125C
+flat_corner_typ  := typ_1p20V_25C
+flat_corner_fast := fast_1p32V_m40C
+flat_spef = $(if $(filter signoff,$(FLAT_PARASITICS)),build/signoff/$(1)/parasitics/$(flat_corner_$(2)).spef,build/$(1)/6_final.$(2).spef)
+
+# Loaded nets that may go without parasitics
+FLAT_UNANNOTATED ?= 0
+
+.PHONY: flat-timing io-budget flat-test
+
+# --------------------------------------------------------------------------
+# Netlists by stage
+# --------------------------------------------------------------------------
+
+# final: routed netlists with extracted parasitics and propagated clocks.
+# place and synth come before the clock tree, so their clocks are ideal and
+# their wires are not counted.
+ifeq ($(FLAT_STAGE),final)
+flat_top    := build/jibe_dem/6_final.v
+flat_block  := build/eq_core/6_final.v
+flat_clocks := propagated
+else ifeq ($(FLAT_STAGE),place)
+flat_top    := $(FLAT)/place/jibe_dem.v
+flat_block  := $(FLAT)/place/eq_core.v
+flat_clocks := ideal
+else ifeq ($(FLAT_STAGE),synth)
+flat_top    := build/jibe_dem/1_synth.v
+flat_block  := build/eq_core/1_synth.v
+flat_clocks := ideal
+else
+$(error FLAT_STAGE is final, place or synth)
+endif
+
+# Placed databases, written out as netlists
+$(FLAT)/place/jibe_dem.v: build/jibe_dem/3_2_detail_place.odb
+$(FLAT)/place/eq_core.v:  build/eq_core/5_place.odb
+$(FLAT)/place/%.v:
+	mkdir -p $(@D)
+	echo 'write_verilog $@' | openroad -no_init -no_splash -threads 1 -db $< -exit /dev/stdin \
+	  > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+
+# --------------------------------------------------------------------------
+# One session for each corner and mode
+# --------------------------------------------------------------------------
+
+# A session that finishes writes its summary, failing or not. Only a
+# session that stops early fails here, and flat-timing judges the rest.
+flat_parasitics = $(if $(filter final,$(FLAT_STAGE)),$(call flat_spef,$(1),$(2)))
+define flat_session
+$(FLAT)/$(FLAT_STAGE)/$(1)/$(2)/summary.txt: $(flat_top) $(flat_block) \
+    $(call flat_parasitics,jibe_dem,$(1)) $(call flat_parasitics,eq_core,$(1)) \
+    $(FLAT_SCRIPT) flow/constraints/jibe_dem_$(2).sdc
+	rm -f $$@ && mkdir -p $$(@D)
+	CORNER=$(1) MODE=$(2) SDC=flow/constraints/jibe_dem_$(2).sdc REPORTS=$$(@D) \
+	  TOP_NETLIST=$(flat_top) BLOCK_NETLIST=$(flat_block) \
+	  TOP_SPEF=$(call flat_parasitics,jibe_dem,$(1)) BLOCK_SPEF=$(call flat_parasitics,eq_core,$(1)) \
+	  CLOCKS=$(flat_clocks) UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED) \
+	  $(FLAT_STA) $(FLAT_SCRIPT) > $$(@D)/flat_timing.log 2>&1 \
+	  || test -s $$@ || { tail -20 $$(@D)/flat_timing.log; exit 1; }
+endef
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(corner),$(mode)))))
+
+flat_summaries := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT)/$(FLAT_STAGE)/$(corner)/$(mode)/summary.txt))
+
+# Run with make -j 3: each session takes one thread
+flat-timing: $(flat_summaries)
+	@for summary in $^; do echo "$$summary: $$(tail -1 $$summary)"; grep -h '^FAIL' $$summary || true; done
+	@! grep -l 'FLAT TIMING FAIL' $^ > /dev/null
+
+# --------------------------------------------------------------------------
+# I/O budget table
+# --------------------------------------------------------------------------
+
+# The table is written before it is judged, so that a failing run is seen
+FLAT_BUDGET ?= $(if $(filter final,$(FLAT_STAGE)),doc/io_budget.rst,$(FLAT)/$(FLAT_STAGE)/io_budget.rst)
+io-budget: $(FLAT)/$(FLAT_STAGE)/slow/func/summary.txt $(FLAT)/$(FLAT_STAGE)/fast/func/summary.txt scripts/io_budget.py
+	python3 scripts/io_budget.py $(FLAT)/$(FLAT_STAGE) $(FLAT_BUDGET)
+
+# --------------------------------------------------------------------------
+# Cases that each check must fail
+# --------------------------------------------------------------------------
+
+flat-test:
+	bash tests/scripts/flat_cases.sh $(FLAT)/test
