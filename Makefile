@@ -127,12 +127,14 @@ include flow/jibe_dem/jibe_dem.mk
 
 include scripts/physical.mk
 include scripts/flat.mk
+include scripts/simulation.mk
 
 .PHONY: own-checks
 own-checks:
 	$(MAKE) physical CHECK_TOP_DB=$(JD)/6_final.odb CHECK_EQ_DB=$(EQ)/6_final.odb CHECK_CLOCK_DB=$(JD)/6_final.odb
 	$(MAKE) -j 3 flat-timing FLAT_PARASITICS=signoff
 	$(MAKE) io-budget FLAT_PARASITICS=signoff
+	$(MAKE) sim-checks
 
 # ==========================================================================
 # Hand-off views
