@@ -58,7 +58,7 @@ $(EQ)/6_final.sha: $(EQ)/6_2_route.odb FORCE
 # them from 5_place
 EQ_VIEWS_FROM ?= 6_final
 $(EQ)/views.sha: $(EQ)/$(EQ_VIEWS_FROM).odb FORCE
-	@$(STAMP) $@ $< flow/eq_core/views.tcl $(COMMON) $(EQ_SDC)
+	@$(STAMP) $@ $< flow/eq_core/views.tcl flow/eq_core/abstract.py $(COMMON) $(EQ_SDC)
 
 # Synthesis by ORFS, at the slow corner
 $(EQ)/1_synth.v: $(EQ)/1_synth.sha

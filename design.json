@@ -80,6 +80,8 @@
       "+test=stream +case=slow_input +din_ppm=-200",
       "+test=stream +case=deep_mode3",
       "+test=stream +case=deep_mode12",
+      "+test=stream +case=pilots_mode1",
+      "+test=stream +case=abort_mode1",
       "+test=reset +case=short_mode1 +symbols=12",
       "+test=sweep",
       "+test=spi +case=short_mode1 +symbols=12",

@@ -22,59 +22,18 @@
     "sync": false
   },
   "bench": {
-    "top": "jibe_dem_tb",
+    "top": "eq_core_tb",
     "files": [
-      "rtl/carrier_position_rom.sv",
-      "rtl/carrier_random_rom.sv",
-      "rtl/carrier_mapper.sv",
-      "rtl/prbs_init_rom.sv",
-      "rtl/bin_capture.sv",
-      "rtl/sync_cell.sv",
-      "rtl/bin_fifo.sv",
-      "rtl/carrier_budget_check.sv",
-      "rtl/clock_mux.sv",
-      "rtl/reset_mux.sv",
-      "rtl/clock_reset.sv",
-      "rtl/ddr_out.sv",
-      "rtl/di_arbiter.sv",
-      "rtl/di_bank_port.sv",
-      "rtl/din_capture.sv",
-      "rtl/out_formatter.sv",
-      "rtl/pad_in.sv",
-      "rtl/pad_out.sv",
-      "rtl/pad_supply.sv",
-      "rtl/pad_tristate.sv",
-      "rtl/phase_search.sv",
-      "rtl/pilot_path.sv",
-      "rtl/regs.sv",
-      "rtl/spi_slave.sv",
-      "rtl/sram_1024x64.sv",
-      "rtl/sram_2048x64.sv",
-      "rtl/symbol_bank.sv",
-      "rtl/time_deint.sv",
-      "rtl/jibe_dem.sv",
-      "tb/din_driver.sv",
-      "tb/spi_master.sv",
-      "tb/dout_monitor.sv",
-      "tb/jibe_dem_tb.sv"
+      "tb/eq_core_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_eq_core",
     "plusargs": [
-      "+test=stream +case=workload +din_ppm=200 +figure",
-      "+test=stream +case=edges_mode1",
-      "+test=stream +case=edges_mode2",
-      "+test=stream +case=slow_input +din_ppm=-200",
-      "+test=stream +case=deep_mode3",
-      "+test=stream +case=deep_mode12",
-      "+test=reset +case=short_mode1 +symbols=12",
-      "+test=sweep",
-      "+test=spi +case=short_mode1 +symbols=12",
-      "+test=framing +case=short_mode1"
+      "+seed=1",
+      "+seed=2"
     ]
   },
   "spec": "doc/plan.rst",

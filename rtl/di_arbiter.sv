@@ -243,7 +243,7 @@ module di_arbiter (
   end
 
   // Slot overflow loses a carrier
-  slot_kept : assert property (@(posedge clk) (req_valid & slot_valid & ~issue) == '0)
+  slot_kept : assert property (@(posedge clk) disable iff (!rst_n) (req_valid & slot_valid & ~issue) == '0)
     else $error("di_arbiter: request slot overflow");
 
 endmodule

@@ -195,14 +195,14 @@ module out_formatter (
   end
 
   // Queue and buffer hazards
-  queue_room : assert property (@(posedge clk)
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     !(queue_push && !queue_pop && queue_count == 5'(QueueDepth)))
     else $error("out_formatter: output queue overflow");
 
-  head_stable : assert property (@(posedge clk) !(head_write && head_active))
+  head_stable : assert property (@(posedge clk) disable iff (!rst_n) !(head_write && head_active))
     else $error("out_formatter: AC/TMCC buffer written while its head is sent");
 
-  head_range : assert property (@(posedge clk)
+  head_range : assert property (@(posedge clk) disable iff (!rst_n)
     !(head_write && head_write_index >= 6'(HeadEntries)))
     else $error("out_formatter: head index out of range");
 

@@ -301,7 +301,7 @@ module time_deint #(
   assign req_data    = b_data;
 
   // Pointer walk must not overlap a carrier or the next symbol end
-  walk_clear : assert property (@(posedge clk) !(walk_busy && (a_valid || end_seen)))
+  walk_clear : assert property (@(posedge clk) disable iff (!rst_n) !(walk_busy && (a_valid || end_seen)))
     else $error("time_deint %0d: carrier or symbol end during pointer walk", SEGMENT);
 
 endmodule

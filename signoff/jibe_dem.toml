@@ -142,6 +142,17 @@ scheme = "qualified"
 from   = ["u_regs.read_data"]
 reason = "held while the acknowledge toggle crosses"
 
+# Coverage: code that no input reaches
+[[coverage.exclude]]
+module = "bin_capture"
+text   = ["next_mode <= (cfg_mode == 2'd0) ? 2'd1 : cfg_mode;"]
+reason = "regs stores a MODE write of 0 as mode 1 and resets to mode 3, so cfg_mode is never 0"
+
+[[coverage.exclude]]
+module = "fir_coefficients"
+text   = ["default: coefficient = '0;"]
+reason = "freq_interp's phase counts 0 to 2 and restarts at 0, so select never carries phase 3"
+
 # Scan flops and chains are added by the flow
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -18,9 +18,11 @@ module dout_monitor (
   localparam int COMPARE = 1;
   localparam int FORBID  = 2;
 
-  logic [16:0] expected [0:MAX_CARRIERS-1];
+  // Bit 17 marks a carrier run that is not compared, up to the next start
+  logic [17:0] expected [0:MAX_CARRIERS-1];
   int          expected_count = 0;
   int          next_index     = 0;
+  longint      skipped        = 0;
   int          mode           = FREE;
   string       case_name      = "";
 
@@ -59,7 +61,7 @@ module dout_monitor (
       if (word == 32'hFFFF_FFFF)
         break;
       if (expected_count < MAX_CARRIERS)
-        expected[expected_count] = word[16:0];
+        expected[expected_count] = word[17:0];
       expected_count++;
     end
     $fclose(fd);
@@ -94,10 +96,17 @@ module dout_monitor (
       report("carrier sent while rst_n is low");
     case (mode)
       COMPARE: begin
+        if (next_index < expected_count && expected[next_index][17]) begin
+          if (!start) begin
+            skipped++;
+            return;
+          end
+          next_index++;
+        end
         if (next_index >= expected_count)
           report($sformatf("%s: extra carrier %0d, got start %0d data 0x%04h",
                            case_name, next_index, start, data));
-        else if ({start, data} !== expected[next_index])
+        else if ({1'b0, start, data} !== expected[next_index])
           report($sformatf("%s: carrier %0d expected start %0d data 0x%04h, got start %0d data 0x%04h",
                            case_name, next_index, expected[next_index][16], expected[next_index][15:0],
                            start, data));

@@ -27,6 +27,7 @@ module jibe_dem_tb;
   localparam int WRITE_CYCLES = 4;
   localparam int ERROR_LIMIT  = 20;
   localparam int SHORT_SYMBOL = 236;
+  localparam int MODE1_BAND   = 3565;
 
   // ==========================================================================
   // Ports
@@ -128,6 +129,7 @@ module jibe_dem_tb;
   int          stream_symbols = 0;
   int          stream_bins  = 0;
   int          full_expected = 0;
+  int          case_framing  = 0;
 
   // Stream state
   bit          stream_stop  = 1'b0;
@@ -200,8 +202,8 @@ module jibe_dem_tb;
   task automatic finish();
     int total;
     total = total_errors();
-    $display("SUMMARY test %s case %s: %0d errors, %0d carriers, %0d SPI frames",
-             test_name, case_list, total, u_mon.carriers, u_spi.frames);
+    $display("SUMMARY test %s case %s: %0d errors, %0d carriers, %0d SPI frames, %0.1f us",
+             test_name, case_list, total, u_mon.carriers, u_spi.frames, $realtime / 1000.0);
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -307,6 +309,7 @@ module jibe_dem_tb;
     end
     in_count     = 0;
     case_symbols = 0;
+    case_framing = 0;
     case_mode    = 3;
     case_three   = 1;
     case_first   = 15;
@@ -325,8 +328,10 @@ module jibe_dem_tb;
       end
       if (word[31:30] == 2'd1 && word[22:16] == ADDR_FIRST_SEG && case_symbols == 0)
         case_first = int'(word[5:0]);
-      if (word[31:30] == 2'd3)
+      if (word[31:30] == 2'd3) begin
+        case_framing = int'(word[7:0]);
         break;
+      end
     end
     $fclose(fd);
     if (in_count > MAX_WORDS)
@@ -456,8 +461,12 @@ module jibe_dem_tb;
         break;
       end
     end
-    wait_cycles(6000);
+    // Input has ended here, so an extra carrier can only come from the
+    // pipeline and the head buffer, within a few hundred cycles
+    wait_cycles(2000);
     note($sformatf("%s: %0d of %0d expected carriers compared", what, u_mon.next_index, u_mon.expected_count));
+    if (u_mon.skipped > 0)
+      note($sformatf("%s: %0d carriers of cut groups not compared", what, u_mon.skipped));
   endtask
 
   // Counters and status after a whole case
@@ -467,8 +476,8 @@ module jibe_dem_tb;
     if (value != 0)
       fail($sformatf("%s: DROP_COUNT %0d, a bin was dropped", what, value));
     read_reg(ADDR_FRAMING, value);
-    if (value != 0)
-      fail($sformatf("%s: FRAMING_COUNT %0d", what, value));
+    if (value != case_framing)
+      fail($sformatf("%s: FRAMING_COUNT %0d, expected %0d", what, value, case_framing));
     read_reg(ADDR_SYMBOLS, value);
     if (value != ((symbols_before + symbols_sent) & 255))
       fail($sformatf("%s: SYMBOL_COUNT %0d, expected %0d", what, value, (symbols_before + symbols_sent) & 255));
@@ -850,6 +859,9 @@ module jibe_dem_tb;
     real    span_end;
     real    previous_ns;
     bit     steady;
+    int     symbols_now;
+    int     drops_before;
+    int     drops_now;
 
     pulse_rst_n(RESET_CYCLES);
     u_mon.set_mode(u_mon.FREE);
@@ -891,12 +903,15 @@ module jibe_dem_tb;
 
     // Soft reset swept across the start bin of a symbol. Symbols are kept
     // legal (mode 1, one segment, F = 0, 236 bins), so a start is only
-    // counted as a symbol or as a dropped bin.
+    // counted as a symbol or as a dropped bin. Each step counts from the
+    // readings of the step before, and at most 10 drops a step keep
+    // DROP_COUNT below its saturation over the 24 steps.
     spi_write(ADDR_MODE, 8'h01);
     spi_write(ADDR_FIRST_SEG, 8'h00);
+    spi_write(ADDR_DROP, 8'h00);
+    read_reg(ADDR_SYMBOLS, symbols_before);
+    drops_before = 0;
     for (int step = 0; step < 24; step++) begin
-      spi_write(ADDR_DROP, 8'h00);
-      read_reg(ADDR_SYMBOLS, symbols_before);
       u_din.write_time_ns.delete();
       u_din.record_writes = 1'b1;
       bins_sent = 0;
@@ -930,9 +945,12 @@ module jibe_dem_tb;
       end
       low_bound  = low_bound + 1;
       high_bound = high_bound + 2;
-      read_reg(ADDR_SYMBOLS, value);
-      read_reg(ADDR_DROP, drops);
-      value = (value - symbols_before) & 255;
+      read_reg(ADDR_SYMBOLS, symbols_now);
+      read_reg(ADDR_DROP, drops_now);
+      value          = (symbols_now - symbols_before) & 255;
+      drops          = drops_now - drops_before;
+      symbols_before = symbols_now;
+      drops_before   = drops_now;
       if (drops < low_bound || drops > high_bound)
         fail($sformatf("soft reset step %0d: DROP_COUNT %0d outside %0d to %0d", step, drops, low_bound, high_bound));
 
@@ -1351,6 +1369,27 @@ module jibe_dem_tb;
     expect_reg(ADDR_SYMBOLS, 8'h01, "saturation bins are not symbols");
     spi_write(ADDR_FRAMING, 8'h00);
     expect_reg(ADDR_FRAMING, 8'h00, "FRAMING_COUNT cleared");
+
+    // Three bins beyond the band's last carrier in mode 1: only the first
+    // counts, and the next start bin is taken. The reset ends the symbol
+    // above, whose group never started.
+    pulse_rst_n(RESET_CYCLES);
+    wait_ns(100.0);
+    spi_write(ADDR_MODE, 8'h01);
+    spi_write(ADDR_FIRST_SEG, 8'h00);
+    u_din.push_bin(1'b1, 12'(random32()), 12'(random32()));
+    for (int n = 1; n < MODE1_BAND + 3; n++)
+      u_din.push_bin(1'b0, 12'(random32()), 12'(random32()));
+    u_din.push_bin(1'b1, 12'(random32()), 12'(random32()));
+    u_din.push_idle(2);
+    u_din.wait_empty();
+    u_din.wait_rises(2);
+    wait_cycles(10);
+    expect_reg(ADDR_FRAMING, 8'h01, "three bins beyond the band");
+    expect_reg(ADDR_SYMBOLS, 8'h02, "start bin after bins beyond the band");
+    read_reg(ADDR_IRQ_STATUS, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("IRQ_STATUS 0x%02h, framing error not set by bins beyond the band", value));
 
     // A mismatched bin inside the group of a case symbol
     if (case_list != "") begin

@@ -2,13 +2,14 @@
 # ==========================================================================
 # gds.sh : stream a routed DEF out with its cells' layouts
 # ==========================================================================
-# Usage: gds.sh DESIGN DIR "LEF..." "GDS..." [SEAL_GDS]
+# Usage: gds.sh DESIGN DIR "LEF..." "GDS..." [SEAL_GDS] [OUT_GDS]
 set -euo pipefail
 design=$1
 dir=$2
 lefs=$3
 layouts=$4
 seal=${5:-}
+out=${6:-$dir/6_final.gds}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 python=${PYTHON_EXE:-/opt/eda/bin/python}
 
@@ -26,9 +27,9 @@ klayout -zz \
   -rd in_def=$dir/6_final.def \
   -rd in_files="$layouts" \
   -rd seal_file="$seal" \
-  -rd out_file=$dir/6_final.gds \
+  -rd out_file=$out \
   -rd tech_file=$dir/klayout.lyt \
   -rd layer_map=$platform/sg13g2.map \
   -r $FLOW_HOME/util/def2stream.py
 
-test -s $dir/6_final.gds
+test -s $out

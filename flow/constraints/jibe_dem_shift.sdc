@@ -47,11 +47,17 @@ set early [expr {0.1 * $period}]
 set_input_delay -clock clk -max $early [get_ports {rst_n scan_en}]
 set_input_delay -clock clk -min 0.0    [get_ports {rst_n scan_en}]
 
-set outputs [get_ports {dout_data[*] dout_valid dout_start spi_miso lock irq scan_out[*]}]
+set outputs [get_ports {dout_data[*] dout_valid dout_start lock irq scan_out[*]}]
 set_output_delay -clock clk -max $budget $outputs
 set_output_delay -clock clk -min 0.0     $outputs
 
-# dout_clk leaves a falling-edge register, so the tester strobes it
-# against the falling edge of the test clock
-set_output_delay -clock clk -clock_fall -max $budget [get_ports dout_clk]
-set_output_delay -clock clk -clock_fall -min 0.0     [get_ports dout_clk]
+# dout_clk and spi_miso leave falling-edge registers, so the tester strobes
+# them against the falling edge of the test clock
+set falling [get_ports {dout_clk spi_miso}]
+set_output_delay -clock clk -clock_fall -max $budget $falling
+set_output_delay -clock clk -clock_fall -min 0.0     $falling
+
+# spi_csn also enables the spi_miso pad directly. That path serves only
+# the SPI host in functional mode, where it is timed; a tester in shift
+# mode neither frames SPI nor reads spi_miso against spi_csn.
+set_false_path -from [get_ports spi_csn] -to [get_ports spi_miso]

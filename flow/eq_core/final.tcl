@@ -5,6 +5,9 @@
 source flow/common/load.tcl
 source flow/common/checks.tcl
 
+# Port delays count from the mean clock arrival at the registers once the
+# tree is built, as sign-off reads them
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 

@@ -11,6 +11,10 @@ read_constraints $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# Signals stay below Metal5, so that the top can route its east-west buses
+# over the block between its supply vias
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+
 # --------------------------------------------------------------------------
 # Global route and repair
 # --------------------------------------------------------------------------

@@ -98,10 +98,15 @@ JD_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/s
 JD_GDS  := $(KIT_GDS)/sg13g2_stdcell.gds $(KIT_GDS)/sg13g2_io.gds $(KIT_GDS)/bondpad_70x70.gds \
   $(KIT_GDS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(KIT_GDS)/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
   build/eq_core/6_final.gds
-$(JD)/6_final.gds: $(JD)/6_final.odb build/eq_core/6_final.gds flow/common/gds.sh flow/common/sealring.sh
+$(JD)/6_merged.gds: $(JD)/6_final.odb build/eq_core/6_final.gds flow/common/gds.sh flow/common/sealring.sh
 	bash flow/common/sealring.sh $(JD)/6_final.odb $(JD)/sealring.gds > $(JD)/logs/6_sealring.log 2>&1
-	bash flow/common/gds.sh jibe_dem $(JD) "$(JD_LEFS)" "$(JD_GDS)" $(JD)/sealring.gds \
+	bash flow/common/gds.sh jibe_dem $(JD) "$(JD_LEFS)" "$(JD_GDS)" $(JD)/sealring.gds $@ \
 	  > $(JD)/logs/6_gds.log 2>&1 || { tail -30 $(JD)/logs/6_gds.log; rm -f $@; exit 1; }
+
+# Metal and active fill by the kit's script, inside the seal ring
+$(JD)/6_final.gds: $(JD)/6_merged.gds flow/common/fill.sh
+	bash flow/common/fill.sh $< $@ > $(JD)/logs/6_fill.log 2>&1 \
+	  || { tail -30 $(JD)/logs/6_fill.log; rm -f $@; exit 1; }
 
 # Placement picture
 $(JD)/3_2_detail_place.png: $(JD)/3_2_detail_place.odb flow/common/image.py

@@ -74,6 +74,13 @@ check_placement -verbose
 # Global route and repair
 # --------------------------------------------------------------------------
 
+# The SRAMs block Metal1 to Metal4, so every bus to an upper bank climbs the
+# 108 um channels between the columns on Metal2 and Metal4. A trial global
+# route with the blocks' reductions overflowed there by 4,193 (Metal2 931),
+# so the top keeps more of Metal2 and Metal3.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.30
+
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing

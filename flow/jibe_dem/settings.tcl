@@ -18,7 +18,7 @@ set core_margin    35.0
 set die_width      3360.0
 
 # Logic band under the macro columns, from the utilization target
-set band_depth     540.0
+set band_depth     620.0
 set column_height  2200.1
 # Whole rows, and one more, since each macro sits on the nearest row
 set row_height     3.78
