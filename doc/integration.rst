@@ -131,8 +131,10 @@ side and SPI frame resets and the soft reset) is taken from ``rst_n``
 through a reset mux, the SRAM enables are held off, and ``scan_en`` at 1
 shifts the four chains at 20 MHz. ``rst_n`` must be high during shift. The
 RTL ties ``scan_out`` low. Both flows replace the flops with scan flops
-at floorplan. The chains are to be stitched by location after placement, a
-stage that neither flow has yet.
+at floorplan and stitch the chains by location after global placement.
+Each flow writes its chain order to ``scan_chains.json`` beside its
+databases, where the top's entry ``u_eq_core`` stands for the block's chain
+of the same number.
 
 6 Power pads and grid feed points
 =================================

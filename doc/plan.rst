@@ -715,8 +715,11 @@ and at least the side column plus the band. The first estimate took a band
 of about 550 um under the 2,200 um columns, for a core of 2,650 x 2,750 um
 and a die of 3,360 x 3,460 um. That core leaves 1.931 mm2 to the cells,
 room for 1.004 mm2 at 52%. The measured cell area of both levels, and the
-band depth and die height that it sets, are taken from run R01 (First
-synthesis and choice of TAPS) in runs/. The flow holds the band depth in its floorplan
+band depth and die height that it sets, are taken from the runs in runs/.
+After the clock trees and hold repair both levels held 1.058 mm2 of cells
+(run R07, Top clock trees and a first global route), which at 52% needs a
+core height of 2,789 um. The band is therefore 620 um deep, which leaves
+room for routing repair. The flow holds the band depth in its floorplan
 settings and rounds the core height up to whole rows (3.78 um) plus one,
 so that each macro can sit on the nearest row.
 
@@ -732,7 +735,9 @@ the side pads across the band. Metal5 straps cross each SRAM's Metal4 supply
 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and reach up to TopMetal1.
 ``eq_core`` brings its supply pins out as TopMetal1 straps, which the top's
 TopMetal2 straps join. Signals use Metal1 to Metal5 only, and the SRAMs
-block Metal1 to Metal4.
+block Metal1 to Metal3 and most of Metal4. ``eq_core`` routes its own signals
+on Metal2 to Metal4, so the top's east-west buses in the band cross the block
+on Metal5 between its supply vias.
 
 Static IR drop is held within 3% per rail, shared as 2% for ``jibe_dem``
 (pads to the partition's pins and the top's cells) and 1% for ``eq_core``.
@@ -743,8 +748,13 @@ the technology LEF's DC limits.
 ======
 
 Every flop is a scan flop. Four chains of about equal length are stitched
-by location after placement, each running through both levels, and
-``eq_core`` carries its own segments on its scan ports. No chain ends on a
+by location after global placement, each running from its ``scan_in`` pad
+through half of its share of the top's flops, through ``eq_core``'s chain of
+the same number, and through the other half to its ``scan_out`` pad. Each
+chain holds 1,806 or 1,807 flops (1,412 of the top and 394 or 395 of
+``eq_core``). The top's flops are ordered by domain (``spi_sck``, ``din_clk``,
+then ``clk``) and by location, and the 23 falling-edge flops head chain 0, so
+that each of them still holds one bit a cycle. No chain ends on a
 synchronizer's first stage. Shift runs at 20 MHz with ``test_mode`` and
 ``scan_en`` at 1. SRAM enables are held off while ``test_mode`` is 1, and
 the clock and reset muxes of 3.2 and 3.3 make every flop a ``clk`` flop

@@ -90,10 +90,17 @@ module freq_interp #(
   logic        [4:0] fifo_count;
   logic        [4:0] fifo_pop;
   logic        [4:0] fifo_count_next;
+  logic              flush;
   logic              fifo_enable;
   logic              fifo_clk;
 
   assign incoming = '{first: est_first, i: est_i, q: est_q};
+
+  // A first estimate empties the FIFO before it is written, to drop what a
+  // symbol cut by a framing error left behind. In normal operation the FIFO
+  // is already empty then, because the last fetch of the previous symbol
+  // comes earlier.
+  assign flush = est_valid & est_first;
 
   always_comb begin
     if (symbol_start) begin
@@ -105,7 +112,7 @@ module freq_interp #(
     end
   end
 
-  assign fifo_count_next = fifo_count - fifo_pop + {4'd0, est_valid};
+  assign fifo_count_next = flush ? 5'd1 : fifo_count - fifo_pop + {4'd0, est_valid};
   assign fifo_enable     = est_valid | symbol_start | fetch;
 
   // Entries shift toward the head, so the window always loads from fixed places
@@ -123,6 +130,9 @@ module freq_interp #(
       end else if (5'(j) < fifo_count) begin
         fifo_next[j] = fifo[j];
       end
+    end
+    if (flush) begin
+      fifo_next[0] = incoming;
     end
   end
 
@@ -302,7 +312,12 @@ module freq_interp #(
     fifo_pop <= fifo_count);
 
   fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    fifo_count - fifo_pop + {4'd0, est_valid} <= 5'(DEPTH));
+    flush || fifo_count - fifo_pop + {4'd0, est_valid} <= 5'(DEPTH));
+
+  // Every estimate is fetched before its symbol's last token and the next
+  // symbol's first one comes later, so a flush never drops a live estimate
+  fifo_drained : assert property (@(posedge clk) disable iff (!rst_n)
+    !(pos_valid && pos_last) || (fifo_count == 5'd0 && !est_valid));
 
   token_spacing : assert property (@(posedge clk) disable iff (!rst_n)
     !(token && token_delayed));

@@ -51,13 +51,13 @@ output_pct = [0.0, 40.0]
 driver     = "sg13g2_buf_4"
 load_ff    = 20
 
-# Inputs that only the block's assertions read: the estimate stream's
-# first flag (estimate order) and the position stream's last flag (the
-# last position holds the last pilot). test_mode reaches no logic here,
-# since the block holds no SRAM, clock mux or reset mux.
+# Inputs that only the block's assertions read: the position stream's
+# last flag (the last position holds the last pilot, and the estimate FIFO
+# is empty there). test_mode reaches no logic here, since the block holds
+# no SRAM, clock mux or reset mux.
 [[allow]]
 what   = "unread_input"
-names  = ["est_first", "pos_last", "test_mode"]
+names  = ["pos_last", "test_mode"]
 reason = "read only by the block's assertions, or by no logic of this level"
 
 # Scan flops and chains are added by the flow

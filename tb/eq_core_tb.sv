@@ -391,8 +391,10 @@ module eq_core_tb;
     end
     if (out_index != out_count)
       fail($sformatf("%0d of %0d expected carriers reached", out_index - 1, out_count - 1));
-    if (scan_out !== 4'h0)
-      fail($sformatf("scan_out 0x%h, the RTL ties it low", scan_out));
+    // The RTL ties scan_out low and the netlist ends a chain there, so only
+    // a known level is required of both
+    if ($isunknown(scan_out))
+      fail($sformatf("scan_out 0x%h is unknown", scan_out));
     repeat (4) @(negedge clk);
     finish();
   end

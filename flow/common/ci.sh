@@ -39,7 +39,7 @@ signoff_step() {
 bench() {
   local level=$1
   local start=$SECONDS
-  timeout --kill-after=60 2400 signoff run signoff/$level.toml -j 4 --only lock,design,bench,mutants \
+  timeout --kill-after=60 2400 signoff run signoff/$level.toml -j 4 --only lock,design,bench,mutants,coverage \
     --out build/signoff-ci/$level > build/ci/$level-function.log 2>&1
   echo "$? $((SECONDS - start))" > build/ci/$level-function.status
 }
@@ -61,13 +61,7 @@ step jibe_dem-synth 40 make jibe_dem-synth NUM_CORES=4
 signoff_step jibe_dem-early 30 signoff/jibe_dem.toml -j 4 --early build/jibe_dem/1_synth.v --out build/signoff-ci/jibe_dem.early
 
 # Floorplan and scan targets of the top
-if [ -f scripts/check_floorplan.py ]; then
-  step jibe_dem-check 60 make jibe_dem-check NUM_CORES=4 EQ_VIEWS_FROM=5_place
-else
-  echo "=== check-floorplan"
-  echo "    skipped: scripts/check_floorplan.py is not in the tree"
-  skipped=$((skipped + 1))
-fi
+step jibe_dem-check 60 make jibe_dem-check NUM_CORES=4 EQ_VIEWS_FROM=5_place
 
 # Bench results, once both levels are done
 wait "$bench_eq_core" "$bench_jibe_dem"

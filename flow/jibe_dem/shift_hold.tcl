@@ -23,7 +23,10 @@ estimate_parasitics -placement
 set reports $::env(REPORTS)
 report_corners $reports/4_2_shift_before.txt
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
-detailed_placement
+
+# The delay cells crowd the pointer arrays of the deinterleavers, where the
+# default reach of 500 sites left two flops unplaced
+detailed_placement -max_displacement {1500 300}
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
