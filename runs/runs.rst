@@ -19,7 +19,12 @@ R02    eq_core   detail place      +1.065    0          +0.090     n/a       n/a
 R03    jibe_dem  detail place      -1.97     -352.6     -0.66      n/a       n/a    495,975
 R04    eq_core   detail place      +1.164    0          +0.090     n/a       n/a    284,574
 R05    jibe_dem  detail place      +1.182    0          -0.642     n/a       n/a    563,358
+R06    eq_core   GDS, sign-off     +1.095    0          +0.092     0         0      307,336
+R07    jibe_dem  global route      +0.052    0          -0.099     4,193     n/a    750,479
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
-judge, are given in R05.
+judge, are given in R05. R06's slacks are the sign-off command's, with its
+extracted parasitics, at the worst corner of both modes. R07's slacks are
+from after the tree with estimated wires; its overflow is that of the first
+global route, which was stopped.

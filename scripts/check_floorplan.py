@@ -2,7 +2,7 @@
 # check_floorplan.py : placed chip against its floorplan and scan targets
 # ==========================================================================
 # openroad -no_init -python -exit scripts/check_floorplan.py DB SETTINGS
-#     [--eq-core-stat FILE] [--layers FILE] [--open ITEM ...]
+#     [--eq-core-stat FILE] [--layers FILE] [--open ITEM ...] [--tree-repair-growth SHARE]
 
 import argparse
 import os
@@ -154,7 +154,7 @@ def check_utilization(c, eq_core_stat):
     # Growth still to come: scan flops where plain ones stand, then the
     # tree and repair
     growth = s["scan_flop_growth"] * ((flops - scan_flops) + eq_flops)
-    later = 1.0 if clock_buffers else 1.0 + s["tree_repair_growth"]
+    later = 1.0 if clock_buffers else 1.0 + float(s["tree_repair_growth"])
     measured = (top_area + eq_area) / (core_area - blocked)
     projected = (top_area + eq_area + growth) * later / (core_area - blocked)
     low, high = (float(value) for value in s["utilization_band"])
@@ -334,37 +334,78 @@ def check_pitch(c):
     return steps == {s["pad_pitch"]}, f"bus-edge pad steps {sorted(steps)} um"
 
 
+def next_link(net, depth=4):
+    """The next SCD pin, eq_core scan input or scan_out pad on a chain net,
+    through repair buffers, or None."""
+    if net is None or depth < 0:
+        return None
+    buffers = []
+    links = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        pin = iterm.getMTerm().getName()
+        if pin == "SCD":
+            links.append((0, iterm))
+        elif inst.getMaster().isBlock() and pin.startswith("scan_in"):
+            links.append((1, iterm))
+        elif inst.getMaster().isPad() and inst.getName().startswith("u_pad_scan_out"):
+            links.append((2, iterm))
+        elif re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
+            buffers.append(inst)
+    if links:
+        return min(links, key=lambda link: link[0])[1]
+    for inst in buffers:
+        out = [o for o in inst.getITerms() if o.isOutputSignal()]
+        found = next_link(out[0].getNet(), depth - 1) if out else None
+        if found is not None:
+            return found
+    return None
+
+
 def check_chains(c):
     scan = [inst for inst in c.core_cells() if inst.getMaster().getName().startswith("sg13g2_sdf")]
     flops = [inst for inst in c.core_cells() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
     if not scan:
         return False, f"not yet stitched: none of {len(flops)} flops is a scan flop"
-    # Follow each chain from its scan_in port through SCD pins
+    # Follow each chain from its scan_in pad through SCD pins, across
+    # eq_core from its scan_in[i] to its scan_out[i], to the scan_out pad
     lengths = []
+    ends = []
     for index in range(4):
         bterm = c.block.findBTerm(f"scan_in[{index}]")
         if bterm is None:
             return False, f"no port scan_in[{index}]"
-        net = bterm.getNet()
+        pad = [i for i in bterm.getNet().getITerms() if i.getInst().getMaster().isPad()]
+        if not pad:
+            return False, f"no pad on scan_in[{index}]"
+        net = [o for o in pad[0].getInst().getITerms() if o.getMTerm().getName() == "p2c"][0].getNet()
         length = 0
-        visited = set()
-        while net is not None and net.getName() not in visited:
-            visited.add(net.getName())
-            step = None
-            for iterm in net.getITerms():
-                inst = iterm.getInst()
-                pin = iterm.getMTerm().getName()
-                if iterm.isInputSignal() and (pin == "SCD" or inst.getMaster().isPad() or
-                                              re.match(r"sg13g2_(buf|inv)", inst.getMaster().getName())):
-                    out = [o for o in inst.getITerms() if o.isOutputSignal() and o.getMTerm().getName() in ("Q", "X", "Y", "p2c")]
-                    if out:
-                        length += pin == "SCD"
-                        step = out[0].getNet()
-                        break
-            net = step
+        end = "open"
+        for _ in range(len(flops) + 8):
+            link = next_link(net)
+            if link is None:
+                break
+            inst = link.getInst()
+            if inst.getMaster().isPad():
+                end = inst.getName()
+                break
+            if inst.getMaster().isBlock():
+                name = link.getMTerm().getName()
+                match = re.fullmatch(r"scan_in\[(\d)\]", name)
+                if not match:
+                    break
+                net = inst.findITerm(f"scan_out[{match.group(1)}]").getNet()
+                continue
+            length += 1
+            net = inst.findITerm("Q").getNet()
         lengths.append(length)
+        ends.append(end)
+    expected = [f"u_pad_scan_out{index}/u_cell" for index in range(4)]
     balanced = max(lengths) <= 1.1 * min(lengths) + 1 if min(lengths) else False
-    return balanced and sum(lengths) == len(flops), f"chains {lengths} of {len(flops)} flops"
+    passed = balanced and sum(lengths) == len(flops) and ends == expected
+    return passed, f"chains {lengths} of {len(flops)} flops, ending at {ends}"
 
 
 def check_layers(c, layers_file):
@@ -415,6 +456,7 @@ def main():
     parser.add_argument("--eq-core-stat", default="build/eq_core/1_synth.stat.txt")
     parser.add_argument("--layers", default="flow/common/layers.tcl")
     parser.add_argument("--open", nargs="*", default=[], help="checks listed as open items")
+    parser.add_argument("--tree-repair-growth", type=float, help="measured share of area that the tree and repair add")
     args = parser.parse_args()
 
     for path in (args.database, args.settings):
@@ -422,6 +464,8 @@ def main():
             sys.exit(f"floorplan check: {path} is missing")
     settings = read_settings(args.settings)
     settings["__path__"] = args.settings
+    if args.tree_repair_growth is not None:
+        settings["tree_repair_growth"] = args.tree_repair_growth
     db = odb.dbDatabase.create()
     if odb.read_db(db, args.database) is None or db.getChip() is None:
         sys.exit(f"cannot read {args.database}")

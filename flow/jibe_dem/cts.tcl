@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
     rehang [$inst findITerm A_CLK] [expr {$register_arrival - 0.5}]
   }
 }
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 
 set reports $::env(REPORTS)
@@ -177,10 +177,10 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 
 optimize_mirroring
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 global_connect
 estimate_parasitics -placement
 

@@ -28,8 +28,11 @@ jibe_dem-cts:       $(JD)/4_2_shift.odb
 jibe_dem-route:     $(JD)/5_route.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
+# The tree and hold repair added 33% to the top's placed area in run R07.
+# The macro stack gaps stand open (signoff/pending, floorplan_macros).
 jibe_dem-check:     $(JD)/3_2_detail_place.odb
-	openroad -no_init -python -exit scripts/check_floorplan.py $< $(JD_FLOW)/settings.tcl
+	openroad -no_init -python -exit scripts/check_floorplan.py $< $(JD_FLOW)/settings.tcl \
+	  --tree-repair-growth 0.33 --open macros
 
 # Stamps: each is rewritten only when the content of its inputs changes
 $(JD)/1_synth.sha: FORCE
@@ -103,7 +106,7 @@ $(JD)/6_merged.gds: $(JD)/6_final.odb build/eq_core/6_final.gds flow/common/gds.
 	bash flow/common/gds.sh jibe_dem $(JD) "$(JD_LEFS)" "$(JD_GDS)" $(JD)/sealring.gds $@ \
 	  > $(JD)/logs/6_gds.log 2>&1 || { tail -30 $(JD)/logs/6_gds.log; rm -f $@; exit 1; }
 
-# Metal and active fill by the kit's script, inside the seal ring
+# Metal fill by the kit's script, inside the seal ring
 $(JD)/6_final.gds: $(JD)/6_merged.gds flow/common/fill.sh
 	bash flow/common/fill.sh $< $@ > $(JD)/logs/6_fill.log 2>&1 \
 	  || { tail -30 $(JD)/logs/6_fill.log; rm -f $@; exit 1; }
