@@ -80,6 +80,20 @@ routing (0.30 each). The band was deepened from 540 to 620 um, because the
 tree and hold repair took the utilization to 55.3% against the 52% target
 (chip cells 750,479 um2 and eq_core 307,517 um2 over 1,914,684 um2).
 
+Two later runs, on eq_core's views from R08 and the 620 um band, reached
+global routing with no overflow (G3: 0 on every layer after its first
+round of extra iterations; Metal2 18.6% and Metal3 19.6% used). Both then
+stopped in hold repair at global route, where its own legalizer could not
+place delay cells and flops in ``u_time_deint2``'s pointer array and in the
+rows under ``u_sbank2`` (DPL-0036, six and nine cells), with 588 and 762
+hold endpoints open. Freeing the held bank-port cells did not help; a
+second legalization with a 1,500 um reach placed the cells but left setup
+at -5.52 ns (TNS -2,134 ns), and the run was stopped. The next run pads
+every cell by one site in global placement, so that the tree's and the
+repairs' buffers find room, and places each stacked macro on the next row
+up: rounding to the nearest row had left three stack gaps at 117.1 to
+118.0 um against the plan's 120.
+
 Not judged here: detailed routing, extracted timing and the shift mode's
 setup, where ``spi_miso`` read -6.92 ns against the rising edge (it leaves a
 falling-edge register, and the shift constraints now strobe it on the

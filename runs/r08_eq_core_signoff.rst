@@ -48,7 +48,16 @@ Lines from ``signoff run signoff/eq_core.toml`` (all checks, 4 jobs)::
              power_mw=16.624 setup_slack_ns=0.41967 hold_slack_ns=0.074236
 
 Every check ran and passed but ``record``, which needs a row in
-runs/signoff.csv: a second whole run with ``--record`` writes it. Setup
+runs/signoff.csv. A whole run with ``--record`` wrote it (its verdict
+failed only on the pending row that it made stale), and a third whole run
+on the same files, commit 3f2fd7e, gave::
+
+    SIGNOFF PASS eq_core: 28 passed; not applicable: frozen, macros, rebuilt,
+        levels, goals, faults
+    figures: placed_cells=22496 cell_area_um2=307764 utilisation_pct=62.3
+             setup_slack_ns=0.420 hold_slack_ns=0.074 clock_skew_ns=0.235
+             clock_latency_ns=1.229 clock_slew_ps=37.8 ir_drop_pct=0.045
+             drc_violations=0 router_violations=0 power_mw=16.624 Setup
 slack fell from +1.095 ns (R06) to +0.420 ns, the cost of routing without
 Metal5. Power rose from 7.2 to 16.6 mW because the block's own bench holds
 the estimate FIFO full and drives every carrier slot, where the chip's

@@ -21,10 +21,13 @@ R04    eq_core   detail place      +1.164    0          +0.090     n/a       n/a
 R05    jibe_dem  detail place      +1.182    0          -0.642     n/a       n/a    563,358
 R06    eq_core   GDS, sign-off     +1.095    0          +0.092     0         0      307,336
 R07    jibe_dem  global route      +0.052    0          -0.099     4,193     n/a    750,479
+R08    eq_core   GDS, sign-off     +0.420    0          +0.074     0         0      307,764
+R09    jibe_dem  global route      -0.600    -73.1      +0.043     0         n/a    765,641
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
 judge, are given in R05. R06's slacks are the sign-off command's, with its
 extracted parasitics, at the worst corner of both modes. R07's slacks are
 from after the tree with estimated wires; its overflow is that of the first
-global route, which was stopped.
+global route, which was stopped. R09's figures are from global routing after
+its repair.

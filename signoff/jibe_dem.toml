@@ -80,6 +80,12 @@ input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 load_ff    = 8000
 
+# lock and irq leave registers clocked from the net ahead of the tree, so
+# that the pad's delay fits the 40% output budget (DR-9)
+[[timing.offset]]
+name   = ["u_regs/lock_out*", "u_regs/irq_out*"]
+reason = "status registers on an early clock branch, for the status outputs' budget"
+
 # The output pads' Liberty limits (0.7 to 2.6 pF) lie below the board's
 # 8 pF, though their tables reach 10 to 30 pF
 [[timing.macro_pin]]

@@ -150,7 +150,10 @@ foreach {port memory_path} $bank_ports {
 
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock  -layer Metal5
-global_placement -timing_driven -routability_driven -density $place_density
+# One site of padding each side leaves room for the tree's and hold
+# repair's buffers, which could not be legalized in the pointer arrays and
+# bank-port rows without it
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # The bank ports move again only to legalize. They are found again by
 # name, because the placer's repair can remove a held buffer and leave

@@ -29,10 +29,10 @@ jibe_dem-route:     $(JD)/5_route.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
 # The tree and hold repair added 33% to the top's placed area in run R07.
-# The macro stack gaps stand open (signoff/pending, floorplan_macros).
+# One bank-port register stands open (signoff/pending, floorplan_bank_ports).
 jibe_dem-check:     $(JD)/3_2_detail_place.odb
 	openroad -no_init -python -exit scripts/check_floorplan.py $< $(JD_FLOW)/settings.tcl \
-	  --tree-repair-growth 0.33 --open macros
+	  --tree-repair-growth 0.33 --open bank_ports
 
 # Stamps: each is rewritten only when the content of its inputs changes
 $(JD)/1_synth.sha: FORCE

@@ -19,7 +19,7 @@ proc snap_x {x} {
 }
 proc snap_y {y} {
   global core_y0 row_height
-  return [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+  return [expr {$core_y0 + ceil(($y - $core_y0) / $row_height - 1e-6) * $row_height}]
 }
 
 proc place_fixed {inst x y orient} {
@@ -47,9 +47,11 @@ foreach {column names} $columns {
   set y [expr {$band_top + $macro_halo}]
   foreach name $names {
     set inst [find_instance $name $srams]
-    set top [expr {[snap_y $y] + [to_um [[$inst getMaster] getHeight]]}]
-    place_fixed $inst $column_x($column) [snap_y $y] $macro_orient
-    set y [expr {$y + [to_um [[$inst getMaster] getHeight]] + $macro_stack_gap}]
+    # Each macro goes to the next row up, so no gap falls below its size
+    set y [snap_y $y]
+    set top [expr {$y + [to_um [[$inst getMaster] getHeight]]}]
+    place_fixed $inst $column_x($column) $y $macro_orient
+    set y [expr {$top + $macro_stack_gap}]
   }
   if {$top + $macro_halo > $core_y1 + 1e-3} {
     error "column $column ends above the core"

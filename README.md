@@ -10,36 +10,37 @@ hardened partition, `eq_core` (frequency interpolator and equalizer). The
 specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/r05_jibe_dem_place.png" width="320" alt="jibe_dem after detailed placement">
+<img src="runs/r08_eq_core_signoff/eq_core_final.png" width="420" alt="eq_core routed">
 
-*The top after detailed placement (run R05): pad ring, the ten SRAMs in three
-columns with pins south, `eq_core` in the logic band under the centre column.*
+*`eq_core` routed (run R08): signals on Metal2 to Metal4, supply straps on
+TopMetal1.*
 
 ## Status
 
-The design is not signed off. Both levels are placed at 85 MHz; clock tree,
-routing, scan stitching, GDS and the sign-off run are the next pass. The
-figures below come from the runs named, made on the RTL of commit d43c266
-(the RTL has not changed since), and from the sign-off command's
-`--only design,bench` and `mutants` runs on the same RTL.
+The design is not signed off. `eq_core` gives SIGNOFF PASS on commit
+3f2fd7e (run R08). The chip top has been taken through its clock trees,
+both modes' hold repair and global routing with no overflow (run R09), but
+not yet through detailed routing, so it has no GDS and no whole sign-off
+run. Its worst path at global route is the deinterleavers' ring-pointer
+walk, at -0.600 ns. RTL freeze is not declared: that path may still call
+for an RTL change. Figures below name the run and commit that gave them.
 
 | Target (from the requirements) | Measured | Run | State |
 |---|---|---|---|
+| eq_core: every sign-off check | SIGNOFF PASS, 28 checks passed (setup +0.420 ns slow, hold +0.074 ns fast, 0 DRC, LVS clean, IR 0.045%) | [R08](runs/r08_eq_core_signoff.rst), commit 3f2fd7e | met |
 | Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload` | met |
-| Bench runs all pass | 10 of 10 | `signoff --only design,bench` | met |
-| Bench runs together under 40 s | 58 s (`-j 1`) | same | open |
-| Mutants at the top: 26 of 30 and 14 of 20 caught | bars met; 7 survivors, 1 now caught, 6 listed below | `signoff --only mutants` | met, 6 survivors open |
-| Mutants at the eq_core level: 26 of 30 | 24 of 30 (control 15 of 20, met) | `signoff --only mutants` on eq_core | open |
-| Coverage 90% of lines and branches | 80.9% lines, 72.1% branches | `signoff --only coverage` | open (due at RTL freeze) |
-| Setup at 85 MHz, slow corner, placed, eq_core | WNS +1.164 ns | [R04](runs/r04_eq_core_place_t8.rst) | met at placement |
-| Setup at 85 MHz, slow corner, placed, jibe_dem clk | WNS +1.182 ns (fast +4.300 ns) | [R05](runs/r05_jibe_dem_place.rst) | met at placement |
-| Output bus (4.7 ns setup, 1.5 ns hold, 8 pF) | -3.86 ns with ideal clocks; +0.98 ns setup, +2.37 ns hold on a trial tree | R05 | open until the tree |
-| Status outputs at 40% of the core period | -2.05 ns on a trial tree (DR-9) | R05 | open |
-| Hold, slow and fast | -0.642 ns and -0.269 ns before the tree | R05 | open until the tree |
-| Core utilization 52% | 42.6% placed, 51.5% projected with tree and repair | R05 | open until routing |
-| About 32,000 standard cells, placed | 50,044 (21,438 eq_core + 28,606 top) at TAPS = 8 | [R01](runs/r01_first_synthesis.rst), R04, R05 | off the estimate |
-| Bus-edge pad order as the previous part's | 68 pads in the plan's order | `scripts/check_floorplan.py` on R05 | met |
-| Board margins, I/O budget table, flat timing, IR drop, EM, DRC, LVS, GDS | not run | | open |
+| Bench runs all pass | 12 of 12 at the top, eq_core's own bench 2 of 2 | `signoff --only design,bench`, commit 86253a1 | met |
+| Bench runs together under 40 s | about 60 s at `-j 1` | same | open |
+| Coverage 90% of lines and branches | 95.86% lines, 93.90% branches (two exclusions, each with its reason) | CI's `signoff --only coverage`, commit 3f2fd7e | met |
+| Mutants, eq_core level 26 of 30 | 28 of 30 (control 18 of 20) | R08 | met |
+| Mutants, top 26 of 30 and 14 of 20 | 90% of all and 85% of control mutants caught, six survivors | CI's `signoff --only mutants`, commit 3f2fd7e | met |
+| Scan: four chains through both levels, none ending on a synchronizer | 1,806 to 1,807 flops each; shift simulation passes on every chain (placed top netlist) | `scripts/scan_shift.py` | met before routing |
+| No control output unknown after reset (four-state, Icarus) | 46,489 output samples, no X | `scripts/four_state.py` | met |
+| Core utilization 52% | 50.28% after the tree and hold repair on the 620 um band (55.3% on the earlier 540 um band) | [R09](runs/r09_jibe_dem_route.rst), [R07](runs/r07_jibe_dem_tree_route.rst) | met before routing |
+| Setup and hold at 85 MHz, top, slow and fast | setup -0.600 ns, hold +0.043 ns at global route after repair | R09 | open |
+| About 32,000 standard cells, placed | 22,496 in eq_core (R08) and 37,698 in the top after the tree and hold repair (R09), at TAPS = 8 | R08, R09 | off the estimate |
+| Bus-edge pad order as the previous part's | 68 pads in the plan's order | `scripts/pad_order.py`, `scripts/check_floorplan.py` | met |
+| Board margins, I/O budget table, flat timing | run only on placed netlists so far | `scripts/flat_timing.tcl`, `scripts/io_budget.py` | open |
 
 The cell count stays above the plan's estimate with the sizing parameter at
 its floor (TAPS = 8): the equalizer alone is about 9,700 cells. No function
@@ -59,30 +60,44 @@ standard's column for segment number s mod 13, which is this part's rule
 
 ### Known weaknesses
 
-- Six mutant survivors have no test: `s2_data` of `carrier_mapper`, `phase` of
-  `freq_interp` and `rd_drop` of `bin_fifo` without reset, `end_2` inverted
-  for `previous_candidate` in `phase_search`, `bank_ren[3]` stuck at 1 in
-  `di_arbiter`, and `in_valid` stuck in `end_emitted` of `time_deint`. Each was
-  run against the bench and reasoned to change nothing at the ports that the
-  specification constrains; none was proved. A seventh, the soft-reset
-  counter, is caught by `test=sweep`.
+- Four eq_core mutant survivors are reasoned invisible at every port, none
+  proved: `scale_high` without reset (it reloads every cycle from reset
+  operands), `zero_e6` stuck at 0 (zero power gives zero output anyway),
+  `token_delayed` stuck at 1 and `set_held` reloaded every cycle.
+- Six top-level survivors (commit 3f2fd7e) have no test and were
+  reasoned, not proved, to be invisible at the ports: `s2_data` of
+  `carrier_mapper`, `phase` of `freq_interp` and `rd_drop` of `bin_fifo`
+  without reset, `end_2` of `phase_search`, `bank_ren[3]` of `di_arbiter` and
+  `end_emitted` of `time_deint`.
+- The eq_core bench does not cut a symbol, so the estimate FIFO's flush is
+  exercised only by the chip bench's `abort_mode1` run.
+- The top's GDS takes metal fill only; active and poly fill are not drawn,
+  so active density rests on the cells alone.
+- Icarus rejects two constructs of `freq_interp.sv`, so the four-state
+  simulation runs the chip's RTL with `eq_core`'s netlist.
 - `test=reset` replays a case without its register writes after a soft
-  reset, so it only serves cases with one configuration (it runs on
-  `short_mode1`).
-- The deinterleaver's three instances keep identical ring pointers.
+  reset, so it only serves cases with one configuration.
 
 ## Using it
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang,
-Verilator, KLayout and the ihp-sg13g2 kit in `$PDK_ROOT`. The test command,
-which CI runs through `.ci/run`, is
+Verilator, Icarus Verilog, KLayout and the ihp-sg13g2 kit in `$PDK_ROOT`.
+The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about 15 minutes on 15 cores and runs `signoff run --only lock,design,bench,mutants` on both levels, the
-`eq_core` flow through placement with its own checks, `signoff run --early`
-on both levels, the top's placement and `scripts/check_floorplan.py`, and the
-model's own test. Other targets: `make eq_core-place`, `make eq_core-views`,
-`make jibe_dem-synth`, `make jibe_dem-place`, `make jibe_dem-check`.
-Vectors are made by `python3 model/gen_cases.py`.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the `eq_core` flow through placement with its own checks,
+`signoff run --early` on both levels, the top's placement with its scan
+chains and `scripts/check_floorplan.py`, and the model's own test.
+
+`make signoff` builds both levels from the sources to GDS, runs the sign-off
+command on `eq_core` and then on `jibe_dem`, and then the project's own
+checks (`make own-checks`): pad order, utilization, current density, clock
+skew, flat timing, the I/O budget table, the scan shift simulation and the
+four-state simulation. Other targets: `make eq_core-gds`, `make
+eq_core-views`, `make jibe_dem-place`, `make jibe_dem-cts`, `make
+jibe_dem-route`, `make jibe_dem-gds`, `make handoff` (GDS, LEF, Liberty,
+netlists, SPEF and SDC under `build/handoff`). Vectors are made by
+`python3 model/gen_cases.py`.
