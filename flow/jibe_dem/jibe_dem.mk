@@ -28,11 +28,10 @@ jibe_dem-cts:       $(JD)/4_2_shift.odb
 jibe_dem-route:     $(JD)/5_route.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
-# The tree and hold repair added 33% to the top's placed area in run R07.
-# One bank-port register stands open (signoff/pending, floorplan_bank_ports).
+# The tree and hold repair added 33% to the top's placed area in run R07
 jibe_dem-check:     $(JD)/3_2_detail_place.odb
 	openroad -no_init -python -exit scripts/check_floorplan.py $< $(JD_FLOW)/settings.tcl \
-	  --tree-repair-growth 0.33 --open bank_ports
+	  --tree-repair-growth 0.33
 
 # Stamps: each is rewritten only when the content of its inputs changes
 $(JD)/1_synth.sha: FORCE
