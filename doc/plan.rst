@@ -571,9 +571,10 @@ Mode    Carriers a class   Quarter                      Word in ring
 Each carrier reads its word and quarter, then writes itself there in the next
 cycle, and the carrier read out is output in its place. While c < I x (95 -
 m), the carrier read out is replaced by zero, an erasure. The ring pointers
-step one class a cycle in a walk of 95 cycles after a delayed symbol's last
-carrier, so at least 96 cycles must separate a delayed symbol's last carrier
-from the next one's first. The 128-bin gap of 1.1 gives about 240 cycles.
+step one class a cycle in a walk of 96 cycles after a delayed symbol's last
+carrier (95 reads, each write one cycle behind its read), so at least 97
+cycles must separate a delayed symbol's last carrier from the next one's
+first. The 128-bin gap of 1.1 gives about 240 cycles.
 
 4.10 Output formatting
 ----------------------

@@ -198,8 +198,11 @@ in consecutive cycles and never split. Carriers that bypass the banks, and
 erasures, take the same latency, so the deinterleaved stream reaches
 ``out_formatter`` in order.
 
-The ring pointers of a segment step one class a cycle in a walk of 95
-cycles after a delayed symbol's last carrier. The emitted-symbol count c
+The ring pointers of a segment step one class a cycle in a walk of 96
+cycles after a delayed symbol's last carrier: each class's pointer is read
+in one cycle and its stepped value written in the next, so that the
+96-way read multiplexer and the write fan-out to the 94 entries are timed
+as separate register-to-register paths. The emitted-symbol count c
 is cleared at the end of a delayed symbol that emitted nothing and
 saturates at 384 in its upper bits while its two low bits keep counting.
 

@@ -156,8 +156,12 @@ module time_deint #(
   end
 
   // Ring pointer walk
-  // The pointers step one class a cycle after the symbol's last carrier. The next
-  // delayed symbol starts at least 240 cycles later, so the walk of 96 cycles ends first.
+  // The pointers step one class a cycle after the symbol's last carrier, in two
+  // stages: a class's pointer is read in one cycle and its stepped value written in
+  // the next, so that the read multiplexer and the write fan-out to the entries lie
+  // on separate register-to-register paths. The next delayed symbol starts at least
+  // 240 cycles later, so the walk of 96 cycles (95 reads, the last write one cycle
+  // behind) ends first.
   logic       walk_busy;
   logic [6:0] walk_class;
   logic [6:0] walk_limit;
@@ -185,12 +189,35 @@ module time_deint #(
   logic [6:0] pointer [Classes];
   logic [6:0] read_class;
   logic [6:0] read_pointer;
+
+  assign read_class   = walk_busy ? walk_class : a_class;
+  assign read_pointer = pointer[read_class];
+
+  // Walk write stage: the class read in the previous cycle, its pointer and its limit
+  logic       walk_write;
+  logic [6:0] write_class;
+  logic [6:0] write_limit;
+  logic [6:0] walk_pointer;
   logic [6:0] walk_next;
   logic [6:0] write_pointer;
 
-  assign read_class    = walk_busy ? walk_class : a_class;
-  assign read_pointer  = pointer[read_class];
-  assign walk_next     = (read_pointer == walk_limit) ? 7'd0 : read_pointer + 7'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_write   <= 1'b0;
+      write_class  <= 7'd0;
+      write_limit  <= 7'd0;
+      walk_pointer <= 7'd0;
+    end else begin
+      walk_write <= walk_busy;
+      if (walk_busy) begin
+        write_class  <= walk_class;
+        write_limit  <= walk_limit;
+        walk_pointer <= read_pointer;
+      end
+    end
+  end
+
+  assign walk_next     = (walk_pointer == write_limit) ? 7'd0 : walk_pointer + 7'd1;
   assign write_pointer = clear_all ? 7'd0 : walk_next;
 
   // Each entry is as wide as its ring needs. Classes 94 and 95 keep no pointer, because
@@ -204,7 +231,7 @@ module time_deint #(
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (clear_all | (walk_busy & (walk_class == 7'(k)))),
+        .enable      (clear_all | (walk_write & (write_class == 7'(k)))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -301,7 +328,8 @@ module time_deint #(
   assign req_data    = b_data;
 
   // Pointer walk must not overlap a carrier or the next symbol end
-  walk_clear : assert property (@(posedge clk) disable iff (!rst_n) !(walk_busy && (a_valid || end_seen)))
+  walk_clear : assert property (@(posedge clk) disable iff (!rst_n)
+                               !((walk_busy || walk_write) && (a_valid || end_seen)))
     else $error("time_deint %0d: carrier or symbol end during pointer walk", SEGMENT);
 
 endmodule
