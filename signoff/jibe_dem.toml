@@ -72,11 +72,18 @@ input_pct  = [0.0, 10.0]
 name       = ["scan_out*"]
 output_pct = [0.0, 40.0]
 
-# In shift the tester drives and samples every pin on clk
+# In shift the tester drives and samples every pin on clk. scan_in may
+# change from the test clock's edge on; the functional inputs, which only
+# capture cycles sample, change from 20% of the cycle on
+[[timing.port]]
+name       = ["scan_in*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+
 [[timing.port]]
 name       = "*"
 modes      = ["shift"]
-input_pct  = [0.0, 40.0]
+input_pct  = [20.0, 40.0]
 output_pct = [0.0, 40.0]
 load_ff    = 8000
 

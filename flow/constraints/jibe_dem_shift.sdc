@@ -34,11 +34,21 @@ set_timing_derate -late  1.05 -net_delay
 # Port budgets, 40% of the test clock period
 # --------------------------------------------------------------------------
 
-# Every functional and scan pin is driven and sampled by the tester on clk
+# Every functional and scan pin is driven and sampled by the tester on clk.
+# The tester changes the functional inputs, which only capture cycles
+# sample, between 20% and 40% of the cycle after the test clock's rising
+# edge at the pin. In test mode the din_clk and spi_sck domains take clk
+# behind their clock muxes, about 2.5 ns after the pin at the fast corner,
+# and an input changing at the edge itself would need that much delay on
+# the pin-timed functional inputs, which their functional budgets cannot
+# spare. scan_in may change from the edge on.
 set budget [expr {0.4 * $period}]
-set inputs [get_ports {din_data[*] din_valid din_start spi_csn spi_mosi scan_in[*]}]
+set settle [expr {0.2 * $period}]
+set inputs [get_ports {din_data[*] din_valid din_start spi_csn spi_mosi}]
 set_input_delay -clock clk -max $budget $inputs
-set_input_delay -clock clk -min 0.0     $inputs
+set_input_delay -clock clk -min $settle $inputs
+set_input_delay -clock clk -max $budget [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.0     [get_ports {scan_in[*]}]
 
 # The tester switches scan_en and rst_n in the first tenth of a cycle,
 # because the falling-edge flops at the chains' heads take them half a

@@ -18,14 +18,16 @@ EQ_CORE_LEF   ?= build/eq_core/views/eq_core.lef
 EQ_CORE_VIEWS ?= $(dir $(EQ_CORE_LEF))
 
 JD_COMMON   := $(JD_FLOW)/settings.tcl $(JD_FLOW)/load.tcl $(COMMON)
-JD_OPENROAD := openroad -no_init -threads $(JD_THREADS) -exit
+# The detailed route has a thread count of its own, pinned like the others
+JD_ROUTE_THREADS ?= $(JD_THREADS)
 
-.PHONY: jibe_dem-synth jibe_dem-floorplan jibe_dem-place jibe_dem-check jibe_dem-cts jibe_dem-route jibe_dem-final jibe_dem-gds
+.PHONY: jibe_dem-synth jibe_dem-floorplan jibe_dem-place jibe_dem-check jibe_dem-cts jibe_dem-grt jibe_dem-route jibe_dem-final jibe_dem-gds
 jibe_dem-synth:     $(JD)/1_synth.v
 jibe_dem-floorplan: $(JD)/2_3_pdn.odb
 jibe_dem-place:     $(JD)/3_2_detail_place.odb $(JD)/3_2_detail_place.png
 jibe_dem-cts:       $(JD)/4_2_shift.odb
-jibe_dem-route:     $(JD)/5_route.odb
+jibe_dem-grt:       $(JD)/5_1_grt.odb
+jibe_dem-route:     $(JD)/5_2_route.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
 # The tree and hold repair added 33% to the top's placed area in run R07
@@ -51,9 +53,11 @@ $(JD)/4_1_cts.sha: $(JD)/3_2_detail_place.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/cts.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 $(JD)/4_2_shift.sha: $(JD)/4_1_cts.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/shift_hold.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-$(JD)/5_route.sha: $(JD)/4_2_shift.odb FORCE
-	@$(STAMP) $@ $< $(JD_FLOW)/route.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-$(JD)/6_final.sha: $(JD)/5_route.odb FORCE
+$(JD)/5_1_grt.sha: $(JD)/4_2_shift.odb FORCE
+	@$(STAMP) $@ $< $(JD_FLOW)/grt.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/5_2_route.sha: $(JD)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(JD_FLOW)/route.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC)
+$(JD)/6_final.sha: $(JD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
 # Synthesis by ORFS, hierarchy kept, at the slow corner
@@ -75,7 +79,7 @@ $(JD)/$(1).odb: $(JD)/$(1).sha
 	mkdir -p $(JD)/logs $(JD)/reports
 	{ time STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(JIBE_DEM_SDC) SHIFT_SDC=$(JIBE_DEM_SHIFT_SDC) EQ_CORE_LEF=$(EQ_CORE_LEF) \
 	  EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) REPORTS=$(JD)/reports \
-	  $(JD_OPENROAD) $(JD_FLOW)/$(3).tcl; } > $(JD)/logs/$(1).log 2>&1 \
+	  openroad -no_init -threads $(or $(4),$(JD_THREADS)) -exit $(JD_FLOW)/$(3).tcl; } > $(JD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(JD)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
 $(eval $(call jd_stage,2_1_floorplan,$(JD)/1_synth.v,floorplan))
@@ -85,8 +89,9 @@ $(eval $(call jd_stage,3_1_global_place,$(JD)/2_3_pdn.odb,global_place))
 $(eval $(call jd_stage,3_2_detail_place,$(JD)/3_1_global_place.odb,detail_place))
 $(eval $(call jd_stage,4_1_cts,$(JD)/3_2_detail_place.odb,cts))
 $(eval $(call jd_stage,4_2_shift,$(JD)/4_1_cts.odb,shift_hold))
-$(eval $(call jd_stage,5_route,$(JD)/4_2_shift.odb,route))
-$(eval $(call jd_stage,6_final,$(JD)/5_route.odb,final))
+$(eval $(call jd_stage,5_1_grt,$(JD)/4_2_shift.odb,grt))
+$(eval $(call jd_stage,5_2_route,$(JD)/5_1_grt.odb,route,$(JD_ROUTE_THREADS)))
+$(eval $(call jd_stage,6_final,$(JD)/5_2_route.odb,final))
 
 # Netlist and parasitics come out of the final stage
 $(JD)/6_final.v $(JD)/6_final.spef: $(JD)/6_final.odb
