@@ -647,13 +647,30 @@ registers sit beside their pads next to the ``clk`` pad on an early branch
 of the clock tree, and the path from the ``clk`` pad through the tree,
 register and output pad is a row of the I/O budget table.
 
+In ``shift`` the tester drives and samples every pin on the 50 ns test
+clock, with 40% of the cycle for inputs to arrive and for outputs to be
+valid. ``scan_in`` may change from the test clock's rising edge at the pin
+on, and ``scan_en`` and ``rst_n`` within its first tenth, since the
+falling-edge flops at the chains' heads take them half a cycle later. The
+functional inputs, which only capture cycles sample, change from 20% of the
+cycle on: in test mode the ``din_clk`` and ``spi_sck`` domains take ``clk``
+behind their clock muxes, about 2.5 ns after the pin at the fast corner,
+and an input that changed at the edge itself would need that much delay
+ahead of registers whose functional budgets cannot spare it.
+
 6.2 Internal budgets
 --------------------
 
 A deinterleaver grant reaches address and data at any bank's pins in one
 cycle, over up to about 2.8 mm of Manhattan distance from the arbiter to
 the top banks of the side columns. SRAM inputs need up to 1.05 ns of hold
-at the slow corner, so hold is repaired at both corners. The asynchronous
+at the slow corner, so hold is repaired at both corners. Each SRAM's clock
+pin has a buffer of its own beside it, fed from the nearest trunk net of
+the ``clk`` tree whose arrival, with the wire out to the buffer, falls
+within the 0.6 ns before a target 0.5 ns ahead of the mean register
+arrival, which both the macro's input hold and its read path favour.
+``eq_core``'s clock pin hangs on the trunk net at which its own insertion
+delay ends nearest to the mean register arrival. The asynchronous
 crossings (FIFO pointers, drop count, SPI requests and read data, reset
 releases) pass two-flop synchronizers and are bounded to one core period
 in the constraints.
@@ -752,7 +769,7 @@ Every flop is a scan flop. Four chains of about equal length are stitched
 by location after global placement, each running from its ``scan_in`` pad
 through half of its share of the top's flops, through ``eq_core``'s chain of
 the same number, and through the other half to its ``scan_out`` pad. Each
-chain holds 1,806 or 1,807 flops (1,412 of the top and 394 or 395 of
+chain holds 1,822 to 1,824 flops (1,428 or 1,429 of the top and 394 or 395 of
 ``eq_core``). The top's flops are ordered by domain (``spi_sck``, ``din_clk``,
 then ``clk``) and by location, and the 23 falling-edge flops head chain 0, so
 that each of them still holds one bit a cycle. No chain ends on a

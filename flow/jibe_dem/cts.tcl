@@ -127,35 +127,101 @@ proc trunk_nets {} {
   }
   return $nets
 }
-proc rehang {iterm target} {
-  set box [[$iterm getInst] getBBox]
+
+# A trunk net's arrival at a pin is its driver's arrival plus the wire out
+# to the pin. SRAM clock pins hung by arrival alone, on trunk nets up to
+# 2 mm away, arrived 1.4 ns after their trunk driver at the fast corner once
+# globally routed, which made them late rather than early. Of the trunk
+# nets whose arrival, with 0.2 ns a millimetre of wire, falls in the
+# 0.6 ns before the target, the nearest is taken.
+set wire_ns_per_um 0.0002
+set rehang_window  0.6
+proc rehang {iterm target {buffer ""}} {
+  if {$buffer ne ""} {
+    set box [$buffer getBBox]
+  } else {
+    set box [$iterm getBBox]
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
+  set early ""
+  set earliest ""
   foreach candidate [trunk_nets] {
     lassign $candidate net arrival driver
-    if {$arrival > $target} continue
     set location [$driver getLocation]
-    set distance [expr {abs([lindex $location 0] - [$box xMin]) + abs([lindex $location 1] - [$box yMin])}]
-    set score [expr {($target - $arrival) * 1e6 + $distance * 1e-3}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $arrival]
+    set distance [to_um [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]]
+    set estimate [expr {$arrival + $::wire_ns_per_um * $distance}]
+    set entry [list $estimate $net $arrival $distance]
+    if {$earliest eq "" || $estimate < [lindex $earliest 0]} {
+      set earliest $entry
+    }
+    if {$estimate > $target} continue
+    if {$early eq "" || $distance < [lindex $early 3]} {
+      set early $entry
+    }
+    if {$estimate < $target - $::rehang_window} continue
+    if {$best eq "" || $distance < [lindex $best 3]} {
+      set best $entry
     }
   }
-  if {$best eq ""} {
-    error "no trunk net arrives before $target ns for [[$iterm getInst] getName]"
+  foreach fallback [list $early $earliest] {
+    if {$best eq ""} {
+      set best $fallback
+    }
   }
-  $iterm disconnect
-  $iterm connect [lindex $best 1]
-  puts [format "%-24s on %-28s at %.3f ns, target %.3f ns" [[$iterm getInst] getName] \
-    [[lindex $best 1] getName] [lindex $best 2] $target]
+  lassign $best estimate net arrival distance
+  set pin [expr {$buffer ne "" ? [$buffer findITerm A] : $iterm}]
+  $pin disconnect
+  $pin connect $net
+  puts [format "%-24s on %-28s at %.3f ns, %4.0f um away, estimate %.3f ns, target %.3f ns" \
+    [[$iterm getInst] getName] [$net getName] $arrival $distance $estimate $target]
 }
 rehang [[$block findInst $eq_core_instance] findITerm clk] [expr {$register_arrival - $eq_core_insertion}]
+
+# Each SRAM's clock pin gets a buffer of its own beside it, so that the
+# wire from the trunk ends at a buffer's input, and the pin, with its
+# 0.38 ns transition limit, sees a short wire from a strong driver
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $srams [[$inst getMaster] getName]] >= 0} {
-    rehang [$inst findITerm A_CLK] [expr {$register_arrival - 0.5}]
+  if {[lsearch -exact $srams [[$inst getMaster] getName]] < 0} continue
+  set iterm [$inst findITerm A_CLK]
+  set pin_box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set name "[$inst getName]_clock_buffer"
+  regsub -all {/} $name {_} name
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $old
+  # Beside the pin, outside the macro on the pin's side
+  if {[$pin_box yMin] + [$pin_box yMax] < [$macro_box yMin] + [$macro_box yMax]} {
+    set y [expr {[$macro_box yMin] - [to_dbu 8.0]}]
+  } else {
+    set y [expr {[$macro_box yMax] + [to_dbu 4.0]}]
   }
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $y
+  $buffer setPlacementStatus PLACED
+  rehang $iterm [expr {$register_arrival - 0.5}] $buffer
 }
+global_connect
 detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $srams $master] >= 0} {
+    set pin [get_pins [$inst getName]/A_CLK]
+  } elseif {[$inst getName] eq $eq_core_instance} {
+    set pin [get_pins [$inst getName]/clk]
+  } else {
+    continue
+  }
+  puts [format "%-24s clock pin arrival %.3f ns (estimated wires)" [$inst getName] [pin_arrival $pin]]
+}
 
 set reports $::env(REPORTS)
 report_corners $reports/4_cts_tree_slack.txt
