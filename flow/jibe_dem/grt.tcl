@@ -121,11 +121,10 @@ report_corners $reports/5_grt_repaired_slack.txt
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} \
   -digits 3 > $reports/5_grt_repaired_paths.txt
 
-# Antenna diodes, then the whole design routed again around them; what the
-# new route leaves is repaired after the detailed route
+# Antenna diodes. The repair legalizes its diodes and routes their nets
+# again itself; a whole new route after it brought back 233 of the nets'
+# violations, so none follows.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-detailed_placement -max_displacement {1500 300}
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_congestion_antenna.rpt -verbose
 check_antennas -report_file $reports/5_grt_antenna.rpt
 
 # Fill without decap, before detailed routing

@@ -21,13 +21,14 @@ JD_COMMON   := $(JD_FLOW)/settings.tcl $(JD_FLOW)/load.tcl $(COMMON)
 # The detailed route has a thread count of its own, pinned like the others
 JD_ROUTE_THREADS ?= $(JD_THREADS)
 
-.PHONY: jibe_dem-synth jibe_dem-floorplan jibe_dem-place jibe_dem-check jibe_dem-cts jibe_dem-grt jibe_dem-route jibe_dem-final jibe_dem-gds
+.PHONY: jibe_dem-synth jibe_dem-floorplan jibe_dem-place jibe_dem-check jibe_dem-cts jibe_dem-grt jibe_dem-route jibe_dem-eco jibe_dem-final jibe_dem-gds
 jibe_dem-synth:     $(JD)/1_synth.v
 jibe_dem-floorplan: $(JD)/2_3_pdn.odb
 jibe_dem-place:     $(JD)/3_2_detail_place.odb $(JD)/3_2_detail_place.png
 jibe_dem-cts:       $(JD)/4_2_shift.odb
 jibe_dem-grt:       $(JD)/5_1_grt.odb
 jibe_dem-route:     $(JD)/5_2_route.odb
+jibe_dem-eco:       $(JD)/5_4_eco.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
 # The tree and hold repair added 33% to the top's placed area in run R07
@@ -57,7 +58,11 @@ $(JD)/5_1_grt.sha: $(JD)/4_2_shift.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/grt.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 $(JD)/5_2_route.sha: $(JD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/route.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC)
-$(JD)/6_final.sha: $(JD)/5_2_route.odb FORCE
+$(JD)/5_3_extract.sha: $(JD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
+$(JD)/5_4_eco.sha: $(JD)/5_2_route.odb $(JD)/5_3_extract.spef FORCE
+	@$(STAMP) $@ $(JD)/5_2_route.odb $(JD)/5_3_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/6_final.sha: $(JD)/5_4_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
 # Synthesis by ORFS, hierarchy kept, at the slow corner
@@ -78,7 +83,7 @@ define jd_stage
 $(JD)/$(1).odb: $(JD)/$(1).sha
 	mkdir -p $(JD)/logs $(JD)/reports
 	{ time STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(JIBE_DEM_SDC) SHIFT_SDC=$(JIBE_DEM_SHIFT_SDC) EQ_CORE_LEF=$(EQ_CORE_LEF) \
-	  EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) REPORTS=$(JD)/reports \
+	  EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) REPORTS=$(JD)/reports SPEF=$(JD)/5_3_extract.spef \
 	  openroad -no_init -threads $(or $(4),$(JD_THREADS)) -exit $(JD_FLOW)/$(3).tcl; } > $(JD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(JD)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
@@ -91,14 +96,24 @@ $(eval $(call jd_stage,4_1_cts,$(JD)/3_2_detail_place.odb,cts))
 $(eval $(call jd_stage,4_2_shift,$(JD)/4_1_cts.odb,shift_hold))
 $(eval $(call jd_stage,5_1_grt,$(JD)/4_2_shift.odb,grt))
 $(eval $(call jd_stage,5_2_route,$(JD)/5_1_grt.odb,route,$(JD_ROUTE_THREADS)))
-$(eval $(call jd_stage,6_final,$(JD)/5_2_route.odb,final))
+$(eval $(call jd_stage,5_4_eco,$(JD)/5_2_route.odb,eco,$(JD_ROUTE_THREADS)))
+$(eval $(call jd_stage,6_final,$(JD)/5_4_eco.odb,final))
+
+# Parasitics of the routed database for the hold ECO, in a session of its own
+$(JD)/5_3_extract.spef: $(JD)/5_3_extract.sha
+	mkdir -p $(JD)/logs
+	{ time STAGE_IN=$(JD)/5_2_route.odb STAGE_OUT=$@ EQ_CORE_LEF=$(EQ_CORE_LEF) EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) CORNERS=typ \
+	  openroad -no_init -threads $(JD_THREADS) -exit $(JD_FLOW)/extract.tcl; } > $(JD)/logs/5_3_extract.log 2>&1 \
+	  || { tail -30 $(JD)/logs/5_3_extract.log; rm -f $@; exit 1; }
 
 # Netlist and parasitics come out of the final stage
 $(JD)/6_final.v $(JD)/6_final.spef: $(JD)/6_final.odb
 	@test -f $@
 
 # GDS: the routed DEF with the cells', pads', SRAMs' and eq_core's layouts,
-# inside the seal ring
+# inside the seal ring. The kit's SRAM layouts hold eight subcells that are
+# empty as shipped (RM_IHPSG13_1P_BITKIT_16x2_TAP and the like), which the
+# merge would otherwise count as errors.
 JD_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
   $(KIT_LEF)/bondpad_70x70.lef $(KIT_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
   $(KIT_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef $(EQ_CORE_LEF)
@@ -107,7 +122,8 @@ JD_GDS  := $(KIT_GDS)/sg13g2_stdcell.gds $(KIT_GDS)/sg13g2_io.gds $(KIT_GDS)/bon
   build/eq_core/6_final.gds
 $(JD)/6_merged.gds: $(JD)/6_final.odb build/eq_core/6_final.gds flow/common/gds.sh flow/common/sealring.sh
 	bash flow/common/sealring.sh $(JD)/6_final.odb $(JD)/sealring.gds > $(JD)/logs/6_sealring.log 2>&1
-	bash flow/common/gds.sh jibe_dem $(JD) "$(JD_LEFS)" "$(JD_GDS)" $(JD)/sealring.gds $@ \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' \
+	  bash flow/common/gds.sh jibe_dem $(JD) "$(JD_LEFS)" "$(JD_GDS)" $(JD)/sealring.gds $@ \
 	  > $(JD)/logs/6_gds.log 2>&1 || { tail -30 $(JD)/logs/6_gds.log; rm -f $@; exit 1; }
 
 # Metal fill by the kit's script, inside the seal ring

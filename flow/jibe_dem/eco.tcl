@@ -1,0 +1,95 @@
+# ==========================================================================
+# eco.tcl : hold repair on the routed chip with extracted parasitics
+# ==========================================================================
+
+# The routed database keeps its wires. Hold is repaired against the
+# extracted parasitics of extract.tcl, only the new and resized cells move,
+# and only the nets whose pins were added, moved or resized lose their
+# wires and are routed again.
+source [file dirname [info script]]/load.tcl
+source flow/common/checks.tcl
+source flow/common/dont_use.tcl
+source flow/common/layers.tcl
+
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+source [file dirname [info script]]/flow_paths.tcl
+set_propagated_clock [all_clocks]
+set_dont_touch [get_cells u_ddr_out/u_clock_buffer]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+}
+set reports $::env(REPORTS)
+read_spef $::env(SPEF)
+report_corners $reports/5_4_eco_before.txt
+
+# Cells as they stand: location and master
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {[catch {repair_timing -hold -hold_margin 0.05 -setup_margin 0.0} message]} {
+  puts "hold repair stopped: $message"
+}
+
+# Only new and resized cells move in the legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    lappend changed $inst
+  } elseif {[lindex $before($name) 1] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {1500 300}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [info exists before([$inst getName])]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells new, resized or moved"
+
+# Their nets lose their wires and are routed again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+
+detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set rounds 0
+while {[check_antennas -report_file $reports/5_4_eco_antenna.rpt] && $rounds < 2} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supplies
+write_db $::env(STAGE_OUT)
