@@ -14,7 +14,10 @@ test -n "$width"
 
 export PDK=ihp-sg13g2
 export KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
+# The kit's script hands its width to the seal ring cell's Y extent and its
+# height to the X extent (the cell names them w and l), so the two are
+# given crossed to draw a ring of the die's own width and height
 klayout -n sg13g2 -zz \
-  -rd width="$width" -rd height="$height" -rd output="$out" \
+  -rd width="$height" -rd height="$width" -rd output="$out" \
   -r $KLAYOUT_PATH/tech/scripts/sealring.py
 test -s "$out"
