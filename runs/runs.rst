@@ -23,6 +23,8 @@ R06    eq_core   GDS, sign-off     +1.095    0          +0.092     0         0  
 R07    jibe_dem  global route      +0.052    0          -0.099     4,193     n/a    750,479
 R08    eq_core   GDS, sign-off     +0.420    0          +0.074     0         0      307,764
 R09    jibe_dem  global route      -0.600    -73.1      +0.043     0         n/a    765,641
+R10    jibe_dem  detail route      -0.711    -142.6     -0.023     0         13922  765,641
+R11    jibe_dem  partial sign-off  -0.510    -2.759     -0.034     0         0      751,592
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -30,4 +32,9 @@ judge, are given in R05. R06's slacks are the sign-off command's, with its
 extracted parasitics, at the worst corner of both modes. R07's slacks are
 from after the tree with estimated wires; its overflow is that of the first
 global route, which was stopped. R09's figures are from global routing after
-its repair.
+its repair. R10's timing is from global routing after repair, and its DRC
+figure is the detailed router's count after the first pass, where it
+stopped (DRT-0206). R11's timing is the sign-off command's (setup at the slow corner,
+hold at the fast one, extracted parasitics); its DRC figure is the detailed
+router's, since the kit's deck has not been run on its GDS, and its area
+counts the top's 36,649 cells without fill.

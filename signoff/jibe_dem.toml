@@ -125,6 +125,13 @@ scheme = "synchroniser"
 from   = ["u_bin_fifo.wr_gray", "u_bin_fifo.drop_gray"]
 reason = "Gray write pointer and drop count of the bin FIFO, into clk"
 
+# A Gray code's top bit equals its binary count's, and synthesis keeps one
+# register for both, so bit 3 of each pointer crosses from the binary one
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bin_fifo.drop_bin[3]", "u_bin_fifo.rd_bin[3]", "u_bin_fifo.wr_bin[3]"]
+reason = "top bits of the bin FIFO's Gray pointers, held in the binary counts' registers, through the same two-flop synchronizers"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_bin_fifo.rd_gray"]
@@ -166,10 +173,11 @@ module = "fir_coefficients"
 text   = ["default: coefficient = '0;"]
 reason = "freq_interp's phase counts 0 to 2 and restarts at 0, so select never carries phase 3"
 
-# Scan flops and chains are added by the flow
+# Scan flops and chains are added by the flow; the chains enter eq_core's
+# scan_in pins, which the synthesized netlist leaves tied
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_eq_core/scan_in*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
 

@@ -18,12 +18,18 @@ TopMetal1.*
 ## Status
 
 The design is not signed off. `eq_core` gives SIGNOFF PASS on commit
-3f2fd7e (run R08). The chip top has been taken through its clock trees,
-both modes' hold repair and global routing with no overflow (run R09), but
-not yet through detailed routing, so it has no GDS and no whole sign-off
-run. Its worst path at global route is the deinterleavers' ring-pointer
-walk, at -0.600 ns. RTL freeze is not declared: that path may still call
-for an RTL change. Figures below name the run and commit that gave them.
+3f2fd7e (run R08). The chip top has been routed to no router violations
+and streamed to GDS inside its seal ring for the first time (run R11, RTL
+of commit 6ff28bb, flow of commit a8c93b5). A sign-off run on it without
+`drc`, `lvs`, `mutants` and `coverage` left setup at -0.510 ns (into
+`eq_core`'s `car_i`), hold at -0.034 ns, 7 antenna nets, slew and
+capacitance misses, and the SRAM clock pins' slew, which the flow since
+commit 62afb3c buffers; the misses stand in
+[signoff/pending](signoff/pending). The kit's DRC and LVS decks have not
+run on the top. RTL freeze is not declared: the RTL of commit 6ff28bb
+splits the deinterleavers' pointer walk, and the top has no clean
+sign-off run on it yet. Figures below name the run and commit that gave
+them.
 
 | Target (from the requirements) | Measured | Run | State |
 |---|---|---|---|
@@ -34,11 +40,11 @@ for an RTL change. Figures below name the run and commit that gave them.
 | Coverage 90% of lines and branches | 95.86% lines, 93.90% branches (two exclusions, each with its reason) | CI's `signoff --only coverage`, commit 3f2fd7e | met |
 | Mutants, eq_core level 26 of 30 | 28 of 30 (control 18 of 20) | R08 | met |
 | Mutants, top 26 of 30 and 14 of 20 | 90% of all and 85% of control mutants caught, six survivors | CI's `signoff --only mutants`, commit 3f2fd7e | met |
-| Scan: four chains through both levels, none ending on a synchronizer | 1,806 to 1,807 flops each; shift simulation passes on every chain (placed top netlist) | `scripts/scan_shift.py` | met before routing |
+| Scan: four chains through both levels, none ending on a synchronizer | 1,822 to 1,824 flops each in R11 (1,806 to 1,807 in R09, whose shift simulation passed on every chain on the placed top netlist) | `scripts/scan_shift.py`, `scripts/check_floorplan.py` | met before routing |
 | No control output unknown after reset (four-state, Icarus) | 46,489 output samples, no X | `scripts/four_state.py` | met |
 | Core utilization 52% | 50.28% after the tree and hold repair on the 620 um band (55.3% on the earlier 540 um band) | [R09](runs/r09_jibe_dem_route.rst), [R07](runs/r07_jibe_dem_tree_route.rst) | met before routing |
-| Setup and hold at 85 MHz, top, slow and fast | setup -0.600 ns, hold +0.043 ns at global route after repair | R09 | open |
-| About 32,000 standard cells, placed | 22,496 in eq_core (R08) and 37,698 in the top after the tree and hold repair (R09), at TAPS = 8 | R08, R09 | off the estimate |
+| Setup and hold at 85 MHz, top, slow and fast | setup -0.510 ns (13 endpoints), hold -0.034 ns, removal -0.028 ns, by the sign-off command on the routed top | [R11](runs/r11_jibe_dem_first_gds.rst), RTL 6ff28bb | open |
+| About 32,000 standard cells, placed | 22,496 in eq_core (R08) and 36,649 in the routed top without fill (R11), at TAPS = 8 | R08, R11 | off the estimate |
 | Bus-edge pad order as the previous part's | 68 pads in the plan's order | `scripts/pad_order.py`, `scripts/check_floorplan.py` | met |
 | Board margins, I/O budget table, flat timing | run only on placed netlists so far | `scripts/flat_timing.tcl`, `scripts/io_budget.py` | open |
 
@@ -72,7 +78,17 @@ standard's column for segment number s mod 13, which is this part's rule
 - The eq_core bench does not cut a symbol, so the estimate FIFO's flush is
   exercised only by the chip bench's `abort_mode1` run.
 - The top's GDS takes metal fill only; active and poly fill are not drawn,
-  so active density rests on the cells alone.
+  so active density rests on the cells alone. The kit's fill script had
+  not finished the top's metal fill after 15 minutes in R11.
+- The kit's seal ring script hands its width to the ring's Y extent;
+  `flow/common/sealring.sh` crosses the two.
+- The signal ports stand on their bond pads in TopMetal2, which the sign-off
+  command's routing check counts as nets above Metal5 (a `tool:` row in
+  signoff/pending). No project script checks the signal wiring's top layer
+  in its place yet.
+- Placement depends on the thread count: R09's at 9 threads put one
+  bank-port register outside its rows, where 4 and 6 threads do not. The
+  top's stages are run with `JD_THREADS=6 JD_ROUTE_THREADS=12`.
 - Icarus rejects two constructs of `freq_interp.sv`, so the four-state
   simulation runs the chip's RTL with `eq_core`'s netlist.
 - `test=reset` replays a case without its register writes after a soft
