@@ -132,5 +132,44 @@ Diagnosis, and what stands open:
   stands as a tool row; no script of the project's own stands in yet.
 - The hold and removal misses (up to 34 ps) are what the hold ECO stage is
   for; it was not run on this database.
-- ``drc``, ``lvs``, ``power``, ``ir``, ``gatesim``, ``rtl``, ``clocks`` and the
-  project's own checks on the routed netlist had no result at the record.
+The rest of the run::
+
+    PASS  bench, constrained, exceptions, sdc
+    FAIL  macros, power, ir, gatesim, levels, goals
+            (each only for a stale pending row: nothing fails under it)
+    OPEN  clocks       port_skew/func/slow/clk: 1.02 ns (at most 0.5),
+                       u_ddr_out/dout_data[5]$_DFF_PN0_/CLK at 2.686, mean 3.706;
+                       port_skew/func/slow/din_clk: 0.97964 ns (at most
+                       0.70587), u_din_capture/fall_i[2]$_DFF_NN0_/CLK at
+                       2.339, mean 1.359; slew/func/typ: 349.56 ps (at most
+                       150), u_regs/lock_out$_DFF_PN0_/CLK
+    OPEN  rtl          1 of 5726 registers' next states are undecided:
+                       u_bin_capture.u_carrier_mapper.s1_special; 4 macro
+                       inputs differ (u_eq_core/scan_in[0] to [3])
+    OPEN  record       runs/signoff.csv has no row for jibe_dem
+    figures: synth_cells=24850 cell_area_um2=7.578e+05
+             wire_length_um=3.473e+06 power_mw=37.989
+             setup_slack_ns=-0.50972 hold_slack_ns=-0.033947
+
+- Power (37.99 mW with eq_core's 16.62 mW), static drop, gate-level
+  simulation and the block's own run pass.
+- The output-bus registers sit 1.02 ns ahead of the clk mean, balanced to
+  the divider beside their pads; they are timed at the pins against the
+  forwarded clock, and are now listed under ``[[timing.offset]]`` (not run
+  again). The DDR capture registers' spread about the ``din_clk`` mean
+  (0.98 ns against 0.71) and the status registers' clock-pin slew, which
+  they take from the net ahead of the tree, need changes to the tree
+  stage, not made in this run.
+- The undecided register of ``rtl`` was not looked into.
+
+The project's own checks on R11's routed databases and netlists::
+
+    pad_order: PASS (68 pads)
+    utilization: PASS (49.91 % against 52.00 %)
+    current_density: PASS (level eq_core)
+    current_density: PASS (level chip)   VDD fed at 8 pads, worst drop 18.9 mV;
+                                         worst ratio 0.368 (TopVia1)
+    clock_skew: PASS (corner slow), PASS (corner fast)
+                output-bus registers and divider: spread 0.083 ns, limit 0.36 ns
+    SCAN SHIFT PASS   (final netlists: 5714 chained cells in jibe_dem, 1579
+                      in eq_core; 7 s to build, 219 s to simulate)

@@ -225,13 +225,17 @@ foreach {delay check} {max setup min hold} {
 
 # Registers inside eq_core, to hold against the block's own run: flat
 # timing sees the top's real clock arrival and drivers there.
-set block_ends [lsearch -all -inline -glob \
-  [lmap pin [all_registers -data_pins] { get_full_name $pin }] u_eq_core/*]
+set block_ends {}
+foreach pin [all_registers -data_pins] {
+  if {[string match {u_eq_core/*} [get_full_name $pin]]} {
+    lappend block_ends $pin
+  }
+}
 set block_worst {}
 foreach delay {max min} {
   set worst ""
   if {[llength $block_ends]} {
-    foreach end [find_timing_paths -to [get_pins $block_ends] -path_delay $delay -group_path_count 1] {
+    foreach end [find_timing_paths -to $block_ends -path_delay $delay -group_path_count 1] {
       if {$worst eq "" || [$end slack] < $worst} {
         set worst [$end slack]
       }

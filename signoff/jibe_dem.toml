@@ -93,6 +93,13 @@ load_ff    = 8000
 name   = ["u_regs/lock_out*", "u_regs/irq_out*"]
 reason = "status registers on an early clock branch, for the status outputs' budget"
 
+# The output bus leaves its registers beside the pads and is timed at the
+# pins against the forwarded clock, which leaves the divider on the same
+# branch; the tree balances the registers to the divider, not to the mean
+[[timing.offset]]
+name   = ["u_ddr_out/dout_data*", "u_ddr_out/dout_valid*", "u_ddr_out/dout_start*", "u_ddr_out/clock_reg*"]
+reason = "output-bus registers balanced to the forwarded clock's divider beside their pads, timed at the pins against dout_clk"
+
 # The output pads' Liberty limits (0.7 to 2.6 pF) lie below the board's
 # 8 pF, though their tables reach 10 to 30 pF
 [[timing.macro_pin]]

@@ -1,19 +1,25 @@
 # ==========================================================================
-# eco.tcl : hold repair on the routed chip with extracted parasitics
+# eco.tcl : repair on the routed chip with extracted parasitics
 # ==========================================================================
 
-# The routed database keeps its wires. Hold is repaired against the
-# extracted parasitics of extract.tcl, only the new and resized cells move,
-# and only the nets whose pins were added, moved or resized lose their
-# wires and are routed again.
+# The routed database keeps its wires. Against the extracted parasitics of
+# extract.tcl, the functional pass (ECO_MODE func) repairs slew,
+# capacitance, setup and hold, and the shift pass (ECO_MODE shift, the
+# shift constraints) hold alone. Only the new and resized cells move, and
+# only the nets whose pins were added, moved or resized lose their wires and
+# are routed again. Nets that the repair adds have no extracted parasitics
+# in the session, so their delay counts no wire.
 source [file dirname [info script]]/load.tcl
 source flow/common/checks.tcl
 source flow/common/dont_use.tcl
 source flow/common/layers.tcl
 
+set eco_mode $::env(ECO_MODE)
 read_constraints $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-source [file dirname [info script]]/flow_paths.tcl
+if {$eco_mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  source [file dirname [info script]]/flow_paths.tcl
+}
 set_propagated_clock [all_clocks]
 set_dont_touch [get_cells u_ddr_out/u_clock_buffer]
 foreach bterm [$block getBTerms] {
@@ -23,7 +29,7 @@ foreach bterm [$block getBTerms] {
 }
 set reports $::env(REPORTS)
 read_spef $::env(SPEF)
-report_corners $reports/5_4_eco_before.txt
+report_corners $reports/eco_${eco_mode}_before.txt
 
 # Cells as they stand: location and master
 array set before {}
@@ -33,6 +39,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+if {$eco_mode eq "func"} {
+  # The routed wires left weak cells on long nets (R11: 102 pins over the
+  # slew limit at the slow corner, 3.37 ns at worst)
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+}
 if {[catch {repair_timing -hold -hold_margin 0.05 -setup_margin 0.0} message]} {
   puts "hold repair stopped: $message"
 }
@@ -79,17 +93,18 @@ foreach {name net} $nets {
   }
 }
 puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_${eco_mode}_congestion.rpt
 
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/eco_${eco_mode}_drc.rpt -droute_end_iter 64 -verbose 1
 set rounds 0
-while {[check_antennas -report_file $reports/5_4_eco_antenna.rpt] && $rounds < 2} {
+while {[check_antennas -report_file $reports/eco_${eco_mode}_antenna.rpt] && $rounds < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/eco_${eco_mode}_drc.rpt -droute_end_iter 64 -verbose 1
   incr rounds
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_supplies
+report_corners $reports/eco_${eco_mode}_after.txt
 write_db $::env(STAGE_OUT)

@@ -62,7 +62,9 @@ $(JD)/5_3_extract.sha: $(JD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_4_eco.sha: $(JD)/5_2_route.odb $(JD)/5_3_extract.spef FORCE
 	@$(STAMP) $@ $(JD)/5_2_route.odb $(JD)/5_3_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-$(JD)/6_final.sha: $(JD)/5_4_eco.odb FORCE
+$(JD)/5_5_eco_shift.sha: $(JD)/5_4_eco.odb $(JD)/5_3_extract.spef FORCE
+	@$(STAMP) $@ $(JD)/5_4_eco.odb $(JD)/5_3_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/6_final.sha: $(JD)/5_5_eco_shift.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
 # Synthesis by ORFS, hierarchy kept, at the slow corner
@@ -82,7 +84,8 @@ $(JD)/1_synth.v: $(JD)/1_synth.sha
 define jd_stage
 $(JD)/$(1).odb: $(JD)/$(1).sha
 	mkdir -p $(JD)/logs $(JD)/reports
-	{ time STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(JIBE_DEM_SDC) SHIFT_SDC=$(JIBE_DEM_SHIFT_SDC) EQ_CORE_LEF=$(EQ_CORE_LEF) \
+	{ time STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(if $(filter shift,$(5)),$(JIBE_DEM_SHIFT_SDC),$(JIBE_DEM_SDC)) \
+	  SHIFT_SDC=$(JIBE_DEM_SHIFT_SDC) ECO_MODE=$(5) EQ_CORE_LEF=$(EQ_CORE_LEF) \
 	  EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) REPORTS=$(JD)/reports SPEF=$(JD)/5_3_extract.spef \
 	  openroad -no_init -threads $(or $(4),$(JD_THREADS)) -exit $(JD_FLOW)/$(3).tcl; } > $(JD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(JD)/logs/$(1).log; rm -f $$@; exit 1; }
@@ -96,8 +99,9 @@ $(eval $(call jd_stage,4_1_cts,$(JD)/3_2_detail_place.odb,cts))
 $(eval $(call jd_stage,4_2_shift,$(JD)/4_1_cts.odb,shift_hold))
 $(eval $(call jd_stage,5_1_grt,$(JD)/4_2_shift.odb,grt))
 $(eval $(call jd_stage,5_2_route,$(JD)/5_1_grt.odb,route,$(JD_ROUTE_THREADS)))
-$(eval $(call jd_stage,5_4_eco,$(JD)/5_2_route.odb,eco,$(JD_ROUTE_THREADS)))
-$(eval $(call jd_stage,6_final,$(JD)/5_4_eco.odb,final))
+$(eval $(call jd_stage,5_4_eco,$(JD)/5_2_route.odb,eco,$(JD_ROUTE_THREADS),func))
+$(eval $(call jd_stage,5_5_eco_shift,$(JD)/5_4_eco.odb,eco,$(JD_ROUTE_THREADS),shift))
+$(eval $(call jd_stage,6_final,$(JD)/5_5_eco_shift.odb,final))
 
 # Parasitics of the routed database for the hold ECO, in a session of its own
 $(JD)/5_3_extract.spef: $(JD)/5_3_extract.sha
