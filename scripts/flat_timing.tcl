@@ -99,8 +99,10 @@ sta::set_gated_clk_checks_enabled 1
 # Parasitics
 # --------------------------------------------------------------------------
 
-# Each SPEF is read with the divider that its header names. Sign-off
-# writes | for the top, whose flat names keep their slashes.
+# Sign-off writes the top's SPEF with the divider |, since its flat names
+# keep their slashes. Read so, it annotated none of the top's nets: the flat
+# netlist's escaped names are matched only under the divider /, as in the
+# block's SPEF. A copy with the divider / is read instead.
 proc read_parasitics {spef args} {
   set channel [open $spef]
   set divider /
@@ -109,9 +111,12 @@ proc read_parasitics {spef args} {
     if {[string match "\*D_NET*" $line]} break
   }
   close $channel
-  sta::set_path_divider $divider
+  if {$divider ne "/"} {
+    set copy [file join $::reports [file tail $spef]]
+    exec sed {s/^\*DIVIDER .*/*DIVIDER \//} $spef > $copy
+    set spef $copy
+  }
   read_spef {*}$args $spef
-  sta::set_path_divider /
 }
 
 set top_spef   [expr {[info exists ::env(TOP_SPEF)]   ? $::env(TOP_SPEF)   : ""}]

@@ -18,7 +18,9 @@ if {[check_antennas -report_file $final.antenna.rpt]} {
 # Database and DEF go out before extraction
 write_db $::env(STAGE_OUT)
 write_def $final.def
-write_verilog -remove_cells {sg13g2_fill_* sg13g2_antennanp sg13g2_Filler* bondpad_70x70 sg13g2_Corner} $final.v
+# Antenna diodes stay in the netlist: the extracted parasitics name their
+# pins, and flat timing left the 89 nets with diodes unannotated without them
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_Filler* bondpad_70x70 sg13g2_Corner} $final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $final.pg.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
