@@ -173,3 +173,20 @@ The project's own checks on R11's routed databases and netlists::
                 output-bus registers and divider: spread 0.083 ns, limit 0.36 ns
     SCAN SHIFT PASS   (final netlists: 5714 chained cells in jibe_dem, 1579
                       in eq_core; 7 s to build, 219 s to simulate)
+
+Flat timing of both routed netlists with the sign-off command's SPEF files
+(``make flat-timing FLAT_PARASITICS=signoff``), once the top's SPEF was
+read under the divider ``/`` (commit f58edad)::
+
+    slow/func   FAIL: 89 loaded nets without parasitics, more than 0
+                FAIL: setup clk: WNS -0.862 ns, TNS -6.247 ns over 39 endpoints
+    fast/func   FAIL: hold clk: WNS -0.074 ns, TNS -0.159 ns over 3 endpoints
+    fast/shift  FAIL: hold clk: WNS -0.074 ns, TNS -0.190 ns over 4 endpoints
+                FAIL: hold asynchronous: WNS -0.058 ns, TNS -0.173 ns over 3 endpoints
+
+The 89 nets carry antenna diodes, which the final netlist left out. The
+I/O budget table, ``doc/io_budget.rst``, was generated from these sessions;
+every interface there has a positive margin at both corners.
+
+The kit's DRC and LVS decks were started on R11's filled GDS (metal fill
+took 40 min 10 s beside other runs) and had no result at this record.
