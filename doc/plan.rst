@@ -790,3 +790,16 @@ bin valid and ``din_clk`` 200 ppm fast of half the core clock, and prints
 ``FIGURE cycles_per_bin`` (core cycles over bins accepted in the last
 symbol, at most 2.0) and the FIFO's peak occupancy. It fails on a dropped
 bin or on any output that differs from the model.
+
+10.1 RTL freeze
+---------------
+
+The RTL is frozen at commit 6ff28bb, which split the deinterleavers' ring
+pointer walk into a read and a write stage after the first top-level
+routes (runs R09 and R10) found the walk the worst path. The misses of
+R11, the top's first routed sign-off run, lie in the layout, the clock
+trees and the configuration's listings; one register that its
+netlist-to-RTL proof left undecided (``s1_special`` of ``carrier_mapper``)
+was not looked into. Coverage of 90% of lines and branches runs in CI.
+A later RTL change needs a reason from a report, a review or a failing
+test, and names it in its commit.

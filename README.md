@@ -26,9 +26,10 @@ of commit 6ff28bb, flow of commit a8c93b5). A sign-off run on it without
 capacitance misses, and the SRAM clock pins' slew, which the flow since
 commit 62afb3c buffers; the misses stand in
 [signoff/pending](signoff/pending). The kit's DRC and LVS decks have not
-run on the top. RTL freeze is not declared: the RTL of commit 6ff28bb
-splits the deinterleavers' pointer walk, and the top has no clean
-sign-off run on it yet. Figures below name the run and commit that gave
+run on the top. The RTL is frozen at commit 6ff28bb, which splits the
+deinterleavers' pointer walk (doc/plan.rst, section 10.1); R11's misses
+lie in the layout, the trees and the listings, but one register that the
+netlist-to-RTL proof left undecided was not looked into. Figures below name the run and commit that gave
 them.
 
 | Target (from the requirements) | Measured | Run | State |
