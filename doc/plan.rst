@@ -798,8 +798,8 @@ The RTL is frozen at commit 6ff28bb, which split the deinterleavers' ring
 pointer walk into a read and a write stage after the first top-level
 routes (runs R09 and R10) found the walk the worst path. The misses of
 R11, the top's first routed sign-off run, lie in the layout, the clock
-trees and the configuration's listings; one register that its
-netlist-to-RTL proof left undecided (``s1_special`` of ``carrier_mapper``)
-was not looked into. Coverage of 90% of lines and branches runs in CI.
+trees and the configuration's listings; the one register that its
+netlist-to-RTL proof left undecided beside the chains' entry into
+``eq_core`` is proved on R12 once those entries are held low. Coverage of 90% of lines and branches runs in CI.
 A later RTL change needs a reason from a report, a review or a failing
 test, and names it in its commit.

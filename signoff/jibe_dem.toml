@@ -180,11 +180,12 @@ module = "fir_coefficients"
 text   = ["default: coefficient = '0;"]
 reason = "freq_interp's phase counts 0 to 2 and restarts at 0, so select never carries phase 3"
 
-# Scan flops and chains are added by the flow; the chains enter eq_core's
-# scan_in pins, which the synthesized netlist leaves tied
+# Scan flops and chains are added by the flow. The chains enter eq_core's
+# scan_in pins, which the synthesized netlist ties low and which only the
+# block's first scan flop reads while scan_en is 1, so they are held low
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_eq_core/scan_in*"]
+hold   = { scan_en = 0, test_mode = 0, "u_eq_core/scan_in[0]" = 0, "u_eq_core/scan_in[1]" = 0, "u_eq_core/scan_in[2]" = 0, "u_eq_core/scan_in[3]" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
 

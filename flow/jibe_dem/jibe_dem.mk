@@ -62,9 +62,7 @@ $(JD)/5_3_extract.sha: $(JD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_4_eco.sha: $(JD)/5_2_route.odb $(JD)/5_3_extract.spef FORCE
 	@$(STAMP) $@ $(JD)/5_2_route.odb $(JD)/5_3_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-$(JD)/5_5_eco_shift.sha: $(JD)/5_4_eco.odb $(JD)/5_3_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_4_eco.odb $(JD)/5_3_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-$(JD)/6_final.sha: $(JD)/5_5_eco_shift.odb FORCE
+$(JD)/6_final.sha: $(JD)/5_4_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
 # Synthesis by ORFS, hierarchy kept, at the slow corner
@@ -99,9 +97,11 @@ $(eval $(call jd_stage,4_1_cts,$(JD)/3_2_detail_place.odb,cts))
 $(eval $(call jd_stage,4_2_shift,$(JD)/4_1_cts.odb,shift_hold))
 $(eval $(call jd_stage,5_1_grt,$(JD)/4_2_shift.odb,grt))
 $(eval $(call jd_stage,5_2_route,$(JD)/5_1_grt.odb,route,$(JD_ROUTE_THREADS)))
+# The shift pass of eco.tcl (ECO_MODE shift) stays out of the chain: in run
+# R12 its detailed route held 983 Metal1 and Metal2 spacing violations
+# through every pass after one hold buffer
 $(eval $(call jd_stage,5_4_eco,$(JD)/5_2_route.odb,eco,$(JD_ROUTE_THREADS),func))
-$(eval $(call jd_stage,5_5_eco_shift,$(JD)/5_4_eco.odb,eco,$(JD_ROUTE_THREADS),shift))
-$(eval $(call jd_stage,6_final,$(JD)/5_5_eco_shift.odb,final))
+$(eval $(call jd_stage,6_final,$(JD)/5_4_eco.odb,final))
 
 # Parasitics of the routed database for the hold ECO, in a session of its own
 $(JD)/5_3_extract.spef: $(JD)/5_3_extract.sha

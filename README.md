@@ -28,8 +28,7 @@ commit 62afb3c buffers; the misses stand in
 [signoff/pending](signoff/pending). The kit's DRC and LVS decks have not
 run on the top. The RTL is frozen at commit 6ff28bb, which splits the
 deinterleavers' pointer walk (doc/plan.rst, section 10.1); R11's misses
-lie in the layout, the trees and the listings, but one register that the
-netlist-to-RTL proof left undecided was not looked into. Figures below name the run and commit that gave
+lie in the layout, the trees and the listings. Figures below name the run and commit that gave
 them.
 
 | Target (from the requirements) | Measured | Run | State |
@@ -115,6 +114,9 @@ checks (`make own-checks`): pad order, utilization, current density, clock
 skew, flat timing, the I/O budget table, the scan shift simulation and the
 four-state simulation. Other targets: `make eq_core-gds`, `make
 eq_core-views`, `make jibe_dem-place`, `make jibe_dem-cts`, `make
-jibe_dem-route`, `make jibe_dem-gds`, `make handoff` (GDS, LEF, Liberty,
-netlists, SPEF and SDC under `build/handoff`). Vectors are made by
+jibe_dem-grt`, `make jibe_dem-route`, `make jibe_dem-eco` (extraction and
+the repair of the routed top), `make jibe_dem-gds`, `make handoff` (GDS,
+LEF, Liberty, netlists, SPEF and SDC under `build/handoff`). The top's
+runs R11 and R12 were made with `JD_THREADS=6 JD_ROUTE_THREADS=12`;
+placement depends on the thread count. Vectors are made by
 `python3 model/gen_cases.py`.
