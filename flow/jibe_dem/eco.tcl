@@ -28,7 +28,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 set reports $::env(REPORTS)
-read_spef $::env(SPEF)
+# One SPEF for every corner (the flow's extraction), or the sign-off
+# command's slow and fast files, each for its corner
+if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
+  read_spef -corner slow $::env(SPEF_SLOW)
+  read_spef -corner fast $::env(SPEF_FAST)
+} else {
+  read_spef $::env(SPEF)
+}
 report_corners $reports/eco_${eco_mode}_before.txt
 
 # Cells as they stand: location and master

@@ -18,18 +18,20 @@ TopMetal1.*
 ## Status
 
 The design is not signed off. `eq_core` gives SIGNOFF PASS on commit
-3f2fd7e (run R08). The chip top has been routed to no router violations
-and streamed to GDS inside its seal ring for the first time (run R11, RTL
-of commit 6ff28bb, flow of commit a8c93b5). A sign-off run on it without
-`drc`, `lvs`, `mutants` and `coverage` left setup at -0.510 ns (into
-`eq_core`'s `car_i`), hold at -0.034 ns, 7 antenna nets, slew and
-capacitance misses, and the SRAM clock pins' slew, which the flow since
-commit 62afb3c buffers; the misses stand in
-[signoff/pending](signoff/pending). The kit's DRC and LVS decks have not
-run on the top. The RTL is frozen at commit 6ff28bb, which splits the
-deinterleavers' pointer walk (doc/plan.rst, section 10.1); R11's misses
-lie in the layout, the trees and the listings. Figures below name the run and commit that gave
-them.
+3f2fd7e (run R08). The chip top is routed with no router violations and
+has been streamed to GDS inside its seal ring (run R11). Its latest run,
+R12 (RTL of commit 6ff28bb, flow of commit c54551b), with buffered SRAM
+clock pins and a repair on its routed database, passes 18 of the sign-off
+command's checks without the DRC and LVS decks, and its equivalence and
+netlist-to-RTL proofs pass in a run of their own. Open: setup -1.277 ns
+on four endpoints, one antenna net, slew and capacitance misses, port
+skew at the DDR capture and reset registers, the status registers' clock
+slew, a `tool:` row for the signal ports on their bond pads, and the
+decks, which have not finished on the top. Every miss stands in
+[signoff/pending](signoff/pending). The RTL is frozen at commit 6ff28bb,
+which splits the deinterleavers' pointer walk (doc/plan.rst, section
+10.1); the runs since call for no RTL change. Figures below name the run
+and commit that gave them.
 
 | Target (from the requirements) | Measured | Run | State |
 |---|---|---|---|
@@ -37,16 +39,16 @@ them.
 | Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload` | met |
 | Bench runs all pass | 12 of 12 at the top, eq_core's own bench 2 of 2 | `signoff --only design,bench`, commit 86253a1 | met |
 | Bench runs together under 40 s | about 60 s at `-j 1` | same | open |
-| Coverage 90% of lines and branches | 95.86% lines, 93.90% branches (two exclusions, each with its reason) | CI's `signoff --only coverage`, commit 3f2fd7e | met |
+| Coverage 90% of lines and branches | 95.88% lines, 93.91% branches (two exclusions, each with its reason) | CI's `signoff --only coverage`, commit a8c93b5 (frozen RTL) | met |
 | Mutants, eq_core level 26 of 30 | 28 of 30 (control 18 of 20) | R08 | met |
-| Mutants, top 26 of 30 and 14 of 20 | 90% of all and 85% of control mutants caught, six survivors | CI's `signoff --only mutants`, commit 3f2fd7e | met |
+| Mutants, top 26 of 30 and 14 of 20 | 90% of all and 85% of control mutants caught, six survivors | CI's `signoff --only mutants`, commit a8c93b5 (frozen RTL) | met |
 | Scan: four chains through both levels, none ending on a synchronizer | 1,822 to 1,824 flops each in R11 (1,806 to 1,807 in R09, whose shift simulation passed on every chain on the placed top netlist) | `scripts/scan_shift.py`, `scripts/check_floorplan.py` | met before routing |
 | No control output unknown after reset (four-state, Icarus) | 46,489 output samples, no X | `scripts/four_state.py` | met |
-| Core utilization 52% | 50.28% after the tree and hold repair on the 620 um band (55.3% on the earlier 540 um band) | [R09](runs/r09_jibe_dem_route.rst), [R07](runs/r07_jibe_dem_tree_route.rst) | met before routing |
-| Setup and hold at 85 MHz, top, slow and fast | setup -0.510 ns (13 endpoints), hold -0.034 ns, removal -0.028 ns, by the sign-off command on the routed top | [R11](runs/r11_jibe_dem_first_gds.rst), RTL 6ff28bb | open |
-| About 32,000 standard cells, placed | 22,496 in eq_core (R08) and 36,649 in the routed top without fill (R11), at TAPS = 8 | R08, R11 | off the estimate |
+| Core utilization 52% | 49.91% on the routed top with eq_core (R11) | [R11](runs/r11_jibe_dem_first_gds.rst), `scripts/utilization.py` | met |
+| Setup and hold at 85 MHz, top, slow and fast | setup -1.277 ns (4 endpoints), hold +0.016 ns, by the sign-off command on the routed top (R11: setup -0.510 ns, hold -0.034 ns) | [R12](runs/r12_jibe_dem_eco.rst), RTL 6ff28bb | open |
+| About 32,000 standard cells, placed | 22,496 in eq_core (R08) and 35,511 in the routed top without fill (R12), at TAPS = 8 | R08, R12 | off the estimate |
 | Bus-edge pad order as the previous part's | 68 pads in the plan's order | `scripts/pad_order.py`, `scripts/check_floorplan.py` | met |
-| Board margins, I/O budget table, flat timing | run only on placed netlists so far | `scripts/flat_timing.tcl`, `scripts/io_budget.py` | open |
+| Board margins, I/O budget table, flat timing | every interface has a positive margin at both corners ([doc/io_budget.rst](doc/io_budget.rst)); flat timing fails: setup -0.862 ns, hold -0.074 ns, 89 nets unannotated | R11, `scripts/flat_timing.tcl`, `scripts/io_budget.py` | open |
 
 The cell count stays above the plan's estimate with the sizing parameter at
 its floor (TAPS = 8): the equalizer alone is about 9,700 cells. No function
@@ -70,7 +72,7 @@ standard's column for segment number s mod 13, which is this part's rule
   proved: `scale_high` without reset (it reloads every cycle from reset
   operands), `zero_e6` stuck at 0 (zero power gives zero output anyway),
   `token_delayed` stuck at 1 and `set_held` reloaded every cycle.
-- Six top-level survivors (commit 3f2fd7e) have no test and were
+- Six top-level survivors (commits 3f2fd7e and a8c93b5, the same six) have no test and were
   reasoned, not proved, to be invisible at the ports: `s2_data` of
   `carrier_mapper`, `phase` of `freq_interp` and `rd_drop` of `bin_fifo`
   without reset, `end_2` of `phase_search`, `bank_ren[3]` of `di_arbiter` and
