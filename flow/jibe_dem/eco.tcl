@@ -15,6 +15,8 @@ source flow/common/dont_use.tcl
 source flow/common/layers.tcl
 
 set eco_mode $::env(ECO_MODE)
+# Reports take the stage's name, since the ECO runs in rounds
+set tag [file rootname [file tail $::env(STAGE_OUT)]]
 read_constraints $::env(SDC)
 if {$eco_mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
@@ -36,7 +38,7 @@ if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
 } else {
   read_spef $::env(SPEF)
 }
-report_corners $reports/eco_${eco_mode}_before.txt
+report_corners $reports/${tag}_before.txt
 
 # Cells as they stand: location and master
 array set before {}
@@ -100,18 +102,25 @@ foreach {name net} $nets {
   }
 }
 puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_${eco_mode}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
-detailed_route -output_drc $reports/eco_${eco_mode}_drc.rpt -droute_end_iter 64 -verbose 1
+# Fill goes in before each detailed route, as in route.tcl. Placed after
+# the route (run R12), it left a database on which a later round's router
+# held 983 Metal1 and Metal2 spacing violations through every pass.
+set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill
+global_connect
+detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 set rounds 0
-while {[check_antennas -report_file $reports/eco_${eco_mode}_antenna.rpt] && $rounds < 2} {
+while {[check_antennas -report_file $reports/${tag}_antenna.rpt] && $rounds < 2} {
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  detailed_route -output_drc $reports/eco_${eco_mode}_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $fill
+  global_connect
+  detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
   incr rounds
 }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 check_placement -verbose
 check_supplies
-report_corners $reports/eco_${eco_mode}_after.txt
+report_corners $reports/${tag}_after.txt
 write_db $::env(STAGE_OUT)

@@ -28,7 +28,7 @@ jibe_dem-place:     $(JD)/3_2_detail_place.odb $(JD)/3_2_detail_place.png
 jibe_dem-cts:       $(JD)/4_2_shift.odb
 jibe_dem-grt:       $(JD)/5_1_grt.odb
 jibe_dem-route:     $(JD)/5_2_route.odb
-jibe_dem-eco:       $(JD)/5_4_eco.odb
+jibe_dem-eco:       $(JD)/5_6_eco.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
 # The tree and hold repair added 33% to the top's placed area in run R07
@@ -58,11 +58,17 @@ $(JD)/5_1_grt.sha: $(JD)/4_2_shift.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/grt.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 $(JD)/5_2_route.sha: $(JD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/route.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC)
+# Two ECO rounds, each on a fresh extraction: the first round's new nets
+# carry no parasitics in its own session, and the second sees them
 $(JD)/5_3_extract.sha: $(JD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_4_eco.sha: $(JD)/5_2_route.odb $(JD)/5_3_extract.spef FORCE
 	@$(STAMP) $@ $(JD)/5_2_route.odb $(JD)/5_3_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-$(JD)/6_final.sha: $(JD)/5_4_eco.odb FORCE
+$(JD)/5_5_extract.sha: $(JD)/5_4_eco.odb FORCE
+	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
+$(JD)/5_6_eco.sha: $(JD)/5_4_eco.odb $(JD)/5_5_extract.spef FORCE
+	@$(STAMP) $@ $(JD)/5_4_eco.odb $(JD)/5_5_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/6_final.sha: $(JD)/5_6_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
 # Synthesis by ORFS, hierarchy kept, at the slow corner
@@ -84,7 +90,7 @@ $(JD)/$(1).odb: $(JD)/$(1).sha
 	mkdir -p $(JD)/logs $(JD)/reports
 	{ time STAGE_IN=$(2) STAGE_OUT=$$@ SDC=$(if $(filter shift,$(5)),$(JIBE_DEM_SHIFT_SDC),$(JIBE_DEM_SDC)) \
 	  SHIFT_SDC=$(JIBE_DEM_SHIFT_SDC) ECO_MODE=$(5) EQ_CORE_LEF=$(EQ_CORE_LEF) \
-	  EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) REPORTS=$(JD)/reports SPEF=$(JD)/5_3_extract.spef \
+	  EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) REPORTS=$(JD)/reports SPEF=$(6) \
 	  openroad -no_init -threads $(or $(4),$(JD_THREADS)) -exit $(JD_FLOW)/$(3).tcl; } > $(JD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(JD)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
@@ -99,16 +105,22 @@ $(eval $(call jd_stage,5_1_grt,$(JD)/4_2_shift.odb,grt))
 $(eval $(call jd_stage,5_2_route,$(JD)/5_1_grt.odb,route,$(JD_ROUTE_THREADS)))
 # The shift pass of eco.tcl (ECO_MODE shift) stays out of the chain: in run
 # R12 its detailed route held 983 Metal1 and Metal2 spacing violations
-# through every pass after one hold buffer
-$(eval $(call jd_stage,5_4_eco,$(JD)/5_2_route.odb,eco,$(JD_ROUTE_THREADS),func))
-$(eval $(call jd_stage,6_final,$(JD)/5_4_eco.odb,final))
+# through every pass after one hold buffer, on a database filled after its
+# route (eco.tcl now fills ahead of the route)
+$(eval $(call jd_stage,5_4_eco,$(JD)/5_2_route.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_3_extract.spef))
+$(eval $(call jd_stage,5_6_eco,$(JD)/5_4_eco.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_5_extract.spef))
+$(eval $(call jd_stage,6_final,$(JD)/5_6_eco.odb,final))
 
-# Parasitics of the routed database for the hold ECO, in a session of its own
-$(JD)/5_3_extract.spef: $(JD)/5_3_extract.sha
+# Parasitics of a routed database for the ECO, in a session of its own
+define jd_extract
+$(JD)/$(1).spef: $(JD)/$(1).sha
 	mkdir -p $(JD)/logs
-	{ time STAGE_IN=$(JD)/5_2_route.odb STAGE_OUT=$@ EQ_CORE_LEF=$(EQ_CORE_LEF) EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) CORNERS=typ \
-	  openroad -no_init -threads $(JD_THREADS) -exit $(JD_FLOW)/extract.tcl; } > $(JD)/logs/5_3_extract.log 2>&1 \
-	  || { tail -30 $(JD)/logs/5_3_extract.log; rm -f $@; exit 1; }
+	{ time STAGE_IN=$(2) STAGE_OUT=$$@ EQ_CORE_LEF=$(EQ_CORE_LEF) EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) CORNERS=typ \
+	  openroad -no_init -threads $(JD_THREADS) -exit $(JD_FLOW)/extract.tcl; } > $(JD)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(JD)/logs/$(1).log; rm -f $$@; exit 1; }
+endef
+$(eval $(call jd_extract,5_3_extract,$(JD)/5_2_route.odb))
+$(eval $(call jd_extract,5_5_extract,$(JD)/5_4_eco.odb))
 
 # Netlist and parasitics come out of the final stage
 $(JD)/6_final.v $(JD)/6_final.spef: $(JD)/6_final.odb
