@@ -27,7 +27,10 @@ netlist-to-RTL proofs pass in a run of their own. Open: setup -1.277 ns
 on four endpoints, one antenna net, slew and capacitance misses, port
 skew at the DDR capture and reset registers, the status registers' clock
 slew, a `tool:` row for the signal ports on their bond pads, and the
-decks, which have not finished on the top. Every miss stands in
+decks: LVS passes on R11's GDS and DRC had not finished. Run R13 repeats
+R12's repair in two rounds on fresh extractions, and its own session reads
+setup +0.079 ns and hold +0.050 ns; its sign-off run had not finished at
+this record. CI passes on commit a3529c8 (8 of 8 steps, 21 minutes). Every miss stands in
 [signoff/pending](signoff/pending). The RTL is frozen at commit 6ff28bb,
 which splits the deinterleavers' pointer walk (doc/plan.rst, section
 10.1); the runs since call for no RTL change. Figures below name the run
