@@ -41,3 +41,25 @@ The sign-off command was started on this database (the same copy of the
 configuration as R12, naming ``build/jd_clk``) with the checks that do not
 need the GDS; its lines are given below if it finished before this
 record.
+
+Sign-off run (every check but the decks, gatesim, power, ir, bench,
+mutants and coverage)::
+
+    PASS  lock, design, size, placement, structure, crossings, parasitics,
+          corners, constrained, exceptions, sdc
+    OPEN  slack        setup/func/slow: -1.609 ns, u_di_arbiter/older02 to
+                       u_di_arbiter/track_data[11]; 5 of 13072 endpoints
+                       miss, by 4.246 ns in all
+    OPEN  electrical   slew/func/slow: 61 pins over; worst
+                       u_pilot_path/_1478_/B1 3.683 ns (at most 2.507);
+                       capacitance/func/slow: 56 pins over
+    OPEN  antenna, routing (top_layer), clocks, as R12
+    FAIL  equiv, rtl   the copy of the configuration predates the entry
+                       that holds eq_core's chain inputs low
+
+The second round did not close setup at sign-off: the miss moved from
+``g_bank[6].data[13]`` (R12, -1.277 ns) to ``track_data[11]`` (-1.609 ns),
+both from ``u_di_arbiter/older02``, while the flow's nominal extraction
+read +0.079 ns. The flow's extraction and the command's disagree by more
+than 1.6 ns on these paths; the cause was not found. R12 stays the best
+routed figure.

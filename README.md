@@ -29,8 +29,9 @@ skew at the DDR capture and reset registers, the status registers' clock
 slew, a `tool:` row for the signal ports on their bond pads, and the
 decks: LVS passes on R11's GDS and DRC had not finished. Run R13 repeats
 R12's repair in two rounds on fresh extractions, and its own session reads
-setup +0.079 ns and hold +0.050 ns; its sign-off run had not finished at
-this record. CI passes on commit a3529c8 (8 of 8 steps, 21 minutes). Every miss stands in
+setup +0.079 ns and hold +0.050 ns, but the sign-off command reads setup
+-1.609 ns there (5 endpoints, from the same arbiter register as R12's
+miss); the disagreement between the two extractions is not explained. CI passes on commit a3529c8 (8 of 8 steps, 21 minutes). Every miss stands in
 [signoff/pending](signoff/pending). The RTL is frozen at commit 6ff28bb,
 which splits the deinterleavers' pointer walk (doc/plan.rst, section
 10.1); the runs since call for no RTL change. Figures below name the run
