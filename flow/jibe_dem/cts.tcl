@@ -42,6 +42,80 @@ set_propagated_clock [all_clocks]
 # clock gates, test-clock muxes, macros and falling-edge input registers
 source [file dirname [info script]]/clock_sinks.tcl
 repair_clock_nets
+
+# Far sinks of the leaf nets. Sink clustering leaves a few registers far
+# from their leaf buffer: in run R14 eight clock pins (u_di_bank_port3 and
+# u_di_arbiter registers on clknet_5_26_0 and its neighbours) saw up to
+# 359 ps of slew at the typical corner once routed, against 150, where the
+# placement estimate read 0.62 ns. Each register or gate clock pin whose
+# estimated slew at the slow corner exceeds 0.2 ns gets a buffer beside
+# it, shared by such pins of one net within 60 um of each other, so that
+# the long wire ends at a buffer's input. At 0.2 ns the output-bus
+# registers (0.18 ns), whose balance against the divider is held, stay as
+# they are.
+estimate_parasitics -placement
+set sharp_limit 0.2
+set sharp_groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {!([is_register $master] || [string match sg13g2_slgcp* $master])} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {$slew eq "" || $slew <= $sharp_limit} continue
+    lassign [$inst getLocation] x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] gx gy members
+      if {[to_um [expr {abs($gx - $x) + abs($gy - $y)}]] <= 60 && [llength $members] < 8} {
+        lappend members [list $iterm $slew]
+        lset groups $i [list $gx $gy $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list [list $iterm $slew]]]
+    }
+  }
+  foreach group $groups {
+    lappend sharp_groups [list $net [lindex $group 2]]
+  }
+}
+set sharp_index 0
+foreach entry $sharp_groups {
+  lassign $entry net members
+  set pins {}
+  set sx 0
+  set sy 0
+  foreach member $members {
+    lassign $member iterm slew
+    set inst [$iterm getInst]
+    lappend pins [get_pins [$inst getName]/CLK]
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+    puts [format "far clock sink %-60s %.3f ns on %s" [$inst getName]/CLK $slew [$net getName]]
+  }
+  set x [to_um [expr {$sx / [llength $members]}]]
+  set y [to_um [expr {$sy / [llength $members]}]]
+  set name sharp_clock_buffer_$sharp_index
+  # The tool prefixes the names with the loads' hierarchy and appends a
+  # number; the buffer is found by the instance it returns
+  set made [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name sharp_clock_$sharp_index]
+  set buffer [$block findInst [get_full_name $made]]
+  if {$buffer eq "NULL"} {
+    error "insert_buffer made no $name"
+  }
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  incr sharp_index
+}
+puts "far clock sinks: $sharp_index buffers for [llength [concat {*}[lmap e $sharp_groups {lindex $e 1}]]] clock pins over $sharp_limit ns"
 global_connect
 detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
