@@ -64,6 +64,8 @@ if {$eco_mode eq "func"} {
   # slew limit at the slow corner, 3.37 ns at worst)
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
+  # What repair_design leaves on the routed wires is mended directly
+  source [file dirname [info script]]/electrical.tcl
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
 }

@@ -63,11 +63,11 @@ $(JD)/5_2_route.sha: $(JD)/5_1_grt.odb FORCE
 $(JD)/5_3_extract.sha: $(JD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_4_eco.sha: $(JD)/5_2_route.odb $(JD)/5_3_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_2_route.odb $(JD)/5_3_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+	@$(STAMP) $@ $(JD)/5_2_route.odb $(JD)/5_3_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 $(JD)/5_5_extract.sha: $(JD)/5_4_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_6_eco.sha: $(JD)/5_4_eco.odb $(JD)/5_5_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_4_eco.odb $(JD)/5_5_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+	@$(STAMP) $@ $(JD)/5_4_eco.odb $(JD)/5_5_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 # A third round in the shift constraints, hold alone: rst_n's removal
 # paths are repaired only there (flow_paths.tcl), and in run R14 the
 # placement-stage repair left them 0.45 ns short at sign-off
