@@ -28,7 +28,7 @@ jibe_dem-place:     $(JD)/3_2_detail_place.odb $(JD)/3_2_detail_place.png
 jibe_dem-cts:       $(JD)/4_2_shift.odb
 jibe_dem-grt:       $(JD)/5_1_grt.odb
 jibe_dem-route:     $(JD)/5_2_route.odb
-jibe_dem-eco:       $(JD)/5_8_eco.odb
+jibe_dem-eco:       $(JD)/5_10_eco.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
 # The tree and hold repair added 33% to the top's placed area in run R07
@@ -68,18 +68,22 @@ $(JD)/5_5_extract.sha: $(JD)/5_4_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_6_eco.sha: $(JD)/5_4_eco.odb $(JD)/5_5_extract.spef FORCE
 	@$(STAMP) $@ $(JD)/5_4_eco.odb $(JD)/5_5_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-# A third round in the shift constraints, hold alone, with an edit ahead of
-# it: rst_n's removal paths are repaired only there (flow_paths.tcl), and
-# in run R14 the placement-stage repair left them 0.45 ns short at
-# sign-off; the FIFO write side's reset synchronizer takes its reset from
-# the pad (reset_branch.tcl), since the trunk's delay chain made its
-# release 0.737 ns late in R14. R15 ran the edit as a fourth round of its
-# own, after the hold round.
+# A third round in the shift constraints, hold alone: rst_n's removal
+# paths are repaired only there (flow_paths.tcl), and in run R14 the
+# placement-stage repair left them 0.45 ns short at sign-off
 $(JD)/5_7_extract.sha: $(JD)/5_6_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_8_eco.sha: $(JD)/5_6_eco.odb $(JD)/5_7_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_6_eco.odb $(JD)/5_7_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/reset_branch.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-$(JD)/6_final.sha: $(JD)/5_8_eco.odb FORCE
+	@$(STAMP) $@ $(JD)/5_6_eco.odb $(JD)/5_7_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+# A fourth round, in the shift constraints with an edit ahead of it: the
+# FIFO write side's reset synchronizer takes its reset from the pad
+# (reset_branch.tcl), since the trunk's delay chain made its release 0.737 ns
+# late in R14
+$(JD)/5_9_extract.sha: $(JD)/5_8_eco.odb FORCE
+	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
+$(JD)/5_10_eco.sha: $(JD)/5_8_eco.odb $(JD)/5_9_extract.spef FORCE
+	@$(STAMP) $@ $(JD)/5_8_eco.odb $(JD)/5_9_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/reset_branch.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/6_final.sha: $(JD)/5_10_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
 # Synthesis by ORFS, hierarchy kept, at the slow corner
@@ -120,8 +124,9 @@ $(eval $(call jd_stage,5_2_route,$(JD)/5_1_grt.odb,route,$(JD_ROUTE_THREADS)))
 # route (eco.tcl now fills ahead of the route)
 $(eval $(call jd_stage,5_4_eco,$(JD)/5_2_route.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_3_extract.spef))
 $(eval $(call jd_stage,5_6_eco,$(JD)/5_4_eco.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_5_extract.spef))
-$(eval $(call jd_stage,5_8_eco,$(JD)/5_6_eco.odb,eco,$(JD_ROUTE_THREADS),shift,$(JD)/5_7_extract.spef,$(JD_FLOW)/reset_branch.tcl))
-$(eval $(call jd_stage,6_final,$(JD)/5_8_eco.odb,final))
+$(eval $(call jd_stage,5_8_eco,$(JD)/5_6_eco.odb,eco,$(JD_ROUTE_THREADS),shift,$(JD)/5_7_extract.spef))
+$(eval $(call jd_stage,5_10_eco,$(JD)/5_8_eco.odb,eco,$(JD_ROUTE_THREADS),shift,$(JD)/5_9_extract.spef,$(JD_FLOW)/reset_branch.tcl))
+$(eval $(call jd_stage,6_final,$(JD)/5_10_eco.odb,final))
 
 # Parasitics of a routed database for the ECO, in a session of its own
 define jd_extract
@@ -134,6 +139,7 @@ endef
 $(eval $(call jd_extract,5_3_extract,$(JD)/5_2_route.odb))
 $(eval $(call jd_extract,5_5_extract,$(JD)/5_4_eco.odb))
 $(eval $(call jd_extract,5_7_extract,$(JD)/5_6_eco.odb))
+$(eval $(call jd_extract,5_9_extract,$(JD)/5_8_eco.odb))
 
 # Netlist and parasitics come out of the final stage
 $(JD)/6_final.v $(JD)/6_final.spef: $(JD)/6_final.odb
