@@ -5,7 +5,7 @@
 # The routed database keeps its wires. Against the extracted parasitics of
 # extract.tcl, the functional pass (ECO_MODE func) repairs slew,
 # capacitance, setup and hold, and the shift pass (ECO_MODE shift, the
-# shift constraints) hold alone. Only the new and resized cells move, and
+# shift constraints) slew and capacitance (electrical.tcl) and hold. Only the new and resized cells move, and
 # only the nets whose pins were added, moved or resized lose their wires and
 # are routed again. Nets that the repair adds have no extracted parasitics
 # in the session, so their delay counts no wire.
@@ -68,6 +68,11 @@ if {$eco_mode eq "func"} {
   source [file dirname [info script]]/electrical.tcl
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
+}
+if {$eco_mode eq "shift"} {
+  # Hold buffers of earlier rounds can load weak drivers too (R14: one
+  # capacitance miss in shift at fast)
+  source [file dirname [info script]]/electrical.tcl
 }
 if {[catch {repair_timing -hold -hold_margin 0.05 -setup_margin 0.0} message]} {
   puts "hold repair stopped: $message"

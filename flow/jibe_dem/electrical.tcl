@@ -1,17 +1,19 @@
 # ==========================================================================
 # electrical.tcl : slew and capacitance misses that repair_design leaves
 # ==========================================================================
-# Sourced by eco.tcl in its functional pass, after repair_design, with the
-# routed database's extracted parasitics loaded at the slow and fast
-# corners. In run R14 the ECO's repair_design found 36 slew and 80
+# Sourced by eco.tcl in every round (after repair_design in the functional
+# rounds, ahead of the hold repair in the shift rounds), with the routed
+# database's extracted parasitics loaded at the slow and fast corners. In run R14 the ECO's repair_design found 36 slew and 80
 # capacitance misses on the routed wires and inserted 4 buffers: it plans
 # its buffering on estimated wires, which it judged clean, and sign-off
 # then read 42 slew and 37 capacitance pins over at the slow corner
 # (u_pilot_path/_1490_/B1 at 3.708 ns against 2.507). Here each net that
 # still misses a limit at the slow corner is mended directly: its driver
-# takes the next stronger cell of its kind, or, where the kind has none or
-# the strongest already misses, a buffer goes on the net between the
-# driver and its loads.
+# takes the next stronger cell of its kind, or, where the kind has none, a
+# strong buffer goes beside the driver and takes over all its loads. In
+# run R16 a buffer put halfway between the driver and its loads left the
+# driver (sg13g2_a22oi_1, no stronger kind) 306 fF of wire and 3.9 ns of
+# slew on nets of about 3 mm in u_pilot_path.
 #
 # The pads' own pins, whose Liberty limits lie below any board load, are
 # held to their tables by sign-off ([[timing.macro_pin]]) and left out.
@@ -109,17 +111,10 @@ dict for {net_name net} $electrical_nets {
     lappend swaps [list $inst $master $stronger $net_name]
     continue
   }
-  # A buffer halfway between the driver and its loads' centre
-  set sx 0
-  set sy 0
-  foreach load $loads {
-    lassign [[$load getInst] getLocation] x y
-    incr sx $x
-    incr sy $y
-  }
+  # A buffer beside the driver
   lassign [$inst getLocation] dx dy
-  set x [to_um [expr {($dx + $sx / [llength $loads]) / 2}]]
-  set y [to_um [expr {($dy + $sy / [llength $loads]) / 2}]]
+  set x [to_um $dx]
+  set y [to_um $dy]
   lappend buffers [list $net $net_name $x $y [$inst getName] $master [llength $loads]]
 }
 set index 0

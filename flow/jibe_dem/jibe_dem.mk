@@ -74,7 +74,7 @@ $(JD)/5_6_eco.sha: $(JD)/5_4_eco.odb $(JD)/5_5_extract.spef FORCE
 $(JD)/5_7_extract.sha: $(JD)/5_6_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_8_eco.sha: $(JD)/5_6_eco.odb $(JD)/5_7_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_6_eco.odb $(JD)/5_7_extract.spef $(JD_FLOW)/eco.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+	@$(STAMP) $@ $(JD)/5_6_eco.odb $(JD)/5_7_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 # A fourth round, in the shift constraints with an edit ahead of it: the
 # FIFO write side's reset synchronizer takes its reset from the pad
 # (reset_branch.tcl), since the trunk's delay chain made its release 0.737 ns
@@ -82,7 +82,7 @@ $(JD)/5_8_eco.sha: $(JD)/5_6_eco.odb $(JD)/5_7_extract.spef FORCE
 $(JD)/5_9_extract.sha: $(JD)/5_8_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_10_eco.sha: $(JD)/5_8_eco.odb $(JD)/5_9_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_8_eco.odb $(JD)/5_9_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/reset_branch.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+	@$(STAMP) $@ $(JD)/5_8_eco.odb $(JD)/5_9_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_FLOW)/reset_branch.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 $(JD)/6_final.sha: $(JD)/5_10_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
