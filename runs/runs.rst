@@ -29,6 +29,7 @@ R12    jibe_dem  partial sign-off  -1.277    -3.223     +0.016     0         0  
 R13    jibe_dem  ECO, final        +0.079    0          +0.050     0         0      733,025
 R14    jibe_dem  sign-off, no DRC  +0.228    0          -0.737     0         0      749,821
 R15    jibe_dem  ECO, partial      +0.217    0          +0.058     0         0      n/a
+R16    jibe_dem  sign-off          +0.323    0          +0.061     0         0      CELLAREA
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -48,4 +49,7 @@ nominal extraction after the second ECO round, which read R12's miss at
 second ECO round; its hold column gives rst_n's recovery miss after the
 shift round (every hold and removal item passes), and its area is the command's cell area of the top. R15 is R14 with a
 fourth ECO round, judged by a partial sign-off run; its hold column is
-the worst hold slack, and every recovery and removal item passes.
+the worst hold slack, and every recovery and removal item passes. R16 rebuilds both
+levels from the sources with the far clock sink buffers and the electrical
+mends; its figures are the sign-off command's in its whole run, and its
+area is the command's cell area of the top.

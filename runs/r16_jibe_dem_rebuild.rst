@@ -1,0 +1,159 @@
+.. ==========================================================================
+.. r16_jibe_dem_rebuild.rst : both levels rebuilt from the sources
+.. ==========================================================================
+
+==============================================================================
+R16 Both levels rebuilt from the sources; far clock sinks and electrical mends
+==============================================================================
+
+Both levels were built from an empty build folder, from the RTL of commit
+6ff28bb (frozen), with ``make eq_core-views eq_core-gds NUM_CORES=8`` and
+``make jibe_dem-gds NUM_CORES=8 JD_THREADS=8 JD_ROUTE_THREADS=14`` (the
+placement stages at ``JD_THREADS=6``). The flow is that of commit 6212e58.
+Earlier runs had started the top from an older run's placement; this one
+starts from synthesis.
+
+eq_core
+=======
+
+The partition's flow has not changed since R08. Rebuilt at 8 threads it
+gave the same figures as R08 to the last digit: ``signoff run
+signoff/eq_core.toml -j 4 --record`` gives SIGNOFF PASS, 27 checks passed
+(setup +0.41967 ns, hold +0.074236 ns, 21,411 synthesized cells, power
+16.624 mW). Route 8 min 59 s.
+
+Fixes in this run
+=================
+
+- Far clock sinks (``cts.tcl``, commit feadc9f). R14's eight clock pins at
+  up to 359 ps of slew at the typical corner were registers that sink
+  clustering had left far from their leaf buffer: in this placement the
+  estimate read 0.64 ns at ``u_di_arbiter/bank_ren[3]`` and
+  ``u_di_bank_port3/read_done`` on ``clknet_5_26_0_clk_core_regs``. Each
+  register or gate clock pin over 0.2 ns of estimated slew at the slow
+  corner now gets an ``sg13g2_buf_4`` beside it: 9 buffers for 9 pins. The
+  worst register clock pin estimate fell to 0.18 ns. The output-bus
+  registers (0.18 ns), balanced against the divider, are left below the
+  threshold.
+- The falling-edge input registers ``fall_valid`` and ``fall_start`` are
+  clocked with ``fall_i`` from the two buffers on the din_clk mux output
+  (``clock_sinks.tcl``, commit 858d34b, not run before): 14 inverters moved.
+- Slew and capacitance on routed wires (``electrical.tcl``, commits
+  cd615be and 6212e58). The ECO's repair_design plans on estimated wires
+  and left R14's misses. Each ECO round now reads the violators at the
+  slow corner with the extracted parasitics and mends each net: a stronger
+  cell of the driver's kind where one exists, else an ``sg13g2_buf_8``
+  beside the driver that takes over its loads.
+
+Trial R16a, the first pass of the ECO rounds
+============================================
+
+With the electrical mend putting its buffer halfway between driver and
+loads, and the reset branch edit run inside the shift hold round (a merge
+of R15's third and fourth rounds, commit aee9877), a partial sign-off run
+(``--only slack,clocks,electrical,antenna,routing``) gave:
+
+- clocks: every item passes (port skew, clock-pin slew), so the pending
+  row was removed.
+- electrical: 22 slew pins and 1 capacitance pin over at slow, all on
+  ``u_pilot_path``'s ``sg13g2_a22oi_1`` drivers (no stronger kind), whose
+  halfway buffers still left them about 1.5 mm of wire:
+  ``u_pilot_path/_1486_/Y`` 3.915 ns and 305.8 fF.
+- slack: recovery func/slow -1.296 ns, rst_n to
+  ``u_clock_reset/u_din_sync/first``: run in one round with the edit, the
+  shift-mode hold repair put four delay cells (3.4 ns) on the pad's net
+  ahead of the split to the new branch, which every reset synchronizer
+  shares.
+
+Fixes: the buffer goes beside the driver, the shift rounds mend slew and
+capacitance too, and the reset branch edit is again a round of its own
+after the shift hold round (R15's order; commit 6212e58). The ECO rounds
+were run again from the routed database. The kit's decks (the sign-off
+command's drc check alone, ``build/signoff/r16a_drc``) ran on R16a's filled
+GDS: 591 rules and the density deck, 0 markers, in 53 minutes.
+
+Stages
+======
+
+=============  ==========  ====================================================
+Stage          Time        Result (the flow's sessions)
+=============  ==========  ====================================================
+synthesis      about 3     hierarchy kept, eq_core a black box
+placement      3 min 18    floorplan check passes: utilization 38.7% placed,
+                           53.0% projected, 925 bank-port registers in place,
+                           chains of 1,428 and 1,429 flops
+tree           2 min 8     9 far-sink buffers; 112 hold buffers; hold -0.624
+                           ns after repair (status registers' SCD paths)
+shift hold     0 min 33    1,802 hold buffers
+global route   22 min 40   no overflow; setup -1.891 ns before repair, +0.008
+                           after; hold -0.179 ns fast; 0 antenna nets
+detail route   21 min 38   0 violations
+ECO round 1    13 min 55   setup -0.682 ns before, +0.140 after; repair_design
+                           28 buffers, 15 resized; electrical.tcl 87 pins, 38
+                           drivers resized, 24 buffers
+ECO round 2    8 min 38    setup +0.325 ns, hold +0.060 ns; electrical.tcl 14
+                           pins, 12 drivers resized, 1 buffer; 0 antenna nets
+ECO round 3    7 min 44    shift hold: 3 hold buffers, electrical.tcl 3 pins
+                           resized; 0 antenna nets
+ECO round 4    7 min 13    reset branch edit, 8 hold buffers; electrical.tcl 0
+                           pins; 0 router violations, 0 antenna nets
+final          1 min       36,941 cell instances in the netlist without fill
+                           (3,403 delay cells)
+GDS and fill   about 11    density check of the fill passes (Activ 39.99%,
+                           GatPoly 17.12%)
+=============  ==========  ====================================================
+
+The flow's own slack after the fourth round, on its corner copies of the
+nominal extraction: setup +5.260 ns in the shift constraints (the
+functional setup is judged in rounds 1 and 2), hold +0.206 ns slow and
++0.061 ns fast.
+
+Partial sign-off run on the final database
+==========================================
+
+``signoff run signoff/jibe_dem.toml --only slack,clocks,electrical -j 4``
+(``build/signoff/r16_partial2``)::
+
+    PASS  slack        42 of 42: setup +0.323 ns (func, slow), hold
+                       +0.061 ns (fast), recovery +0.557 ns, removal
+                       +0.124 ns (shift, fast)
+    PASS  clocks       port skew within bounds at every corner (din_clk
+                       0.592 of 0.706 ns at fast), clock-pin slew 108.9 ps
+                       at typical (at most 150)
+    PASS  electrical   no slew, capacitance or fanout pin over
+
+Both items failed only on their pending rows, which were then removed.
+
+Whole sign-off run
+==================
+
+WHOLE-RUN
+
+The project's own checks on R16
+===============================
+
+- ``make physical``: pad order (68 pads), utilization 49.48% (ceiling
+  52%), current density at both levels, clock skew (output-bus registers
+  and divider spread 0.219 ns slow and 0.098 ns fast, limit 0.36): pass.
+- ``make sim-checks``: SCAN SHIFT PASS through all four chains on the
+  final netlist (153 s of simulation); FOUR STATE PASS (214 control bits
+  on the RTL, 3,071 on the netlist, no unknown after reset).
+- ``make flat-timing FLAT_PARASITICS=signoff``: every net annotated; five
+  of six sessions pass. slow/func fails setup on 3 endpoints:
+  -0.277 ns from ``u_bin_capture/car_segment[0]`` into eq_core through
+  ``car_q[8]``, whose net arrives at the pin with 1.53 ns of slew (an
+  ``sg13g2_buf_1`` driving 243 fF): the block's first cell, a delay cell,
+  takes 1.05 ns where its view, written with no input transition, counts
+  a sharp edge. The other two (-0.060 and -0.033 ns) lie inside eq_core,
+  ``u_equalizer.valid[3]`` to ``z_q_e4[23]`` and its neighbour, along a
+  branch through ``_27953_``. Timed alone, with eq_core's netlist, the
+  same SPEF and its own constraints (sta and openroad give the same), the
+  path reads +0.444 ns; in the flat session its stages see 2 to 6% more
+  load and are up to 7% slower, so its data path is 0.48 ns longer. The
+  cause was not found. The reset release that
+  failed in R14 (-0.753 ns) now passes (+0.580 ns).
+- ``make io-budget``: every interface has a positive margin at both
+  corners (IO BUDGET PASS); the reset input +0.580 ns at slow.
+
+.. image:: r16_jibe_dem_rebuild/top_final.png
+   :width: 400

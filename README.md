@@ -119,18 +119,21 @@ to this part (doc/plan.rst) and neither was checked against the standard.
   `end_emitted` of `time_deint`.
 - The eq_core bench does not cut a symbol, so the estimate FIFO's flush is
   exercised only by the chip bench's `abort_mode1` run.
-- The top's GDS takes metal fill only; active and poly fill are not drawn,
-  so active density rests on the cells alone. The kit's fill script had
-  not finished the top's metal fill after 15 minutes in R11.
+- The top's fill (Activ, GatPoly and tiled metal, `flow/common/fill.py`)
+  is held to the kit's density limits by the project's own check
+  (`flow/common/density.py`); the kit's density deck gave 0 markers on
+  R16a's filled GDS.
 - The kit's seal ring script hands its width to the ring's Y extent;
   `flow/common/sealring.sh` crosses the two.
-- The signal ports stand on their bond pads in TopMetal2, which the sign-off
-  command's routing check counts as nets above Metal5 (a `tool:` row in
-  signoff/pending). No project script checks the signal wiring's top layer
-  in its place yet.
+- eq_core's Liberty views are written from the block alone with no input
+  transition, so their setup times count a sharp edge at every input. In
+  R16 the net into `car_q[8]` arrives with 1.53 ns of slew, and flat
+  timing reads setup into eq_core 0.6 ns worse than the sign-off command,
+  which times the block by its views (signoff/pending, flat_timing).
 - Placement depends on the thread count: R09's at 9 threads put one
-  bank-port register outside its rows, where 4 and 6 threads do not. The
-  top's stages are run with `JD_THREADS=6 JD_ROUTE_THREADS=12`.
+  bank-port register outside its rows, where 4 and 6 threads do not. R16
+  placed the top at `JD_THREADS=6` and ran the later stages at 8 threads
+  and the routes at 14.
 - Icarus rejects two constructs of `freq_interp.sv`, so the four-state
   simulation runs the chip's RTL with `eq_core`'s netlist.
 - `test=reset` replays a case without its register writes after a soft
@@ -159,6 +162,8 @@ eq_core-views`, `make jibe_dem-place`, `make jibe_dem-cts`, `make
 jibe_dem-grt`, `make jibe_dem-route`, `make jibe_dem-eco` (extraction and
 the repair of the routed top), `make jibe_dem-gds`, `make handoff` (GDS,
 LEF, Liberty, netlists, SPEF and SDC under `build/handoff`). The top's
-runs R11 and R12 were made with `JD_THREADS=6 JD_ROUTE_THREADS=12`, and R14 from R12's placement with `JD_THREADS=6 JD_ROUTE_THREADS=10`;
-placement depends on the thread count. Vectors are made by
+runs R11 and R12 were made with `JD_THREADS=6 JD_ROUTE_THREADS=12`, R14 from R12's placement with `JD_THREADS=6 JD_ROUTE_THREADS=10`,
+and R16 from synthesis with `make jibe_dem-place JD_THREADS=6`, then
+`make jibe_dem-gds JD_THREADS=8 JD_ROUTE_THREADS=14`; placement depends on
+the thread count. Vectors are made by
 `python3 model/gen_cases.py`.
