@@ -139,21 +139,25 @@ The project's own checks on R16
   final netlist (153 s of simulation); FOUR STATE PASS (214 control bits
   on the RTL, 3,071 on the netlist, no unknown after reset).
 - ``make flat-timing FLAT_PARASITICS=signoff``: every net annotated; five
-  of six sessions pass. slow/func fails setup on 3 endpoints:
-  -0.277 ns from ``u_bin_capture/car_segment[0]`` into eq_core through
-  ``car_q[8]``, whose net arrives at the pin with 1.53 ns of slew (an
-  ``sg13g2_buf_1`` driving 243 fF): the block's first cell, a delay cell,
-  takes 1.05 ns where its view, written with no input transition, counts
-  a sharp edge. The other two (-0.060 and -0.033 ns) lie inside eq_core,
-  ``u_equalizer.valid[3]`` to ``z_q_e4[23]`` and its neighbour, along a
-  branch through ``_27953_``. Timed alone, with eq_core's netlist, the
-  same SPEF and its own constraints (sta and openroad give the same), the
-  path reads +0.444 ns; in the flat session its stages see 2 to 6% more
-  load and are up to 7% slower, so its data path is 0.48 ns longer. The
-  cause was not found. The reset release that
-  failed in R14 (-0.753 ns) now passes (+0.580 ns).
-- ``make io-budget``: every interface has a positive margin at both
-  corners (IO BUDGET PASS); the reset input +0.580 ns at slow.
+  of six sessions pass. A first run read the cells' Liberty from the kit's
+  libs.ref (revision 0.1.4), where the flow and the sign-off command read
+  the platform's copy under ``$FLOW_HOME`` (revision 0.1.3): slow/func
+  failed on 3 endpoints, two of them inside eq_core (``u_equalizer.valid[3]``
+  to ``z_q_e4[23]``, -0.060 and -0.033 ns) along a path that eq_core alone,
+  on the platform's views and the same SPEF, passes by 0.444 ns; its
+  stages were up to 7% slower on the later revision. ``flat_timing.tcl``
+  now reads the sign-off command's views. Run so, slow/func fails setup
+  on one endpoint, -0.182 ns from ``u_bin_capture/car_segment[0]`` into
+  eq_core's ``carrier_q[8]`` through the pin ``car_q[8]``, whose net
+  arrives with 1.53 ns of slew (an ``sg13g2_buf_1`` driving 243 fF): the
+  block's first cell, a delay cell, takes 1.05 ns where its view, written
+  with no input transition, counts a sharp edge, and the sign-off command,
+  timing the block by that view, reads +0.323 ns. The reset release that
+  failed in R14 (-0.753 ns) now passes. The script's own cases
+  (``make flat-test``) pass after the change.
+- ``make io-budget`` (from the second flat run): every interface has a
+  positive margin at both corners (IO BUDGET PASS); the reset input
+  +0.591 ns at slow.
 
 .. image:: r16_jibe_dem_rebuild/top_final.png
    :width: 400

@@ -25,7 +25,13 @@ proc need {path} {
 # Liberty
 # --------------------------------------------------------------------------
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The views that the sign-off command and the flow read: the platform's
+# copies under $FLOW_HOME. The kit's own libs.ref holds a later revision of
+# the cells' Liberty (0.1.4 against the platform's 0.1.3) and other SRAM
+# and pad views; read from there, R16's flat timing found two paths inside
+# eq_core 0.06 and 0.03 ns short that the block's own run, on the
+# platform's views, passes by 0.44 ns.
+set views_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 array set views {
   slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
   typ  {typ_1p20V_25C   typ_1p2V_3p3V_25C    typ_1p20V_25C}
@@ -34,10 +40,10 @@ array set views {
 lassign $views($corner) cell_view pad_view sram_view
 
 # The kit characterizes its SRAMs at -55 C for the fast corner
-read_liberty [need $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
-read_liberty [need $kit/sg13g2_io/lib/sg13g2_io_$pad_view.lib]
+read_liberty [need $views_dir/sg13g2_stdcell_$cell_view.lib]
+read_liberty [need $views_dir/sg13g2_io_$pad_view.lib]
 foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist} {
-  read_liberty [need $kit/sg13g2_sram/lib/${sram}_$sram_view.lib]
+  read_liberty [need $views_dir/${sram}_$sram_view.lib]
 }
 
 # --------------------------------------------------------------------------

@@ -128,8 +128,16 @@ to this part (doc/plan.rst) and neither was checked against the standard.
 - eq_core's Liberty views are written from the block alone with no input
   transition, so their setup times count a sharp edge at every input. In
   R16 the net into `car_q[8]` arrives with 1.53 ns of slew, and flat
-  timing reads setup into eq_core 0.6 ns worse than the sign-off command,
+  timing reads setup into eq_core 0.5 ns worse than the sign-off command,
   which times the block by its views (signoff/pending, flat_timing).
+- The flow and the sign-off command read the cells' Liberty from the
+  platform's copy under `$FLOW_HOME` (revision 0.1.3); the kit's libs.ref
+  holds revision 0.1.4. The design was not judged against 0.1.4 but for
+  one flat-timing run on R16, which found two paths inside eq_core up to
+  0.06 ns short that pass by 0.44 ns on 0.1.3. The flow's sessions read
+  the SRAMs' Liberty from libs.ref and the sign-off command the platform's
+  copy; the two differ in one line, a max_capacitance written `0.064` in
+  the kit's copy and `"6.4e-14"` in the platform's.
 - Placement depends on the thread count: R09's at 9 threads put one
   bank-port register outside its rows, where 4 and 6 threads do not. R16
   placed the top at `JD_THREADS=6` and ran the later stages at 8 threads
