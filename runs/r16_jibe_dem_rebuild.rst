@@ -127,7 +127,25 @@ Both items failed only on their pending rows, which were then removed.
 Whole sign-off run
 ==================
 
-WHOLE-RUN
+``signoff run signoff/jibe_dem.toml -j 10 --record`` on the final
+database and filled GDS (``build/signoff/jibe_dem``, 3,891 s, the decks
+beside other runs), with no jibe_dem row left in signoff/pending::
+
+    PASS  lock, design, size, placement, antenna, parasitics, electrical,
+          grid, structure, slack, corners, crossings, equiv, bench (17 of
+          17), clocks, constrained, exceptions, sdc, macros, coverage,
+          power (38.19 mW), gatesim, ir (VDD 0.312%, VSS 0.211%), routing,
+          rtl, mutants (90% of all, 85% of control), lvs (27 of 27), drc
+          (591 rules and the density deck, 0 markers), levels, goals
+    N/A   frozen, rebuilt, faults, record (14 figures written to
+          runs/signoff.csv)
+    figures: setup_slack_ns=0.32322 hold_slack_ns=0.060878
+             cell_area_um2=7.4857e+05 synth_cells=24850 power_mw=38.187
+             timed_endpoints=42115 exceptions=13 excepted_endpoints=273
+    SIGNOFF PASS jibe_dem: 30 passed; not applicable: frozen, rebuilt,
+    faults, record
+
+With eq_core's SIGNOFF PASS above, both levels are signed off on R16.
 
 The project's own checks on R16
 ===============================

@@ -29,7 +29,7 @@ R12    jibe_dem  partial sign-off  -1.277    -3.223     +0.016     0         0  
 R13    jibe_dem  ECO, final        +0.079    0          +0.050     0         0      733,025
 R14    jibe_dem  sign-off, no DRC  +0.228    0          -0.737     0         0      749,821
 R15    jibe_dem  ECO, partial      +0.217    0          +0.058     0         0      n/a
-R16    jibe_dem  sign-off          +0.323    0          +0.061     0         0      CELLAREA
+R16    jibe_dem  sign-off          +0.323    0          +0.061     0         0      748,567
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot

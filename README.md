@@ -17,41 +17,37 @@ TopMetal1.*
 
 ## Status
 
-The design is not signed off. `eq_core` gives SIGNOFF PASS on commit
-3f2fd7e (run R08). The chip top's latest run, R14 (RTL of commit 6ff28bb,
-flow of commit 316d713), rebalances the clock tree, which had clocked the
-gated registers 1.5 ns after the others, and meets setup at sign-off
-(+0.228 ns at the slow corner; R12 -1.277 ns), with no antenna net and no
-signal port above Metal5. In a whole sign-off run every check but the
-decks finished: 23 pass (bench, coverage and mutants among them), and
-three stay open: the reset release into the din_clk synchronizers
-(recovery -0.737 ns; a further ECO round, R15, mends it, and a partial
-sign-off run passes slack there), port skew of two falling-edge input registers with
-slow slew on eight clock pins, and 42 slew and 37 capacitance pins. The
-DRC deck had not finished on R14's GDS at this record; LVS passes on it.
-R11's DRC failed on density alone; refilled by the new fill, R11's
-GDS passes the kit's density deck with 0 markers. Every miss stands in [signoff/pending](signoff/pending). The
-RTL is frozen at commit 6ff28bb (doc/plan.rst, section 10.1). The
+Both levels give SIGNOFF PASS on run R16: `eq_core` (27 checks) and the
+chip `jibe_dem` (30 checks, the kit's DRC and LVS decks among them), in
+whole sign-off runs with `--record` on a build made from an empty folder
+(RTL of commit 6ff28bb, flow of commit 6212e58; record in
+[runs/r16_jibe_dem_rebuild.rst](runs/r16_jibe_dem_rebuild.rst)). The top
+meets setup by +0.323 ns at the slow corner and hold by +0.061 ns at the
+fast one, with no slew, capacitance or clock-pin miss. One project item
+stays open in [signoff/pending](signoff/pending): flat timing across both
+levels fails one endpoint inside eq_core by 0.182 ns on R16, where the net
+into `car_q[8]` arrives with a slow edge that eq_core's views do not count.
+The RTL is frozen at commit 6ff28bb (doc/plan.rst, section 10.1). The
 direction of the frequency interleaving stands open against outside
 readings of the standard (below, and DR-18). Figures below name the run
 and commit that gave them.
 
 | Target (from the requirements) | Measured | Run | State |
 |---|---|---|---|
-| eq_core: every sign-off check | SIGNOFF PASS, 28 checks passed (setup +0.420 ns slow, hold +0.074 ns fast, 0 DRC, LVS clean, IR 0.045%) | [R08](runs/r08_eq_core_signoff.rst), commit 3f2fd7e | met |
+| eq_core: every sign-off check | SIGNOFF PASS, 27 checks passed (setup +0.420 ns slow, hold +0.074 ns fast, 0 DRC, LVS clean); rebuilt from the sources in R16 with the same figures as R08 | [R16](runs/r16_jibe_dem_rebuild.rst), [R08](runs/r08_eq_core_signoff.rst) | met |
 | Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload` | met |
 | Bench runs all pass | 12 of 12 at the top, eq_core's own bench 2 of 2 | `signoff --only design,bench`, commit 86253a1 | met |
 | Bench runs together under 40 s | 36.0 s at `-j 1` in one sign-off run beside the flow (40.4 s for the bench before its last changes in the same session); not yet measured in CI | `signoff --only design,bench`, tb of commit after e76b4c6 | met on this machine |
 | Coverage 90% of lines and branches | 95.88% lines, 93.91% branches (two exclusions, each with its reason) | CI's `signoff --only coverage`, commit a8c93b5 (frozen RTL) | met |
 | Mutants, eq_core level 26 of 30 | 28 of 30 (control 18 of 20) | R08 | met |
 | Mutants, top 26 of 30 and 14 of 20 | 90% of all and 85% of control mutants caught, six survivors | CI's `signoff --only mutants`, commit a8c93b5 (frozen RTL) | met |
-| Scan: four chains through both levels, none ending on a synchronizer | 1,822 to 1,824 flops each in R11 (1,806 to 1,807 in R09, whose shift simulation passed on every chain on the placed top netlist) | `scripts/scan_shift.py`, `scripts/check_floorplan.py` | met before routing |
-| No control output unknown after reset (four-state, Icarus) | 46,489 output samples, no X | `scripts/four_state.py` | met |
-| Core utilization 52% | 49.54% on the routed top with eq_core (R14) | [R14](runs/r14_jibe_dem_tree.rst), `scripts/utilization.py` | met |
-| Setup and hold at 85 MHz, top, slow and fast | setup +0.217 ns, hold +0.058 ns, every recovery and removal item passes, by the sign-off command on the routed top (R14 before its last ECO round: recovery -0.737 ns; R12: setup -1.277 ns) | [R15 in the R14 record](runs/r14_jibe_dem_tree.rst), RTL 6ff28bb | met (partial run; decks on R14) |
-| About 32,000 standard cells, placed | 22,496 in eq_core (R08) and 36,961 in the routed top without fill (R14, 3,530 of them delay cells), at TAPS = 8 | R08, R14 | off the estimate |
+| Scan: four chains through both levels, none ending on a synchronizer | 1,428 and 1,429 flops each (R16); the shift simulation passes on every chain on the final netlist | [R16](runs/r16_jibe_dem_rebuild.rst), `scripts/scan_shift.py`, `scripts/check_floorplan.py` | met |
+| No control output unknown after reset (four-state, Icarus) | 46,489 output samples, no X; 3,071 control register bits of the netlist, none unknown | R16, `scripts/four_state.py` | met |
+| Core utilization 52% | 49.48% on the routed top with eq_core (R16) | [R16](runs/r16_jibe_dem_rebuild.rst), `scripts/utilization.py` | met |
+| Setup and hold at 85 MHz, top, slow and fast | setup +0.323 ns (slow), hold +0.061 ns (fast), every recovery and removal item passes, in the whole sign-off run | [R16](runs/r16_jibe_dem_rebuild.rst), RTL 6ff28bb | met |
+| About 32,000 standard cells, placed | 22,496 in eq_core (R08) and 36,941 cell instances in the routed top's netlist without fill (R16, 3,403 of them delay cells), at TAPS = 8 | R08, R16 | off the estimate |
 | Bus-edge pad order as the previous part's | 68 pads in the plan's order | `scripts/pad_order.py`, `scripts/check_floorplan.py` | met |
-| Board margins, I/O budget table, flat timing | every interface has a positive margin at both corners but the reset input at slow (-0.753 ns) ([doc/io_budget.rst](doc/io_budget.rst)); flat timing annotates every net and passes five of six sessions, slow/func failing setup into eq_core (-0.290 ns) and the reset release | R14, `scripts/flat_timing.tcl`, `scripts/io_budget.py` | open |
+| Board margins, I/O budget table, flat timing | every interface has a positive margin at both corners, the reset input at slow +0.591 ns ([doc/io_budget.rst](doc/io_budget.rst)); flat timing annotates every net and passes five of six sessions, slow/func failing setup into eq_core by 0.182 ns (one endpoint) | R16, `scripts/flat_timing.tcl`, `scripts/io_budget.py` | open |
 
 The cell count stays above the plan's estimate with the sizing parameter at
 its floor (TAPS = 8): the equalizer alone is about 9,700 cells. No function
