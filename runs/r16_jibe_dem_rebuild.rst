@@ -179,3 +179,49 @@ The project's own checks on R16
 
 .. image:: r16_jibe_dem_rebuild/top_final.png
    :width: 400
+
+R17: strong drivers at eq_core's slow inputs
+============================================
+
+On R16's routed database after its fourth round (``5_10_eco``), a fifth
+ECO round, functional, with the edit ``block_inputs.tcl`` (commit
+f979f4c; folder ``build/jd_r17`` at ``JD_THREADS=6 JD_ROUTE_THREADS=8``).
+Of eq_core's 88 signal inputs, two had more than 0.4 ns of slew at the
+slow corner and less than 1 ns of setup slack by the view: ``car_q[8]``
+(1.526 ns, slack +0.323 ns) and ``car_q[2]`` (1.759 ns, +0.980 ns), each
+driven by an ``sg13g2_buf_1``, which became ``sg13g2_buf_8``. The round's
+own electrical pass found no pin over; the route reached 0 violations and
+0 antenna nets (6 min 55 s). The flow's slack after it: setup +0.507 ns
+slow, hold +0.061 ns fast. Final stage, GDS and fill as in R16 (the fill's
+density check passes).
+
+A partial sign-off run (``--only slack,clocks,electrical,antenna``,
+``build/signoff/r17_partial``) passes all four. Flat timing with that
+run's parasitics and the sign-off views passes all six sessions; setup
+into eq_core's registers +0.42 ns at slow/func (R16: -0.182 ns).
+
+Whole sign-off run on R17
+-------------------------
+
+``signoff run signoff/jibe_dem.toml -D build=build/jd_r17 -j 8 --record``
+(3,771 s, beside R16's run for most of it; report moved to
+``build/signoff/jibe_dem`` with the folder to ``build/jibe_dem``)::
+
+    PASS  every check of R16's list: slack (setup +0.507 ns slow, hold
+          +0.061 ns fast), clocks, electrical, lvs, drc (0 markers), ir
+          (VDD 0.312%, VSS 0.211%), power (38.19 mW), bench, coverage,
+          mutants (90% and 85%) and the rest
+    figures: setup_slack_ns=0.50748 hold_slack_ns=0.060878
+             cell_area_um2=7.486e+05
+    SIGNOFF PASS jibe_dem: 30 passed; not applicable: frozen, rebuilt,
+    faults, record
+
+runs/signoff.csv holds R17's figures.
+
+The project's own checks on R17 (``make own-checks``, 10 min): pad order,
+utilization (49.48%), current density at both levels, clock skew (spread
+0.219 ns slow, 0.098 ns fast), flat timing (six of six sessions pass,
+eq_core's registers +0.42 ns setup and +0.301 ns hold at slow/func), the
+I/O budget (IO BUDGET PASS; reset input +0.591 ns at slow), the scan shift
+simulation on every chain (213 s) and the four-state simulations pass.
+R17 is the release layout; R16's folder is kept as ``build/jd_r16``.

@@ -30,6 +30,7 @@ R13    jibe_dem  ECO, final        +0.079    0          +0.050     0         0  
 R14    jibe_dem  sign-off, no DRC  +0.228    0          -0.737     0         0      749,821
 R15    jibe_dem  ECO, partial      +0.217    0          +0.058     0         0      n/a
 R16    jibe_dem  sign-off          +0.323    0          +0.061     0         0      748,567
+R17    jibe_dem  sign-off          +0.507    0          +0.061     0         0      748,600
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -52,4 +53,6 @@ fourth ECO round, judged by a partial sign-off run; its hold column is
 the worst hold slack, and every recovery and removal item passes. R16 rebuilds both
 levels from the sources with the far clock sink buffers and the electrical
 mends; its figures are the sign-off command's in its whole run, and its
-area is the command's cell area of the top.
+area is the command's cell area of the top. R17 is R16 with a fifth ECO
+round that gives eq_core's two slowest inputs strong drivers; its figures
+are of the same kind (the command's area, 7.486e+05, to four digits).

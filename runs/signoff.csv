@@ -12,7 +12,7 @@ eq_core,synth_cells,21411
 eq_core,timed_endpoints,11134
 eq_core,wire_length_um,721932
 jibe_dem,bench_cycles_per_bin,1.9996
-jibe_dem,cell_area_um2,748567
+jibe_dem,cell_area_um2,748600
 jibe_dem,core_area_um2,7.49159e+06
 jibe_dem,die_area_um2,1.18858e+07
 jibe_dem,excepted_endpoints,273
@@ -20,8 +20,8 @@ jibe_dem,exceptions,13
 jibe_dem,hold_slack_ns,0.060878
 jibe_dem,max_delays_ns,11.764
 jibe_dem,period_ns,11.764
-jibe_dem,power_mw,38.1866
-jibe_dem,setup_slack_ns,0.323224
+jibe_dem,power_mw,38.1865
+jibe_dem,setup_slack_ns,0.507475
 jibe_dem,synth_cells,24850
 jibe_dem,timed_endpoints,42115
-jibe_dem,wire_length_um,3.49403e+06
+jibe_dem,wire_length_um,3.494e+06
