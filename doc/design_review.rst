@@ -105,11 +105,17 @@ DR-17  A write of FIRST_SEG lands while the next start  low       The order is s
        bin waits in the FIFO: whether the symbol uses             write that takes effect before the previous          +test=stream runs write registers only after
        the old or the new F depends on the FIFO                   symbol's last bin is launched always applies to the  the FIFO has drained, outside the window.
        latency.                                                   next symbol.
-DR-18  The inter-segment interleaving and carrier       high      None yet: the RTL is frozen and the standard's own   model/test_model.py checks the model only
-       rotation may run the opposite way to the                   figures were not available. One outside reading of   against its own transmitter, so no test settles
-       standard: one outside reading of its figures               the figures (itself marked ambiguous) and one        it. Open, listed in the README.
-       and one public interleaver both do. With time              public interleaver disagree with this part; three
-       interleaving on, the delay class would be wrong            values of every table agree with those compared. 
-       on almost every data carrier.
+DR-18  Mode 3, G = 3, time interleaving on. The model   high      Fixed. The model and stages 3 to 5 of                model/test_model.py checks the transmitter's
+       sent carrier i of group segment j to place                 carrier_mapper follow the receiver's direction,      and the receiver's mapping against values
+       i x G + j and rotated by +S, the opposite of a             which plan section 4.8 gives. The randomization      typed in from the outside reading (G = 1 and 3,
+       broadcast receiver (gr-isdbt) and of one                   table is unchanged. This is the RTL change after     modes 1 and 3), and a run from the
+       outside reading of the standard's figures.                 freeze of plan section 10.1.                         old-direction transmitter must fail.
+       1,141 of 1,152 data carriers took a wrong delay                                                                 model/test_carrier_mapper_rtl.py compares the
+       class, while the bench, checked against the                                                                     RTL's tags with the model in every mode. Every
+       same model, passed.                                                                                             bench run uses the regenerated vectors, and
+                                                                                                                       +test=stream +case=deep_mode3 and
+                                                                                                                       +case=deep_mode12 fail on the old RTL. A mode
+                                                                                                                       3, G = 3 bench run with time interleaving on
+                                                                                                                       covers the failing case.
 =====  ===============================================  ========  ===================================================  ===============================================
 

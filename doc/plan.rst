@@ -108,24 +108,31 @@ Table 3-15, AC and TMCC arrangement               carrier classes (1.1)    mode 
                                                                            from one only
 Table 3-16, initial values of the pilot PRBS      pilot path (4.5)         a transcription, confirmed by the
                                                                            consistency check below
-Section on frequency interleaving                 carrier mapping (4.8)    intra-segment rotation and inter-segment
-                                                                           interleaving as written there
+Section on frequency interleaving                 carrier mapping (4.8)    direction from a receiver's code and one
+                                                                           outside reading of the figures
 ================================================  =======================  ===========================================
 
 None of the values was checked against the standard's own text. Only the
 opening pages of a copy were available, so the values were typed from public
 secondary transcriptions, and later compared with further independent
 transcriptions (the README lists each comparison). Tables 3-13, 3-15 and
-3-16 and the time-interleaving rule agree with all of them. The direction
-of inter-segment interleaving and of the intra-segment rotation written
-here is the opposite of that in one outside reading of the standard's
-figures and in one public open-source interleaver; it matters only with
-time interleaving on, and stays open until the standard's own figures are
-read. The PRBS table passes an internal consistency
-check, in which each segment's initial value equals the generator state
-after the previous segment in frequency order, starting from all ones. The
-tables are generated into the RTL by ``model/gen_rtl_tables.py`` from
-``model/isdbt_tables.py``.
+3-16 and the time-interleaving rule agree with all of them. The PRBS table
+passes an internal consistency check, in which each segment's initial value
+equals the generator state after the previous segment in frequency order,
+starting from all ones. The tables are generated into the RTL by
+``model/gen_rtl_tables.py`` from ``model/isdbt_tables.py``.
+
+The direction of inter-segment interleaving and of the intra-segment
+rotation (4.8) was not taken from the standard's figures on them, which
+were not read. It follows the frequency deinterleaver of gr-isdbt, an
+open-source ISDB-T receiver that decodes broadcast signals, whose code was
+read for its derandomize, derotate and inter-segment steps. One other
+outside reading of the figures gives the same direction, although its
+author marks the rotation as ambiguous. Both read the randomization table
+as this part does. That receiver rotates a segment by its position in its
+own 13-segment frame, and the use of S = F + g for a connected group is
+this part's own rule. The direction matters only with time interleaving on, because it
+sets the delay class of each carrier.
 
 The standard's tables have 13 segment columns. Segment s (0 to 32) uses the
 column for segment number s mod 13 for its AC and TMCC positions and its
@@ -527,18 +534,30 @@ plus or minus 11 (QPSK) and 17 (64QAM outer points).
 4.8 Carrier mapping
 -------------------
 
+The transmitter interleaves the G x Nd data carriers of the group in three
+steps. The group index of a carrier is its segment of origin x Nd plus its
+index before frequency interleaving.
+
+1. Inter-segment interleaving. Afterwards carrier i of group segment k
+   carries group index i x G + k.
+2. Intra-segment rotation. Afterwards carrier i of the segment numbered S
+   carries carrier (i + S) mod Nd, with S = F + g.
+3. Carrier randomization by the mode's table.
+
 For each data carrier of the delayed symbol, ``bin_capture`` gives its group
-segment of origin g_o and its index i before frequency interleaving, by the
-inverse of the transmitter's steps.
+segment of origin g_o and its index i before frequency interleaving, by
+inverting these steps.
 
 1. r = index of the carrier among the segment's data carriers in this
    symbol, counted from local index 0.
 2. u = the carrier-randomization inverse table of the mode at r.
-3. v = (u - S) mod Nd, undoing the intra-segment rotation, with S = F + g.
-4. t = g x Nd + v, and g_o = t mod G, i = t div G, undoing inter-segment
-   interleaving.
+3. v = (u + S) mod Nd, undoing the rotation.
+4. t = v x G + g, the group index, so g_o = t div Nd and i = t mod Nd.
 
-The delay class is m = (5 x i) mod 96 and the sub-index is q = i div 96.
+S is at most 32 and therefore below Nd, which lets ``carrier_mapper`` wrap
+step 3 with one conditional subtraction. It finds g_o in step 4 by
+comparing t with Nd and 2 x Nd. The delay class is m = (5 x i) mod 96 and
+the sub-index is q = i div 96.
 
 4.9 Time deinterleaving
 -----------------------
@@ -801,8 +820,8 @@ bin or on any output that differs from the model.
 10.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit 6ff28bb, which split the deinterleavers' ring
-pointer walk into a read and a write stage after the first top-level
+The RTL was first frozen at commit 6ff28bb, which split the deinterleavers'
+ring pointer walk into a read and a write stage after the first top-level
 routes (runs R09 and R10) found the walk the worst path. The misses of
 R11, the top's first routed sign-off run, lie in the layout, the clock
 trees and the configuration's listings; the one register that its
@@ -810,3 +829,10 @@ netlist-to-RTL proof left undecided beside the chains' entry into
 ``eq_core`` is proved on R12 once those entries are held low. Coverage of 90% of lines and branches runs in CI.
 A later RTL change needs a reason from a report, a review or a failing
 test, and names it in its commit.
+
+The first such change is design-review finding DR-18. Stages 3 to 5 of
+``carrier_mapper`` were changed to the frequency-interleaving direction of
+4.8, with the same six-cycle latency and no change to the generated
+tables, and the testbench vectors were regenerated from the model. The RTL
+is now frozen at commit NEWFREEZE. The layouts of runs R16 and R17 were
+built from 6ff28bb and do not contain the change.

@@ -210,12 +210,14 @@ def derandomize(mode):
 # --------------------------------------------------------------------------
 # Rotation, inter-segment and time interleaving
 # --------------------------------------------------------------------------
-# Section 3.11.2.1 "Inter-segment interleaving": carrier i of segment j of
-# an n-segment layer is sent at place t = i n + j of the layer, which is
-# carrier t mod Nd of segment t div Nd.
-# Section 3.11.2.2 "Intra-segment interleaving": carrier k of segment
-# number S is rotated to carrier (k + S) mod Nd, then randomized by
-# Table 3-13. The part rotates by its own segment number S = F + g.
+# Section 3.11.2.1 "Inter-segment interleaving": afterwards carrier i of
+# segment k of an n-segment layer carries layer index i n + k, where the
+# layer index is segment x Nd + carrier before interleaving.
+# Section 3.11.2.2 "Intra-segment interleaving": afterwards carrier i of
+# segment number S carries carrier (i + S) mod Nd, which is then
+# randomized by Table 3-13. The part rotates by its own segment number
+# S = F + g. The standard's figures for both steps were not available, so
+# both directions follow the reading of an open-source receiver.
 # Section 3.11.1 "Time interleaving": carrier i of a segment is delayed
 # I x m_i symbols with m_i = (5 i) mod 96.
 

@@ -141,9 +141,9 @@ def carrier_map(mode, segments, first, phase):
     for s in range(segments):
         rank[g == s] = np.arange(np.count_nonzero(g == s))
     u = derandomize[rank]
-    v = (u - (first + g)) % nd
-    t = g * nd + v
-    return data, t % segments, t // segments
+    v = (u + first + g) % nd
+    t = v * segments + g
+    return data, t // nd, t % nd
 
 
 # --------------------------------------------------------------------------

@@ -11,7 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gen_cases
 import isdbt_tables as tables
-from jibe_model import Receiver, Symbol, equalize
+from jibe_model import Receiver, Symbol, carrier_map, equalize
 from transmitter import Channel, Layout, Transmitter
 
 
@@ -27,10 +27,10 @@ def mode_register(layout):
     return layout.mode | (0x04 if layout.segments == 3 else 0) | (0x10 if layout.interleave else 0)
 
 
-def run(layout, symbols, rotation_sign=1, modulation="qpsk", phase=1, seed=5):
+def run(layout, symbols, old_direction=False, modulation="qpsk", phase=1, seed=5):
     """Clean channel from the transmitter through the model."""
     transmitter = Transmitter(seed=seed, phase=phase, channel=Channel(rotation=0.5),
-                              rotation_sign=rotation_sign)
+                              old_direction=old_direction)
     length = (layout.first + layout.segments) * layout.ns + 128
     stream = []
     for n in range(symbols):
@@ -169,13 +169,78 @@ def test_restarts_and_band_edges():
     assert counts["symbols"] == 4 and counts["wrong"] == 0 and counts["head_wrong"] == 0, counts
 
 
-def test_wrong_rotation_is_detected():
-    # Without time interleaving the output keeps received order, so a wrong
-    # rotation shows only through the delay classes.
+def test_old_direction_is_detected():
+    # The old-direction transmitter runs inter-segment interleaving and
+    # rotation the opposite way. Without time interleaving the output keeps
+    # received order, so the direction shows only through the delay classes.
     layout = Layout(3, 3, 14, True)
-    transmitter, receiver = run(layout, 11 + 95 + 3, rotation_sign=-1)
+    transmitter, receiver = run(layout, 11 + 95 + 3, old_direction=True)
     counts = compare(transmitter, receiver)
     assert counts["wrong"] > counts["match"], counts
+
+
+# --------------------------------------------------------------------------
+# Frequency interleaving against an outside receiver
+# --------------------------------------------------------------------------
+# The values below were worked out by hand from a reading of the open-source
+# ISDB-T receiver gr-isdbt, its frequency deinterleaver block (the
+# derandomize, derotate and inter-segment deinterleave steps, in that
+# order). That receiver rotates a segment by its number in the layer; this
+# part numbers its segments S = F + g. The last step of each value is a
+# lookup in the randomization table at the rotated carrier, for example
+# mode 1, F = 7, origin (0, 0): group index 0 is carrier 0 of group segment
+# 0, which rotation by S = 7 puts at carrier (0 - 7) mod 96 = 89, and entry
+# 89 of the mode 1 table is 32.
+
+# mode, G, F, origin segment, index before interleaving, received group segment, data-carrier rank
+OUTSIDE_MAPPING = (
+    (1, 3, 7,  0, 0,   0, 32),
+    (1, 3, 7,  0, 1,   1, 33),
+    (1, 3, 7,  1, 0,   0, 34),
+    (1, 3, 7,  1, 50,  2, 7),
+    (1, 3, 7,  2, 95,  2, 90),
+    (3, 3, 14, 0, 0,   0, 292),
+    (3, 3, 14, 1, 0,   0, 108),
+    (3, 3, 14, 1, 127, 1, 161),
+    (3, 3, 14, 2, 383, 2, 250),
+    (1, 1, 20, 0, 0,   0, 27),
+    (1, 1, 20, 0, 95,  0, 79),
+    (3, 1, 20, 0, 19,  0, 51),
+    (3, 1, 20, 0, 383, 0, 327),
+)
+
+
+def received_rank(mode, segments, first, phase):
+    """(origin, index) -> (group segment, data-carrier rank) of the receiver's map."""
+    data, origin, index = carrier_map(mode, segments, first, phase)
+    segment = data // tables.CARRIERS_PER_SEGMENT[mode]
+    found = {}
+    for g in range(segments):
+        mine = np.nonzero(segment == g)[0]
+        for rank, j in enumerate(mine):
+            found[(int(origin[j]), int(index[j]))] = (g, rank)
+    return found
+
+
+def test_receiver_mapping_matches_outside_reading():
+    for mode, segments, first, g_o, i, g, rank in OUTSIDE_MAPPING:
+        for phase in range(4):
+            found = received_rank(mode, segments, first, phase)
+            assert len(found) == segments * tables.DATA_CARRIERS_PER_SEGMENT[mode]
+            assert found[(g_o, i)] == (g, rank), (mode, segments, first, g_o, i, phase)
+
+
+def test_transmitter_mapping_matches_outside_reading():
+    layouts = sorted({entry[:3] for entry in OUTSIDE_MAPPING})
+    for mode, segments, first in layouts:
+        transmitter = Transmitter(seed=3)
+        transmitter.symbol(Layout(mode, segments, first, False))
+        positions = transmitter.sent[-1]["positions"]
+        for entry in OUTSIDE_MAPPING:
+            if entry[:3] != (mode, segments, first):
+                continue
+            g_o, i, g, rank = entry[3:]
+            assert tuple(positions[g][1][rank][:2]) == (g_o, i), entry
 
 
 def main():

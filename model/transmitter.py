@@ -65,12 +65,12 @@ class Channel:
 
 class Transmitter:
 
-    def __init__(self, seed=1, phase=0, channel=None, scale=256.0, rotation_sign=1):
+    def __init__(self, seed=1, phase=0, channel=None, scale=256.0, old_direction=False):
         self.random = np.random.default_rng(seed)
         self.phase0 = phase
         self.channel = channel or Channel()
         self.scale = scale
-        self.rotation_sign = rotation_sign
+        self.old_direction = old_direction
         self.n = 0
         self.layout = None
         self.layout_start = 0
@@ -120,10 +120,18 @@ class Transmitter:
                 interleaved[:, i] = points[self.random.integers(len(points), size=layout.segments)]
 
         # inter-segment interleaving, rotation and randomization
-        place = index[None, :] * layout.segments + np.arange(layout.segments)[:, None]
-        segment = place // nd
-        v = place % nd
-        u = (v + self.rotation_sign * (layout.first + segment)) % nd
+        group_segment = np.arange(layout.segments)[:, None]
+        if self.old_direction:
+            # Direction before DR-18, kept so that a test can show it fails
+            place = index[None, :] * layout.segments + group_segment
+            segment = place // nd
+            v = place % nd
+            u = (v + layout.first + segment) % nd
+        else:
+            group_index = group_segment * nd + index[None, :]
+            segment = group_index % layout.segments
+            v = group_index // layout.segments
+            u = (v - (layout.first + segment)) % nd
         carrier = np.array(tables.RANDOMIZE[mode])[u]
         frame = np.zeros((layout.segments, nd), dtype=complex)
         frame[segment, carrier] = interleaved

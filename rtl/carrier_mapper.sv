@@ -200,7 +200,7 @@ module carrier_mapper (
 
   logic [8:0] data_count_max;
   logic [9:0] rotated;
-  logic [8:0] rotated_wrapped;
+  logic [9:0] rotated_wrapped;
   logic [5:0] segment_of_s3;
 
   assign segment_of_s3 = first_segment + {4'd0, s3_group_segment};
@@ -213,8 +213,9 @@ module carrier_mapper (
     endcase
   end
 
-  assign rotated         = {1'b0, s3_value} - {4'd0, segment_of_s3};
-  assign rotated_wrapped = rotated[8:0] + data_count_max;
+  // One subtraction wraps the sum, because S < 64 < Nd
+  assign rotated         = {1'b0, s3_value} + {4'd0, segment_of_s3};
+  assign rotated_wrapped = rotated - {1'b0, data_count_max};
 
   logic       s4_valid;
   logic       s4_data;
@@ -249,31 +250,26 @@ module carrier_mapper (
     end else begin
       s4_data          <= s3_data;
       s4_last          <= s3_last;
-      s4_rotated       <= rotated[9] ? rotated_wrapped : rotated[8:0];
+      s4_rotated       <= rotated_wrapped[9] ? rotated[8:0] : rotated_wrapped[8:0];
       s4_head          <= s3_head;
       s4_group_segment <= s3_group_segment;
     end
   end
 
   // ------------------------------------------------------------------------
-  // Stage 4: division by three
+  // Stage 4: group index
   // ------------------------------------------------------------------------
 
-  // floor(v / 3) = (v x 171) >> 9, exact for v < 512
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] third_product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0] group_index;
 
-  assign third_product = {7'd0, s4_rotated} * 16'd171;
+  assign group_index = three ? {1'b0, s4_rotated, 1'b0} + {2'd0, s4_rotated} + {9'd0, s4_group_segment} : {2'd0, s4_rotated};
 
-  logic       s5_valid;
-  logic       s5_data;
-  logic       s5_last;
-  logic [8:0] s5_rotated;
-  logic [6:0] s5_third;
-  logic [5:0] s5_head;
-  logic [1:0] s5_group_segment;
-  logic       s5_clk;
+  logic        s5_valid;
+  logic        s5_data;
+  logic        s5_last;
+  logic [10:0] s5_group_index;
+  logic [5:0]  s5_head;
+  logic        s5_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,19 +288,15 @@ module carrier_mapper (
 
   always_ff @(posedge s5_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s5_data          <= 1'b0;
-      s5_last          <= 1'b0;
-      s5_rotated       <= 9'd0;
-      s5_third         <= 7'd0;
-      s5_head          <= 6'd0;
-      s5_group_segment <= 2'd0;
+      s5_data        <= 1'b0;
+      s5_last        <= 1'b0;
+      s5_group_index <= 11'd0;
+      s5_head        <= 6'd0;
     end else begin
-      s5_data          <= s4_data;
-      s5_last          <= s4_last;
-      s5_rotated       <= s4_rotated;
-      s5_third         <= third_product[15:9];
-      s5_head          <= s4_head;
-      s5_group_segment <= s4_group_segment;
+      s5_data        <= s4_data;
+      s5_last        <= s4_last;
+      s5_group_index <= group_index;
+      s5_head        <= s4_head;
     end
   end
 
@@ -312,23 +304,40 @@ module carrier_mapper (
   // Stage 5: inter-segment order and tag
   // ------------------------------------------------------------------------
 
-  // t = g x Nd + v, so t div 3 = g x Nd / 3 + v div 3 and t mod 3 = v mod 3
-  logic [8:0] segment_offset;
-  logic [8:0] origin_index;
-  logic [1:0] origin_segment;
-  logic [1:0] third_times_three;
+  logic [10:0] segment_size;
+  logic [10:0] two_segment_size;
+  logic        in_second;
+  logic        in_third;
+  logic [10:0] segment_base;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] origin_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0]  origin_index;
+  logic [1:0]  origin_segment;
 
   always_comb begin
     case (mode)
-      2'd2:    segment_offset = {1'b0, s5_group_segment, 6'd0};
-      2'd3:    segment_offset = {s5_group_segment, 7'd0};
-      default: segment_offset = {2'd0, s5_group_segment, 5'd0};
+      2'd2: begin
+        segment_size     = 11'd192;
+        two_segment_size = 11'd384;
+      end
+      2'd3: begin
+        segment_size     = 11'd384;
+        two_segment_size = 11'd768;
+      end
+      default: begin
+        segment_size     = 11'd96;
+        two_segment_size = 11'd192;
+      end
     endcase
   end
 
-  assign third_times_three = s5_third[1:0] + {s5_third[0], 1'b0};
-  assign origin_index      = three ? segment_offset + {2'd0, s5_third} : s5_rotated;
-  assign origin_segment    = three ? s5_rotated[1:0] - third_times_three : 2'd0;
+  assign in_second        = s5_group_index >= segment_size;
+  assign in_third         = s5_group_index >= two_segment_size;
+  assign segment_base     = in_third ? two_segment_size : (in_second ? segment_size : 11'd0);
+  assign origin_offset    = s5_group_index - segment_base;
+  assign origin_index     = origin_offset[8:0];
+  assign origin_segment   = {in_third, in_second & ~in_third};
 
   logic tag_clk;
 
