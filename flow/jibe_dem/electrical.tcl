@@ -100,13 +100,19 @@ dict for {net_name net} $electrical_nets {
   }
   # Clock nets belong to the tree, whose balance a resize would move
   if {$driver eq "" || [llength $loads] == 0 || [$dbnet isDoNotTouch]
-      || [$dbnet getSigType] eq "CLOCK" || [[$driver getInst] isDoNotTouch]} {
+      || [$dbnet getSigType] eq "CLOCK"} {
     lappend skipped $net_name
     continue
   }
+  # A held cell (a bank port's register, FIRM) keeps its size and gets a
+  # buffer
   set inst [$driver getInst]
+  if {[$inst isDoNotTouch]} {
+    lappend skipped $net_name
+    continue
+  }
   set master [[$inst getMaster] getName]
-  set stronger [stronger_master $master]
+  set stronger [expr {[$inst getPlacementStatus] eq "FIRM" ? "" : [stronger_master $master]}]
   if {$stronger ne ""} {
     lappend swaps [list $inst $master $stronger $net_name]
     continue

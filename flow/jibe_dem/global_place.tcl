@@ -155,15 +155,22 @@ set_wire_rc -clock  -layer Metal5
 # bank-port rows without it
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
-# The bank ports move again only to legalize. They are found again by
-# name, because the placer's repair can remove a held buffer and leave
-# its handle stale.
+# The bank ports' registers stay FIRM where they were laid out, so no later
+# legalization can push one out of its rows: in run R09 the legalizer at 9
+# threads moved one outside, at 4 and 6 it did not. The ports' other cells
+# move again only to legalize. All are found again by name, because the
+# placer's repair can remove a held buffer and leave its handle stale.
+set firm_registers 0
 foreach name $held {
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
+  if {$inst eq "NULL"} continue
+  if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    incr firm_registers
+  } else {
     $inst setPlacementStatus PLACED
   }
 }
+puts "bank-port registers held FIRM: $firm_registers"
 
 estimate_parasitics -placement
 report_corners $::env(REPORTS)/3_1_global_place_slack.txt

@@ -84,11 +84,12 @@ check_placement -verbose
 set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.30
 
-# Bank ports were held in their rows through placement. Hold repair at the
-# SRAM pins must add delay cells there, and its own legalizer failed on the
-# held rows, so the cells are freed to move
+# Hold repair at the SRAM pins adds delay cells in the bank-port rows, and
+# its legalizer failed when whole ports were held there, so only the
+# ports' registers stay FIRM
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"
+      && ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
