@@ -49,8 +49,9 @@ bench_eq_core=$!
 bench jibe_dem &
 bench_jibe_dem=$!
 
-# The reference model's own test
+# The reference model's own test, and carrier_mapper against it
 step model-test 20 python3 model/test_model.py
+step carrier-mapper 10 python3 model/test_carrier_mapper_rtl.py
 
 # eq_core flow through placement, with its own checks at each stage
 step eq_core-place 60 make eq_core-place NUM_CORES=4
