@@ -77,10 +77,14 @@ physical-bad-pad-order:
 	$(CHECK_PYTHON) tests/scripts/swap_pads.py $(CHECK_PLACED_DB) $(CHECKS)/pad_swap.odb
 	$(call expect_miss,$(CHECK_PYTHON) scripts/pad_order.py $(CHECKS)/pad_swap.odb,$(CHECKS)/bad_pad_order.txt,south: position 5: din_data\[4\])
 
+# Above the window with 40% more cells on the placed chip, below it with
+# 4% fewer on the latest one
 physical-bad-utilization:
 	mkdir -p $(CHECKS)
 	$(CHECK_PYTHON) tests/scripts/grow_cells.py $(CHECK_PLACED_DB) $(CHECKS)/grown_cells.odb 40
-	$(call expect_miss,$(CHECK_PYTHON) scripts/utilization.py $(CHECKS)/grown_cells.odb $(CHECK_EQ_DB),$(CHECKS)/bad_utilization.txt,utilization: FAIL .[0-9.]+ % against)
+	$(call expect_miss,$(CHECK_PYTHON) scripts/utilization.py $(CHECKS)/grown_cells.odb $(CHECK_EQ_DB),$(CHECKS)/bad_utilization.txt,utilization: FAIL .[0-9.]+ % against [0-9.]+ %. above)
+	$(CHECK_PYTHON) tests/scripts/shrink_cells.py $(CHECK_TOP_DB) $(CHECKS)/shrunk_cells.odb 4
+	$(call expect_miss,$(CHECK_PYTHON) scripts/utilization.py $(CHECKS)/shrunk_cells.odb $(CHECK_EQ_DB),$(CHECKS)/bad_utilization_low.txt,utilization: FAIL .[0-9.]+ % against [0-9.]+ %. below)
 
 physical-bad-current-density:
 	mkdir -p $(CHECKS)

@@ -2,8 +2,8 @@
 # utilization.py : standard-cell utilization of both levels
 # ==========================================================================
 # openroad -no_init -python -exit scripts/utilization.py TOP_DB EQ_CORE_DB
-#     [--limit PCT] [--halo UM]
-# Exit status: 0 within the limit, 1 above it, 2 could not be checked.
+#     [--floor PCT] [--limit PCT] [--halo UM]
+# Exit status: 0 within the window, 1 outside it, 2 could not be checked.
 
 import argparse
 import os
@@ -13,10 +13,11 @@ import odb
 
 PASS, FAIL, BROKEN = 0, 1, 2
 
-# The specification's figures: 52% of the core left by the SRAMs and
-# their 40 um halos. The figure is the density that the die depth was
-# sized for, so it is judged as a ceiling; a lower figure passes.
+# The specification's target: 52% of the core left by the SRAMs and their
+# 40 um halos. It is a target, not only a ceiling: the die depth is sized
+# for it, and the routed design must land within one point below it.
 TARGET_PCT = 52.0
+FLOOR_PCT = 51.0
 SRAM_HALO_UM = 40.0
 SRAM_PREFIX = "RM_IHPSG13_"
 PARTITION = "eq_core"
@@ -115,6 +116,7 @@ def main():
     parser = argparse.ArgumentParser(description="Standard-cell utilization of both levels")
     parser.add_argument("top", help="chip database (.odb)")
     parser.add_argument("eq_core", help="eq_core database (.odb) of the same stage")
+    parser.add_argument("--floor", type=float, default=FLOOR_PCT, help="floor in percent")
     parser.add_argument("--limit", type=float, default=TARGET_PCT, help="ceiling in percent")
     parser.add_argument("--halo", type=float, default=SRAM_HALO_UM, help="SRAM halo in um")
     args = parser.parse_args()
@@ -164,11 +166,16 @@ def main():
     print(f"{f'SRAMs with {args.halo:g} um halos, in the core':<40}{srams:>8}{blocked:>14.0f}")
     print(f"{'core less SRAMs and halos':<40}{'':>8}{free:>14.0f}")
     print(f"{'utilization':<40}{utilization:>21.2f} %")
-    print(f"{'ceiling':<40}{args.limit:>21.2f} %")
+    print(f"{'window':<40}{args.floor:>12.2f} to {args.limit:.2f} %")
 
-    failed = utilization > args.limit
-    print(f"utilization: {'FAIL' if failed else 'PASS'} ({utilization:.2f} % against {args.limit:.2f} %)")
-    return FAIL if failed else PASS
+    if utilization > args.limit:
+        print(f"utilization: FAIL ({utilization:.2f} % against {args.limit:.2f} %, above the window)")
+        return FAIL
+    if utilization < args.floor:
+        print(f"utilization: FAIL ({utilization:.2f} % against {args.floor:.2f} %, below the window)")
+        return FAIL
+    print(f"utilization: PASS ({utilization:.2f} % within {args.floor:.2f} to {args.limit:.2f} %)")
+    return PASS
 
 
 if __name__ == "__main__":
