@@ -834,5 +834,5 @@ The first such change is design-review finding DR-18. Stages 3 to 5 of
 ``carrier_mapper`` were changed to the frequency-interleaving direction of
 4.8, with the same six-cycle latency and no change to the generated
 tables, and the testbench vectors were regenerated from the model. The RTL
-is now frozen at commit NEWFREEZE. The layouts of runs R16 and R17 were
+is now frozen at commit 46a0f96. The layouts of runs R16 and R17 were
 built from 6ff28bb and do not contain the change.
