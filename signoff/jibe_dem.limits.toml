@@ -148,3 +148,10 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_cycles_per_bin"
 max    = 2.0
+
+# Outline from RTL freeze: the 3,360 um bus edge and the depth at which the
+# signed-off cell area of both levels (1.056 mm2) is 51% of the core less
+# SRAMs and halos; 52% gives about 11.75 mm2
+[[goal]]
+figure = "die_area_um2"
+max    = 11800000
