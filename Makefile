@@ -140,37 +140,123 @@ own-checks:
 # Hand-off views
 # ==========================================================================
 
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: $(EQ)/6_final.gds $(EQ)/views/eq_core.lef $(JD)/6_final.gds
-	mkdir -p $(HANDOFF)/eq_core $(HANDOFF)/jibe_dem
+# The views are taken from the final databases in EQ and JD, which this
+# target reads and never rebuilds, and the SPEF files from sign-off's run
+# on the same databases. RUN names the run that made them (RUN=R18).
+HANDOFF         ?= build/handoff
+HANDOFF_SIGNOFF ?= $(dir $(JD))signoff
+HANDOFF_THREADS ?= $(NUM_CORES)
+RUN             ?=
+handoff_corner_fast := fast_1p32V_m40C
+handoff_corner_typ  := typ_1p20V_25C
+handoff_corner_slow := slow_1p08V_125C
+handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(handoff_corner_$(2)).spef
+HANDOFF_INPUTS := $(EQ)/6_final.odb $(EQ)/6_final.gds $(EQ)/views/eq_core.lef \
+  $(foreach corner,fast typ slow,$(EQ)/views/eq_core_$(corner).lib) $(EQ)/1_synth.v $(EQ)/6_final.v \
+  $(JD)/6_final.odb $(JD)/6_final.gds $(JD)/1_synth.v $(JD)/6_final.v \
+  $(foreach level,eq_core jibe_dem,$(foreach corner,fast typ slow,$(call handoff_spef,$(level),$(corner))))
+PACKAGE_PYTHON := openroad -no_init -python -exit
+
+.PHONY: handoff handoff-inputs package-docs
+handoff: handoff-inputs
+	rm -rf $(HANDOFF)/eq_core $(HANDOFF)/jibe_dem $(HANDOFF)/package $(HANDOFF)/logs $(HANDOFF)/MANIFEST.txt
+	mkdir -p $(HANDOFF)/eq_core $(HANDOFF)/jibe_dem $(HANDOFF)/package $(HANDOFF)/logs
+
+# eq_core
 	cp $(EQ)/6_final.gds $(HANDOFF)/eq_core/eq_core.gds
-	cp $(EQ)/views/eq_core.lef $(EQ)/views/eq_core_*.lib $(HANDOFF)/eq_core/
+	cp $(EQ)/views/eq_core.lef $(EQ)/views/eq_core_fast.lib $(EQ)/views/eq_core_typ.lib $(EQ)/views/eq_core_slow.lib $(HANDOFF)/eq_core/
+	cp $(EQ)/1_synth.v $(HANDOFF)/eq_core/eq_core.synth.v
 	cp $(EQ)/6_final.v $(HANDOFF)/eq_core/eq_core.v
-	cp $(EQ)/6_final.spef $(HANDOFF)/eq_core/eq_core.spef
-	cp flow/constraints/eq_core_*.sdc $(HANDOFF)/eq_core/
+	cp $(call handoff_spef,eq_core,fast) $(HANDOFF)/eq_core/eq_core_fast.spef
+	cp $(call handoff_spef,eq_core,typ)  $(HANDOFF)/eq_core/eq_core_typ.spef
+	cp $(call handoff_spef,eq_core,slow) $(HANDOFF)/eq_core/eq_core_slow.spef
+	cp flow/constraints/eq_core_func.sdc flow/constraints/eq_core_shift.sdc $(HANDOFF)/eq_core/
+
+# jibe_dem: abstract and Liberty from the routed chip, one corner a session
 	cp $(JD)/6_final.gds $(HANDOFF)/jibe_dem/jibe_dem.gds
+	cp $(JD)/1_synth.v $(HANDOFF)/jibe_dem/jibe_dem.synth.v
 	cp $(JD)/6_final.v $(HANDOFF)/jibe_dem/jibe_dem.v
-	cp $(JD)/6_final.spef $(HANDOFF)/jibe_dem/jibe_dem.spef
-	cp flow/constraints/jibe_dem_*.sdc $(HANDOFF)/jibe_dem/
-	ls -l $(HANDOFF)/*
+	cp $(call handoff_spef,jibe_dem,fast) $(HANDOFF)/jibe_dem/jibe_dem_fast.spef
+	cp $(call handoff_spef,jibe_dem,typ)  $(HANDOFF)/jibe_dem/jibe_dem_typ.spef
+	cp $(call handoff_spef,jibe_dem,slow) $(HANDOFF)/jibe_dem/jibe_dem_slow.spef
+	cp flow/constraints/jibe_dem_func.sdc flow/constraints/jibe_dem_shift.sdc $(HANDOFF)/jibe_dem/
+	for corner in fast typ slow; do \
+	  CORNERS=$$corner STAGE_IN=$(JD)/6_final.odb SDC=flow/constraints/jibe_dem_func.sdc \
+	    SPEF=$(HANDOFF)/jibe_dem/jibe_dem_$$corner.spef EQ_CORE_VIEWS=$(EQ)/views/ VIEWS=$(HANDOFF)/jibe_dem \
+	    openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/jibe_dem/views.tcl \
+	    > $(HANDOFF)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# Pad list, bonding diagram and I/O budget table
+	$(PACKAGE_PYTHON) scripts/pad_list.py $(JD)/6_final.odb $(HANDOFF)/package/pad_list.rst --run $(RUN) \
+	  > $(HANDOFF)/logs/pad_list.log 2>&1 || { cat $(HANDOFF)/logs/pad_list.log; exit 1; }
+	$(PACKAGE_PYTHON) scripts/bonding.py $(JD)/6_final.odb $(HANDOFF)/package/bonding.png \
+	  > $(HANDOFF)/logs/bonding.log 2>&1 || { cat $(HANDOFF)/logs/bonding.log; exit 1; }
+	grep -E '^(longest|largest|crossing|bonding:)' $(HANDOFF)/logs/bonding.log
+	cp doc/io_budget.rst $(HANDOFF)/package/
+
+# Manifest
+	commit=$$(git rev-parse --short HEAD); git diff-index --quiet HEAD -- || commit="$$commit with local changes"; \
+	{ echo "Jibe-DEM hand-off views, written by make handoff (Makefile)"; \
+	  echo "run $(RUN), commit $$commit"; \
+	  echo "databases $(abspath $(EQ))/6_final.odb and $(abspath $(JD))/6_final.odb"; \
+	  echo "parasitics $(abspath $(HANDOFF_SIGNOFF))/LEVEL/parasitics"; \
+	  echo; \
+	  printf '%-64s  %10s  %-9s  %s\n' sha256 bytes made path; \
+	  cd $(HANDOFF) && find eq_core jibe_dem package -type f | sort | while read -r file; do \
+	    case $$file in *.sdc|package/io_budget.rst) made=committed ;; *) made="$(RUN)" ;; esac; \
+	    printf '%-64s  %10s  %-9s  %s\n' "$$(sha256sum < $$file | cut -d' ' -f1)" "$$(stat -c %s $$file)" "$$made" "$$file"; \
+	  done; \
+	} > $(HANDOFF)/MANIFEST.txt.new
+	mv $(HANDOFF)/MANIFEST.txt.new $(HANDOFF)/MANIFEST.txt
+	cat $(HANDOFF)/MANIFEST.txt
+
+# Every input present, and sign-off's parasitics no older than their layout
+handoff-inputs:
+	test -n "$(RUN)" || { echo "handoff: name the run, as in RUN=R18"; exit 1; }
+	missing=0; for file in $(HANDOFF_INPUTS); do \
+	  test -f $$file || { echo "handoff: $$file is missing"; missing=1; }; \
+	done; exit $$missing
+	for level in eq_core jibe_dem; do \
+	  db=$$(test $$level = eq_core && echo $(EQ) || echo $(JD))/6_final.odb; \
+	  for spef in $(HANDOFF_SIGNOFF)/$$level/parasitics/*.spef; do \
+	    test $$spef -nt $$db || { echo "handoff: $$spef is older than $$db, run sign-off on it first"; exit 1; }; \
+	  done; \
+	done
+
+# Committed pictures and pad list, from the final chip
+package-docs:
+	test -n "$(RUN)" || { echo "package-docs: name the run, as in RUN=R18"; exit 1; }
+	$(PACKAGE_PYTHON) scripts/pad_list.py $(JD)/6_final.odb doc/pad_list.rst --run $(RUN)
+	$(PACKAGE_PYTHON) scripts/bonding.py $(JD)/6_final.odb doc/bonding.png
+	$${PYTHON_EXE:-python3} scripts/chip_picture.py $(JD)/6_final.gds doc/chip_layout.png
 
 # ==========================================================================
 # Sign-off: both levels to GDS, the command, then the project's own scripts
 # ==========================================================================
 
-SIGNOFF_JOBS ?= 4
+# eq_core's sign-off runs beside the chip's flow, which only reads its
+# views. Both runs record their figures in runs/signoff.csv, and the
+# hand-off views come last, from the signed-off databases.
+SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-eq_core signoff-jibe_dem
-signoff: handoff
-	$(MAKE) signoff-eq_core
+signoff:
+	test -n "$(RUN)" || { echo "signoff: name the run, as in RUN=R18"; exit 1; }
+	$(MAKE) eq_core-gds eq_core-views
+	$(MAKE) signoff-eq_core > build/signoff-eq_core.log 2>&1 & eq_core_run=$$!; \
+	  $(MAKE) jibe_dem-gds; status=$$?; \
+	  wait $$eq_core_run || { tail -20 build/signoff-eq_core.log; exit 1; }; \
+	  tail -3 build/signoff-eq_core.log; exit $$status
 	$(MAKE) signoff-jibe_dem
 	$(MAKE) own-checks
+	$(MAKE) handoff RUN=$(RUN)
 
 signoff-eq_core: $(EQ)/6_final.gds
-	signoff run signoff/eq_core.toml -j $(SIGNOFF_JOBS) --out build/signoff/eq_core
+	signoff run signoff/eq_core.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/eq_core
 
 signoff-jibe_dem: $(JD)/6_final.gds
-	signoff run signoff/jibe_dem.toml -j $(SIGNOFF_JOBS) --out build/signoff/jibe_dem
+	signoff run signoff/jibe_dem.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/jibe_dem
 
 # ==========================================================================
 # CI

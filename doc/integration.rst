@@ -16,8 +16,8 @@ the frequency interpolator and the equalizer and no macros. It has
 registered inputs and outputs and one clock (``clk``), and is instantiated
 as ``u_eq_core`` with no parameter override, so its tap count is the
 default of TAPS (8). The chip's function, pads, clocks and budgets are
-specified in "Jibe-DEM demodulator back end", and its ports and registers in
-"Jibe-DEM interface".
+specified in "Jibe-DEM demodulator back end", its ports and registers in
+"Jibe-DEM interface", and its package pins in "Jibe-DEM pad list".
 
 2 eq_core ports and pin sides
 =============================
@@ -79,7 +79,44 @@ clk           tester on the ``clk`` pad                  shift
 output is toggled on falling edges of ``clk`` by a register in
 ``u_ddr_out`` and leaves through ``u_ddr_out/u_clock_buffer``.
 
-4 Constraints by mode
+4 Resets
+========
+
+The three resets, their minimum length and the first transfer that each
+port takes after a reset ends are listed below, as "Jibe-DEM interface",
+section 5, specifies them. No port accepts a transfer while the logic
+behind it is in reset.
+
+===========  ======================  =====================================================
+Reset        Minimum length          First transfer after it ends
+===========  ======================  =====================================================
+rst_n        4 ``clk`` cycles        The ``clk`` domain leaves reset at the second ``clk``
+             (47 ns) low, with       rising edge after ``rst_n`` rises, and the ``din_clk``
+             ``din_clk`` and         domain at the second ``din_clk`` rising edge. The
+             ``spi_sck`` running     first bin written to the FIFO is the one whose Q half
+             or stopped              is sampled at the third ``din_clk`` rising edge after
+                                     the release. An SPI frame whose first ``spi_sck``
+                                     rising edge comes at least 50 ns after the release is
+                                     decoded. ``dout_clk`` starts to toggle, and
+                                     ``dout_valid`` stays low until the first output symbol.
+soft reset   8 ``clk`` cycles,       The datapath leaves reset at the second ``clk`` rising
+             fixed                   edge after the pulse ends and the FIFO write side at
+                                     the second ``din_clk`` rising edge. The first bin
+                                     written is the one whose Q half is sampled at the
+                                     third ``din_clk`` rising edge after the pulse ends,
+                                     and 6 to 8 bins are dropped and counted with a bin at
+                                     every edge. ``ddr_out`` finishes its carrier and shows
+                                     ``dout_valid`` low from the next carrier boundary.
+                                     SPI frames are accepted throughout.
+spi_csn      100 ns high             The frame that starts is decoded from its first bit,
+                                     provided that ``rst_n`` is high at its first
+                                     ``spi_sck`` rising edge.
+===========  ======================  =====================================================
+
+A release that falls within a synchronizer's setup window may take one edge
+more than the table gives.
+
+5 Constraints by mode
 =====================
 
 Each level has one constraint file a mode, as listed below.
@@ -106,7 +143,7 @@ capture one ``clk`` edge clocks every domain and the functional paths
 between them, such as a Gray pointer into a synchronizer, must be timed
 there.
 
-5 Pins in reset and test mode
+6 Pins in reset and test mode
 =============================
 
 The state of the outputs while ``rst_n`` is low, and the effect of
@@ -126,17 +163,42 @@ spi_miso            high impedance while        the frame reset comes from ``rst
 scan_out            0                           chain outputs
 ==================  ==========================  ===================================================
 
-With ``test_mode`` at 1, every reset (the datapath, ``din_clk``, FIFO write
-side and SPI frame resets and the soft reset) is taken from ``rst_n``
-through a reset mux, the SRAM enables are held off, and ``scan_en`` at 1
-shifts the four chains at 20 MHz. ``rst_n`` must be high during shift. The
-RTL ties ``scan_out`` low. Both flows replace the flops with scan flops
-at floorplan and stitch the chains by location after global placement.
-Each flow writes its chain order to ``scan_chains.json`` beside its
-databases, where the top's entry ``u_eq_core`` stands for the block's chain
-of the same number.
+7 Test procedure
+================
 
-6 Power pads and grid feed points
+Every flop is a scan flop, on one of four chains that run through both
+levels. The tester holds ``test_mode`` at 1 throughout. The test clock and
+reset muxes then put ``clk`` on the ``din_clk`` and ``spi_sck`` domains and
+take every reset, the soft reset included, from ``rst_n``, and the SRAM
+enables are held off. ``rst_n`` must be high during shift. With
+``scan_en`` at 1 the chains shift on ``clk`` at 20 MHz (50 ns), and with
+``scan_en`` at 0 one ``clk`` edge captures in every domain. The pin timing
+of the test cycle is given in "Jibe-DEM demodulator back end", section 6.1.
+
+Chain n runs from ``scan_in[n]`` through 714 of the top's flops, through
+``eq_core``'s chain n, and through the rest of the top's flops to
+``scan_out[n]``. The top's flops are ordered by domain (``spi_sck``,
+``din_clk``, then ``clk``) and by location, and the 23 falling-edge flops
+head chain 0. Both flows replace the flops with scan flops at floorplan and
+stitch the chains by location after global placement, and each writes its
+chain order to ``scan_chains.json`` beside its databases, where the top's
+entry ``u_eq_core`` stands for the block's chain of the same number. The
+RTL ties ``scan_out`` low, so a chain exists only in the netlist. The lengths below
+are taken from those files of run R16, whose chains the release layout R17
+keeps.
+
+=====  ==========  ===========  ===========  ==============  =======
+Chain  Scan in     Scan out     Top flops    eq_core flops   Total
+=====  ==========  ===========  ===========  ==============  =======
+0      scan_in[0]  scan_out[0]  714 + 714    394             1,822
+1      scan_in[1]  scan_out[1]  714 + 715    395             1,824
+2      scan_in[2]  scan_out[2]  714 + 714    395             1,823
+3      scan_in[3]  scan_out[3]  714 + 715    395             1,824
+=====  ==========  ===========  ===========  ==============  =======
+
+A full load therefore takes 1,824 shift cycles, 91.2 us at 20 MHz.
+
+8 Power pads and grid feed points
 =================================
 
 The supply pads are the only feed points of the grid. Their positions are
@@ -159,35 +221,120 @@ rails run along the rows, TopMetal1 straps (4 um) run north-south and
 TopMetal2 straps (10 um) east-west, both at a 90 um pitch. Each SRAM's
 Metal4 supply pins are crossed by Metal5 straps (2 um at a 30 um pitch)
 that reach up to TopMetal1. The TopMetal2 straps join the TopMetal1 supply
-pins of ``eq_core``. Static IR drop is shared as 2% for ``jibe_dem`` and 1%
-for ``eq_core``, 3% per rail in all.
+pins of ``eq_core``. Static IR drop is shared between the levels because
+their drops add. It is held to 2% for ``jibe_dem`` (pads to the partition's
+pins and the top's cells) and 1% for ``eq_core``, 3% per rail in all.
 
-7 Hand-off views
-================
+9 Package
+=========
 
-The views handed to chip integration, and the ``make`` target that builds
-each one today, are listed below. Both flows end at detailed placement, so
-no routed view is built yet.
+The die sits in the previous part's 80-pin LQFP. Pin 1 is the first lead of
+the left side at the top-left corner, and pins run counter-clockwise seen
+from the top. The 68 pads take the pins in ring order, the 32 bus-edge pads
+pins 15 to 46, and 12 pins are no-connects. The pin list, the assumed lead
+frame and the bonding rules are given in "Jibe-DEM pad list". The pad list
+and the bonding diagram are generated from the final chip database, and the
+bonding diagram's script fails on a crossing wire or a broken rule.
 
-============================================  ===============================================================
-View                                          Built today
-============================================  ===============================================================
-GDS with seal ring and fill                   no, there is no routing stage yet
-LEF, eq_core abstract                         ``make eq_core-views`` (slow corner, build/eq_core/views/)
-LEF, jibe_dem                                 no
-Liberty, eq_core                              ``make eq_core-views`` (fast, typ and slow corners,
-                                              build/eq_core/views/)
-Liberty, jibe_dem                             no
-Netlist, synthesized                          ``make eq_core-synth``, ``make jibe_dem-synth`` (eq_core as a
-                                              black box)
-Netlist, final                                no, it comes from the routed database
-SPEF                                          no, it comes from the routed database
-SDC                                           the constraint files of section 4, used as written
-Placed database and picture                   ``make jibe_dem-place``, and ``make eq_core-image`` for the
-                                              partition's picture
-Pad list and bonding diagram                  no
-I/O budget table                              no, it comes from flat timing with extracted parasitics
-============================================  ===============================================================
+10 Hand-off views
+=================
 
-``make`` alone builds the ``eq_core`` views. ``make jibe_dem-check`` holds
-the placed chip to the floorplan targets, and ``make ci`` runs the CI steps.
+``make handoff RUN=R18`` packs the views of the final databases into
+``build/handoff`` (``HANDOFF``). It reads the databases of ``EQ`` and ``JD``
+and never rebuilds them, and it takes the parasitics from the sign-off run
+on the same databases, which must be newer than them. The views are listed
+below, for each level under a folder of its name.
+
+===============================  ===========================================  ============================================
+View                             Files                                        Source
+===============================  ===========================================  ============================================
+GDS with seal ring and fill      jibe_dem.gds                                 final chip GDS after seal ring and fill
+GDS                              eq_core.gds                                  final block GDS
+LEF                              eq_core.lef                                  block abstract, Metal5 and TopMetal1 keep
+                                                                              their real shapes
+LEF                              jibe_dem.lef                                 chip abstract: outline, signal pins on the
+                                                                              bond pads, supply pins, every layer blocked
+Liberty                          LEVEL_fast.lib, LEVEL_typ.lib,               ``write_timing_model`` in ``func``, one
+                                 LEVEL_slow.lib                               corner a session, the chip's with its SRAMs'
+                                                                              and ``eq_core``'s views loaded
+Netlist, synthesized             LEVEL.synth.v                                ``jibe_dem``'s with ``eq_core`` as a black box
+Netlist, final                   LEVEL.v                                      routed netlist without fill, corner and bond
+                                                                              pad cells
+SPEF                             LEVEL_fast.spef, LEVEL_typ.spef,             sign-off's extraction at each corner
+                                 LEVEL_slow.spef
+SDC                              LEVEL_func.sdc, LEVEL_shift.sdc              the constraint files of section 5
+Pad list, bonding diagram        package/pad_list.rst, package/bonding.png    generated from the final chip database
+I/O budget table                 package/io_budget.rst                        the committed table from flat timing
+Manifest                         MANIFEST.txt                                 SHA-256, size and run of every file, and
+                                                                              the commit
+===============================  ===========================================  ============================================
+
+The chip's Liberty is written one corner a session, because with several
+corners loaded the fast view gets the slow clock-to-output. The session
+stops when a loaded net has no parasitics in the corner's SPEF. ``make
+package-docs RUN=R18`` writes the committed pad list, bonding diagram and
+layout picture from the same database. The hand-off was built from run R17
+(``make handoff RUN=R17``, 27 files, the bonding check passing).
+
+11 Known limitations
+====================
+
+The known limitations of the release are listed below.
+
+- The kit's extra DRC rules, run on R11's GDS, put 533 minimum-area markers
+  (Metal2 to Metal4) on eq_core's own shapes near its pin edge, inside the
+  black box where the sign-off command counts none. eq_core's own run of
+  the same rules had none. The cause was not found, and the runs since
+  leave the extra rules out, as a release does.
+- The shift-mode hold repair inserts about 1,800 delay cells at the top
+  (1,802 in R16), many on paths into SCE and SCD pins from scan_en and the
+  chains. They were not analysed one by one.
+- Four eq_core mutant survivors are reasoned invisible at every port, none
+  proved: ``scale_high`` without reset (it reloads every cycle from reset
+  operands), ``zero_e6`` stuck at 0 (zero power gives zero output anyway),
+  ``token_delayed`` stuck at 1 and ``set_held`` reloaded every cycle.
+- Six top-level survivors (commits 3f2fd7e and a8c93b5, the same six) have
+  no test and were reasoned, not proved, to be invisible at the ports:
+  ``s2_data`` of ``carrier_mapper``, ``phase`` of ``freq_interp`` and
+  ``rd_drop`` of ``bin_fifo`` without reset, ``end_2`` of ``phase_search``,
+  ``bank_ren[3]`` of ``di_arbiter`` and ``end_emitted`` of ``time_deint``.
+- The eq_core bench does not cut a symbol, so the estimate FIFO's flush is
+  exercised only by the chip bench's ``abort_mode1`` run.
+- The top's fill (Activ, GatPoly and tiled metal, ``flow/common/fill.py``)
+  is held to the kit's density limits by the project's own check
+  (``flow/common/density.py``). The kit's density deck gave 0 markers on
+  R16a's filled GDS.
+- The kit's seal ring script hands its width to the ring's Y extent, and
+  ``flow/common/sealring.sh`` crosses the two.
+- eq_core's Liberty views are written from the block alone with no input
+  transition, so their setup times count a sharp edge at every input. In
+  R16 the net into ``car_q[8]`` arrived with 1.53 ns of slew, and flat
+  timing read setup into eq_core 0.5 ns worse than the sign-off command,
+  which times the block by its views. R17's fifth ECO round mends the
+  inputs within 1 ns of a miss (``block_inputs.tcl``), but the views
+  themselves still count a sharp edge.
+- The flow and the sign-off command read the cells' Liberty from the
+  platform's copy under ``$FLOW_HOME`` (revision 0.1.3), while the kit's
+  libs.ref holds revision 0.1.4. The design was not judged against 0.1.4
+  but for one flat-timing run on R16, which found two paths inside eq_core
+  up to 0.06 ns short that pass by 0.44 ns on 0.1.3. The flow's sessions
+  read the SRAMs' Liberty from libs.ref and the sign-off command the
+  platform's copy. The two differ in one line, a max_capacitance written
+  ``0.064`` in the kit's copy and ``"6.4e-14"`` in the platform's.
+- Placement depends on the thread count. R09's at 9 threads put one
+  bank-port register outside its rows, where 4 and 6 threads do not. R16
+  placed the top at ``JD_THREADS=6`` and ran the later stages at 8 threads
+  and the routes at 14.
+- Icarus rejects two constructs of ``freq_interp.sv``, so the four-state
+  simulation runs the chip's RTL with ``eq_core``'s netlist.
+- ``test=reset`` replays a case without its register writes after a soft
+  reset, so it only serves cases with one configuration.
+- The lead frame and the pinout of the previous part are not available.
+  The bonding diagram rests on an assumed frame, and the pinout of
+  "Jibe-DEM pad list" is this part's own.
+- In the chip's Liberty, ``write_timing_model`` gives the forwarded clock
+  ``dout_clk`` arcs from itself, some with negative delays. Board timing of
+  the output bus is taken from the I/O budget table, not from these arcs.
+- The ``eq_core`` constraint files source the sign-off command's
+  clock-arrival procedures from its installation, so reading them needs
+  that command.

@@ -115,7 +115,7 @@ Section on frequency interleaving                 carrier mapping (4.8)    direc
 None of the values was checked against the standard's own text. Only the
 opening pages of a copy were available, so the values were typed from public
 secondary transcriptions, and later compared with further independent
-transcriptions (the README lists each comparison). Tables 3-13, 3-15 and
+transcriptions (1.3.1 lists each comparison). Tables 3-13, 3-15 and
 3-16 and the time-interleaving rule agree with all of them. The PRBS table
 passes an internal consistency check, in which each segment's initial value
 equals the generator state after the previous segment in frequency order,
@@ -139,6 +139,51 @@ column for segment number s mod 13 for its AC and TMCC positions and its
 PRBS initial value. This rule belongs to this part, not to the standard.
 The intra-segment rotation uses the absolute segment number S = F + g, not
 reduced.
+
+1.3.1 Comparison with outside transcriptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables of ARIB STD-B31, "Transmission System for Digital Terrestrial
+Television Broadcasting", chapter 3, were typed from public transcriptions.
+None was checked against the standard's own text. The copies of the English
+translation (version 1.6-E2) that could be reached give only their opening
+pages, and no table text of ABNT NBR 15601 or ITU-R BT.1306 was found. The
+values were compared with independent public transcriptions instead, as
+listed below.
+
+====================================================  ==========================================  ================  ===========
+Table                                                 Compared with                               Values            Result
+====================================================  ==========================================  ================  ===========
+Table 3-13, carrier randomization                     three full transcriptions, and 19 entries   672 each, and 19  agree
+                                                      that another project reads from version
+                                                      2.2
+Table 3-15, AC and TMCC arrangement (synchronous      one full transcription, one of mode 3 and   273, 177 and 16   agree
+modulation)                                           one of segment 0, and 16 entries read from
+                                                      version 2.2
+Table 3-16, initial values of the pilot PRBS          two full transcriptions, and 2 entries      39 each, and 2    agree
+                                                      read from version 2.2
+Section 3.11.1, time interleaving (m_i, I, Figs.      one project's reading of the standard       the rule and 8    agree
+3-24 and 3-28)                                                                                    values
+Table 3-12, delay adjustment                          not used by this part                       none              not checked
+Section 3.12.2, scattered-pilot positions             two readings of Fig. 3-30                   the rule          agree
+Sections 3.11.2.1 and 3.11.2.2, inter-segment         one project's reading of Figs. 3-26 and     the rule          agree
+interleaving and carrier rotation                     3-27, and gr-isdbt's frequency
+                                                      deinterleaver (code read)
+====================================================  ==========================================  ================  ===========
+
+Up to RTL 6ff28bb the model and the RTL interleaved and rotated in the
+direction opposite to both outside sources, which with time interleaving
+on gave 1,141 of the 1,152 data carriers of a mode-3 group of three
+segments a wrong delay class (DR-18). They now follow both sources (4.8).
+The outside reading of the rotation is marked ambiguous by its author, and
+the standard's own figures were not read.
+
+The PRBS table also passes an internal consistency check (each segment's
+initial value is the generator state after the previous segment in
+frequency order, from all ones), and the RTL tables generated from the
+model equal the model's. Segments above 12 use the standard's column for
+segment number s mod 13, and the rotation uses S = F + g. Both rules belong
+to this part and neither was checked against the standard.
 
 2 Pins and pads
 ===============

@@ -1,7 +1,7 @@
 # ==========================================================================
 # pad_order.py : placed pad ring against the specified pad order
 # ==========================================================================
-# openroad -no_init -python -exit scripts/pad_order.py DB [--all]
+# openroad -no_init -python -exit scripts/pad_order.py DB [--all] [--swap-pins A B]
 # Exit status: 0 in order, 1 out of order, 2 could not be checked.
 
 import argparse
@@ -10,6 +10,9 @@ import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pad_list
 
 PASS, FAIL, BROKEN = 0, 1, 2
 
@@ -34,6 +37,9 @@ EAST = (["VDD", "VSS", "scan_en", "test_mode"] + bits("scan_in", 0, 3) + bits("s
         + ["VDD", "VSS", "VDD", "VSS"])
 # North: two core supply pairs and one I/O supply pair, in any order
 NORTH_PAIRS = {("VDD", "VSS"): 2, ("IOVDD", "IOVSS"): 1}
+
+# Package pins of the south pads, west to east, as the previous part's
+SOUTH_PINS = list(range(15, 47))
 
 # Pad list: cell of each pad
 SUPPLY_CELLS = {
@@ -145,10 +151,35 @@ def compare_pairs(found):
     return problems
 
 
+def compare_pins(block, swap):
+    """Pins of the south pads under the pad list's assignment, each against
+    the pin of its signal in the previous part's pinout."""
+    try:
+        pins = pad_list.assign_pins(pad_list.ring(block), swap)
+    except RuntimeError as error:
+        return [], [f"no pin assignment: {error}"]
+    south = sorted(((pin, pad) for pin, pad in pins.items() if pad is not None and pad.edge == "south"),
+                   key=lambda item: item[1].centre[0])
+    found = [pin for pin, _ in south]
+    if len(found) != len(SOUTH_PINS):
+        return found, [f"{len(found)} south pads on pins, the pinout gives {len(SOUTH_PINS)}"]
+    wanted = {}
+    for label, pin in zip(SOUTH, SOUTH_PINS):
+        wanted.setdefault(label, []).append(pin)
+    problems = []
+    for pin, pad in south:
+        if pin not in wanted.get(pad.signal, []):
+            places = " or ".join(map(str, wanted.get(pad.signal, []))) or "none"
+            problems.append(f"{pad.signal} on pin {pin}, the pinout gives pin {places}")
+    return found, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description="Pad ring against the specified pad order")
     parser.add_argument("db", help="placed chip database (.odb)")
     parser.add_argument("--all", action="store_true", help="list every pad of every edge")
+    parser.add_argument("--swap-pins", nargs=2, type=int, metavar=("A", "B"),
+                        help="exchange the pads of two pins, to see the pin check fail")
     args = parser.parse_args()
 
     if not os.path.isfile(args.db):
@@ -163,6 +194,7 @@ def main():
     edges = pads_by_edge(block)
     labels = {edge: [identify(inst, cell_problems) for inst in insts] for edge, insts in edges.items()}
 
+    south_pins, pin_problems = compare_pins(block, args.swap_pins)
     results = {
         "south": compare_sequence(labels["south"], SOUTH),
         "west": compare_sequence(labels["west"], WEST),
@@ -191,12 +223,17 @@ def main():
         start = "west end" if edge in ("south", "north") else "south end"
         verdict = "ok" if not results[edge] else "WRONG"
         print(f"{edge:<7}{len(labels[edge]):>5}  {start:<11}{verdict:<7}{' '.join(labels[edge][:6])} ...")
+    pin_verdict = "ok" if not pin_problems else "WRONG"
+    pin_range = f"{south_pins[0]} to {south_pins[-1]}" if south_pins else "none"
+    print(f"south pins {pin_range} ({len(south_pins)}), the pinout gives {SOUTH_PINS[0]} to {SOUTH_PINS[-1]}: {pin_verdict}")
     print("south, west to east:")
     for index in range(0, len(labels["south"]), 8):
         print("  " + " ".join(f"{label:<13}" for label in labels["south"][index:index + 8]).rstrip())
     for edge in ("south", "west", "east", "north"):
         for problem in results[edge]:
             print(f"  {edge}: {problem}")
+    for problem in pin_problems:
+        print(f"  pins: {problem}")
     for problem in cell_problems + ring_problems:
         print(f"  ring: {problem}")
 
@@ -207,7 +244,7 @@ def main():
                 box = inst.getBBox()
                 print(f"  {index:>3}  {label:<14}{inst.getName():<32}{box.xMin() / dbu:>9.1f}{box.yMin() / dbu:>9.1f}")
 
-    failed = any(results.values()) or cell_problems or ring_problems
+    failed = any(results.values()) or cell_problems or ring_problems or pin_problems
     print(f"pad_order: {'FAIL' if failed else 'PASS'} ({total} pads)")
     return FAIL if failed else PASS
 
