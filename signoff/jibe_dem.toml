@@ -200,8 +200,9 @@ mode = "func"
 # The kit's extra DRC rules took two hours of R11's 2.5-hour deck run and
 # counted no marker; the release bar leaves them out for a design of over
 # 10,000 cells, so every run here does as the release does. Their 533
-# markers on R11 (minimum area, Metal2 to Metal4) all lie on eq_core's own
-# shapes, inside the black box, where the command counts none; eq_core's
-# own run of the same rules had none.
+# markers on R11 (minimum area, Metal2 to Metal4) lie on eq_core's wire
+# ends inside the black box, which keeps the block's wires without their
+# via pads, and the command counts none there. R17's merged GDS and
+# eq_core's own run have none (runs/r18_extra_drc.rst).
 [decks]
 extra_rules = false
