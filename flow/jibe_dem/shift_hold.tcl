@@ -18,6 +18,13 @@ foreach bterm [$block getBTerms] {
     set_dont_touch [get_nets [[$bterm getNet] getName]]
   }
 }
+
+# Wires as the placement and tree stages estimate them. On the platform's
+# default RC this session read the register clock pins 0.69 ns later than
+# R16's routed extraction at the fast corner, scattered by 0.17 ns (one
+# standard deviation), so it repaired skew that the tree does not have.
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock  -layer Metal5
 estimate_parasitics -placement
 
 set reports $::env(REPORTS)
