@@ -105,12 +105,12 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
-# Hold repair legalizes its delay cells within 500 sites, which fails in
-# the crowded pointer arrays and bank-port rows. A failure there is reported,
-# and the legalization below, with its longer reach, places what is left.
-if {[catch {repair_timing -hold -hold_margin 0.05 -setup_margin 0.0} message]} {
-  puts "hold repair stopped: $message"
-}
+# No hold repair here. At the fast corner this estimate reads the register
+# clock pins 1.13 ns later than the tree's Metal5 estimate on average,
+# scattered by 0.38 ns (one standard deviation, run R18), while the tree's
+# estimate lies within 0.07 ns of the routed extraction (R16). Hold is
+# repaired after the tree, in shift after it, and on the extraction in the
+# ECO rounds.
 detailed_placement -max_displacement {1500 300}
 # The repair's cells moved their neighbours, and an incremental route that
 # kept local overflow left pins outside their nets' guides (GRT-0304). The
