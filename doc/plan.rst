@@ -803,14 +803,34 @@ and the core height H for a cell area A_cells at the 52% target is
 and at least the side column plus the band. The first estimate took a band
 of about 550 um under the 2,200 um columns, for a core of 2,650 x 2,750 um
 and a die of 3,360 x 3,460 um. That core leaves 1.931 mm2 to the cells,
-room for 1.004 mm2 at 52%. The measured cell area of both levels, and the
-band depth and die height that it sets, are taken from the runs in runs/.
-After the clock trees and hold repair both levels held 1.058 mm2 of cells
-(run R07, Top clock trees and a first global route), which at 52% needs a
-core height of 2,789 um. The band is therefore 620 um deep, which leaves
-room for routing repair. The flow holds the band depth in its floorplan
-settings and rounds the core height up to whole rows (3.78 um) plus one,
-so that each macro can sit on the nearest row.
+room for 1.004 mm2 at 52%.
+
+Utilization is held between 51% and 52% on the routed design, and the die
+to at most 11.80 mm2. The depth is therefore set from the cell area
+measured after global route, the last stage with large growth, plus the
+growth from there to the routed design. With the RTL of 10.1 and the flow
+of run R18, a trial with a 562 um band (734 rows, 1.995 mm2 of free core)
+held the areas below.
+
+==========================================  ============
+Item                                        Area (um2)
+==========================================  ============
+``eq_core``, routed                         307,764
+top cells after the shift hold repair       703,641
+top cells after global route                709,187
+growth in the ECO rounds (estimate)         about 6,000
+both levels, routed (estimate)              1,023,000
+==========================================  ============
+
+At 51.5% the cells need 1.986 mm2 of free core, one row of 3.78 um less
+than the trial's. The band is therefore 558 um deep. The flow rounds the
+core height up to whole rows plus three, one for each macro of a side
+column, which sits on the nearest row up, so the core is 733 rows
+(2,770.74 um) high, the die 3,360 x 3,480.74 um (11.695 mm2), and the free
+core 1.985 mm2. The ECO growth estimate is R16's, with the hold repair that
+global route no longer makes (``flow/jibe_dem/grt.tcl``) moved to the ECO
+rounds. The measured utilization of the routed design is given in runs/
+and the README.
 
 8 Power
 =======

@@ -31,10 +31,12 @@ jibe_dem-route:     $(JD)/5_2_route.odb
 jibe_dem-eco:       $(JD)/5_10_eco.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
-# The tree and hold repair added 33% to the top's placed area in run R07
+# The tree and repair grow the top's placed area by about 24% since run
+# R18 (575,676 um2 placed, 708,235 after the shift hold repair, and about
+# 8,000 more to routing); R07's 33% came with hold repair at global route
 jibe_dem-check:     $(JD)/3_2_detail_place.odb
 	openroad -no_init -python -exit scripts/check_floorplan.py $< $(JD_FLOW)/settings.tcl \
-	  --tree-repair-growth 0.33
+	  --tree-repair-growth 0.24
 
 # Stamps: each is rewritten only when the content of its inputs changes
 $(JD)/1_synth.sha: FORCE

@@ -18,11 +18,12 @@ set core_margin    35.0
 set die_width      3360.0
 
 # Logic band under the macro columns, from the utilization target
-set band_depth     620.0
+set band_depth     558.0
 set column_height  2200.1
-# Whole rows, and one more, since each macro sits on the nearest row
+# Whole rows, and one more for each of a side column's three macros, since
+# each sits on the nearest row up
 set row_height     3.78
-set core_height    [expr {(ceil(($band_depth + $column_height) / $row_height) + 1) * $row_height}]
+set core_height    [expr {(ceil(($band_depth + $column_height) / $row_height) + 3) * $row_height}]
 set ring_depth     [expr {$bond_offset + $pad_depth + $core_margin}]
 set die_height     [expr {$core_height + 2 * $ring_depth}]
 
