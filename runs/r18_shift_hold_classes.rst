@@ -135,3 +135,27 @@ hold repair was still working on the 2,328 endpoints after about four minutes
 (R16's inserted 8 cells) and was stopped, so how many cells it moves to
 global route is not known. Neither detailed route nor sign-off was run on
 this database.
+
+Global route's estimate of the clock
+====================================
+
+The global-route figures above looked like a hold need that the shift
+stage had covered by chance. They are an artefact of the global route's
+parasitic estimate instead. On the R18 trial database after the shift
+stage (band 588 um), the clock arrival at every seventh register clock pin
+(816 pins) was read at the fast corner twice, once with the tree's
+estimate (``set_wire_rc -clock -layer Metal5``) and once after
+``global_route`` with ``estimate_parasitics -global_routing``. The global
+route's estimate read the pins 1.125 ns later on average, scattered by
+0.378 ns (one standard deviation, 0.032 to 1.711 ns), where the tree's
+estimate lies within 0.065 ns of the routed extraction (above). Hold
+repair on it added cells for skew that the routed tree does not have: on
+that database it found 5,516 endpoints to repair.
+
+``flow/jibe_dem/grt.tcl`` therefore repairs setup and electrical rules
+only. Hold is repaired after the tree (functional), in the shift stage,
+and in the ECO rounds on the extraction. On the 562 um trial the tree stage
+inserted 976 hold cells, the shift stage 22, and global route, without
+its hold repair, ran in 4 min 21 s (R16: 23 min), with no overflow and
+setup +0.314 ns on its estimate. The routed design's figures are in the
+R18 record.
