@@ -22,23 +22,15 @@ The largest classes at the fast corner, as R16's shift session saw them,
 are listed below. A cell that also delays endpoints of other classes is
 counted as shared.
 
-================================================  =========  ========  =========  ======  ======
-Class (fast corner)                               Endpoints  Worst     TNS (ns)   Cells   Shared
-================================================  =========  ========  =========  ======  ======
-reset: rst_n to registers                         2,290      -1.858    -1,246.6   0       38
-scan_en to SCE                                    920        -0.657    -95.7      0       6
-functional paths between registers               1,255      -0.503    -109.0     901     303
-scan hop between registers                        619        -0.531    -61.4      606     222
-scan hop from scan_in pads and status registers   5          -1.471    -4.7       21      2
-================================================  =========  ========  =========  ======  ======
-
-Scan hops and functional paths between registers took 1,507 of the 1,802
-cells alone, almost all of them into or out of gated registers on the clk
-tree. The rst_n and scan_en classes hold most of the endpoints and negative
-slack, but repair served them with a few cells on their trunks. Hops into
-and out of eq_core are no class of their own, since one hop out of it came
-within the margin (+0.068 ns) and none into it. No chain hop between the
-din_clk, spi_sck and clk trees missed hold.
+==================================================  =========  ========  =========  ======  ======
+Class (fast corner)                                 Endpoints  Worst     TNS (ns)   Cells   Shared
+==================================================  =========  ========  =========  ======  ======
+reset: rst_n to registers                           2,290      -1.858    -1,246.6   0       38
+scan_en to SCE                                      920        -0.657    -95.7      0       6
+functional paths between registers                  1,255      -0.503    -109.0     901     303
+scan hop between registers                          619        -0.531    -61.4      606     222
+scan hop from scan_in pads and status registers     5          -1.471    -4.7       21      2
+==================================================  =========  ========  =========  ======  ======
 
 The gated paths failed in this session alone. The tree stage had repaired
 hold on the same paths at both corners. It estimates wires with
@@ -84,16 +76,16 @@ The shift stage reported::
 
 The shift-mode figures before and after are given below.
 
-=================================  ===================  ===================
-Shift mode, 4_2_shift stage        R16                  R18
-=================================  ===================  ===================
-hold before repair, slow           -3.580 ns (-1,011.6) -2.954 ns (-368.1)
-hold before repair, fast           -1.858 ns (-1,517.4) -1.389 ns (-290.3)
-endpoints under 0.1 ns, fast       5,089                988
-delay cells inserted               1,802                26
-hold after repair, slow / fast     +0.325 / +0.069 ns   +0.182 / +0.066 ns
-setup after repair, slow / fast    +5.775 / +5.461 ns   +5.201 / +5.014 ns
-=================================  ===================  ===================
+=================================  ====================  ====================
+Shift mode, 4_2_shift stage        R16                   R18
+=================================  ====================  ====================
+hold before repair, slow           -3.580 ns (-1,011.6)  -2.954 ns (-368.1)
+hold before repair, fast           -1.858 ns (-1,517.4)  -1.389 ns (-290.3)
+endpoints under 0.1 ns, fast       5,089                 988
+delay cells inserted               1,802                 26
+hold after repair, slow / fast     +0.325 / +0.069 ns    +0.182 / +0.066 ns
+setup after repair, slow / fast    +5.775 / +5.461 ns    +5.201 / +5.014 ns
+=================================  ====================  ====================
 
 The 26 cells serve the classes that remain. rst_n's removal into every
 domain takes 7 cells on its trunk, shared by all four reset classes, and
