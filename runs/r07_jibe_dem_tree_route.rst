@@ -59,8 +59,8 @@ Run    Change                                                      Overflow    H
 G1     T3 database, layer reductions 0.65, 0.50, 0.15, 0.15         4,193      band over eq_core, the
                                                                                channel west of the
                                                                                centre column
-G2     eq_core's Metal5 opened between its supply vias, Metal2 and     470      over eq_core, where the
-       Metal3 reductions 0.30 (trial on the T3 database)                       block still had Metal5
+G2     eq_core's Metal5 opened between its supply vias, Metal2     470         over eq_core, where the
+       and Metal3 reductions 0.30 (trial on the T3 database)                   block still had Metal5
                                                                                signal wires
 =====  ==========================================================  ==========  ======================
 
