@@ -90,11 +90,41 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# A bank port's register is FIRM in its rows. When repair has resized one,
+# it is legalized with the new cells and must stay in its bank's rows: in
+# run R18 five upsized registers were left overlapping their neighbours.
+set resized_firm {}
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+    lappend resized_firm [list $inst [$inst getLocation]]
+  }
+}
 detailed_placement -max_displacement {1500 300}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [info exists before([$inst getName])]} {
     $inst setPlacementStatus PLACED
   }
+}
+foreach entry $resized_firm {
+  lassign $entry inst location
+  lassign $location x0 y0
+  lassign [$inst getLocation] x1 y1
+  set strip_ok 0
+  foreach {port memory_path} $bank_ports {
+    if {[string first $port [$inst getName]] != 0} continue
+    set box [[find_instance $memory_path $srams] getBBox]
+    set top [expr {[$box yMin] - [to_dbu $macro_halo]}]
+    set bottom [expr {$top - [to_dbu $port_rows_depth]}]
+    set strip_ok [expr {$y1 >= $bottom && $y1 + [[$inst getMaster] getHeight] <= $top
+                        && $x1 >= [$box xMin] && $x1 + [[$inst getMaster] getWidth] <= [$box xMax]}]
+  }
+  if {!$strip_ok} {
+    error "eco.tcl: resized bank-port register [$inst getName] left its rows for [to_um $x1] [to_um $y1]"
+  }
+  $inst setPlacementStatus FIRM
+  puts [format "eco: resized bank-port register %s moved %.2f um, stays FIRM in its rows" \
+    [$inst getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
