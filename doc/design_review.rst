@@ -119,3 +119,83 @@ DR-18  Mode 3, G = 3, time interleaving on. The model   high      Fixed. The mod
                                                                                                                        covers the failing case.
 =====  ===============================================  ========  ===================================================  ===============================================
 
+4 Mutation survivors
+====================
+
+The sign-off mutant check was run on both levels with its default draw
+after the carrier_mapper change of DR-18. At the top it caught 27 of 30
+mutants and 17 of 20 control mutants, and in ``eq_core`` 28 of 30 and 19 of
+20. Two ``eq_core`` mutants that survived an earlier run are caught by
+checks added to the ``eq_core`` testbench. The sign-off command's own
+proof, which stops after about a minute, cleared none of the others. One
+was then proved equivalent at its module's ports with SymbiYosys. For two
+more, k-induction proves an invariant of the original module, and the
+step from that invariant to equal outputs (the mutant's change writes the
+value already held) is argued by hand, not checked by the tool, so both
+stay listed. The proofs and a deliberately wrong twin of each, which must
+fail, are in tests/proofs and run with ``make proofs``.
+Each proof starts from zeros, holds ``scan_en`` at 0, models the gating cell
+as a latch and an AND gate and keeps the resets asynchronous. The mutants
+and their outcome are listed below.
+
+=======  ========================================  =========  ========================================================
+Level    Mutant                                    Outcome    Reason or cover
+=======  ========================================  =========  ========================================================
+eq_core  freq_interp.sv:103, est_valid stuck at 1  caught     The testbench drives est_first, pos_first and pos_last
+         in the flush                                         at random while their valid is low, so a flush on
+                                                              est_first alone corrupts the FIFO.
+eq_core  freq_interp.sv:73, set_held loaded every  caught     The testbench changes cfg_fir_set and cfg_last_pilot at
+         cycle                                                random after the first token of every symbol, and the
+                                                              block must keep the values copied at pos_first.
+eq_core  equalizer.sv:170, zero_e6 stuck at 0      argued     Zero power needs both halves of H to be zero, so Y
+                                                              conj(H) and the reciprocal are zero as well. k-induction
+                                                              proves that a set zero flag implies zero data and
+                                                              exponent at every stage and a zero scaled sum where the
+                                                              quantizer reads the flag, so the output and CSI are the
+                                                              same without it. A direct comparison (PDR) was undecided
+                                                              after 40 minutes.
+eq_core  freq_interp.sv:61, token_delayed stuck    argued     The mutant only keeps the product registers' gate open.
+         at 1                                                 k-induction proves that while token_delayed is low each
+                                                              product register holds the held window's Q half times
+                                                              the coefficient of the held set and phase, which is what
+                                                              the mutant reloads. A direct comparison (PDR) was
+                                                              undecided after 25 minutes.
+eq_core  equalizer.sv:234, scale_high without      survives   In reset scale_high loads the product of reset operands,
+         reset                                                which is 0, at the first clk edge. The mutant shows only
+                                                              on out_i and out_q while out_valid is low, after an
+                                                              rst_n pulse that holds no clk edge. Every reset of the
+                                                              block lasts at least 4 clk cycles.
+top      carrier_mapper.sv:126, s2_data without    proved     s2_data loads in every cycle with s1_valid, and
+         reset                                                s2_valid, which alone qualifies its reader, is set only
+                                                              in those cycles. Unbounded proof (PDR) that both
+                                                              versions give the same outputs at carrier_mapper's
+                                                              ports.
+top      phase_search.sv:146, end_2 inverted as    survives   previous_candidate then differs from the original only
+         the condition of previous_candidate                  in the cycle after end_2, which matters only if
+                                                              group_end is high in two adjacent cycles (a bounded
+                                                              check finds such a case). bin_capture raises
+                                                              pl_group_end from phase[3] of its frame schedule, and
+                                                              frames start at least four cycles apart (assertion
+                                                              pair_never_waits). A proof under that input rule was
+                                                              undecided after 40 minutes.
+top      freq_interp.sv:61, phase without reset    survives   The first token after every reset carries pos_first,
+                                                              which sets the phase to 0 from any value, and no product
+                                                              register loads before it. The mutant shows only if a
+                                                              token without pos_first follows a reset, which
+                                                              bin_capture never sends.
+top      di_arbiter.sv:169, bank_ren[3] stuck at   survives   Bank 3 then sees A_REN with its writes as well, which
+         1                                                    the kit's SRAM model treats as write-through, so every
+                                                              write still lands. The extra capture reaches rdata one
+                                                              cycle after the arbiter has taken the read data. A read
+                                                              of bank 3 cannot issue in the cycle of its write, so the
+                                                              next read replaces the value before it is used.
+top      time_deint.sv:119, in_valid stuck at 0    survives   end_emitted is read one cycle after the symbol's last
+         in the logic of end_emitted                          carrier, and the mutant then misses only that carrier's
+                                                              own emit flag. Emit is set for a whole delayed symbol,
+                                                              whose data carriers come before its last, so
+                                                              symbol_emitted is already set.
+top      bin_fifo.sv:171, rd_drop without reset    survives   In reset drop_seen and the drop synchronizer are held at
+                                                              0, so rd_drop loads 0 at the first clk edge. The mutant
+                                                              shows only after an rst_n pulse that holds no clk edge,
+                                                              and rst_n must stay low for at least 4 clk cycles.
+=======  ========================================  =========  ========================================================

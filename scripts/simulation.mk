@@ -46,3 +46,27 @@ four-state-netlist: build/jibe_dem/1_synth.v build/eq_core/1_synth.v
 four-state-fault: build/eq_core/1_synth.v
 	$(call sim_log,python3 scripts/four_state.py --fault tests/scripts/four_state_lost_reset.patch \
 	  --work $(SIM_CHECKS)/four_state_fault,four_state_fault)
+
+# --------------------------------------------------------------------------
+# Proofs of mutant survivors (SymbiYosys), outside CI
+# --------------------------------------------------------------------------
+
+# Each proof must pass and its deliberately wrong twin must fail; a time-out
+# counts as a failure, never as a proof
+PROOFS      := s2_data token_delayed zero_e6
+PROOF_WORK  := build/proofs
+PROOF_LIMIT ?= 2400
+.PHONY: proofs
+proofs:
+	mkdir -p $(PROOF_WORK)
+	for proof in $(PROOFS); do \
+	  for variant in $$proof $${proof}_wrong; do \
+	    status=0; (cd tests/proofs/$$variant && timeout $(PROOF_LIMIT) sby -f -d $(abspath $(PROOF_WORK))/$$variant proof.sby) \
+	      > $(PROOF_WORK)/$$variant.log 2>&1 || status=$$?; \
+	    tail -1 $(PROOF_WORK)/$$variant.log; \
+	    if [ $$variant = $$proof ] && [ $$status -ne 0 ]; then echo "proofs: $$variant did not pass ($$status)"; exit 1; fi; \
+	    if [ $$variant != $$proof ] && ! grep -q 'DONE (FAIL' $(PROOF_WORK)/$$variant.log; then echo "proofs: $$variant did not fail"; exit 1; fi; \
+	  done; \
+	done
+	@echo "proofs: PASS ($(PROOFS))"
+

@@ -299,14 +299,22 @@ module eq_core_tb;
         carriers++;
       end
 
+      // The block copies its configuration at the first token, so the
+      // inputs take random values after it. Flags are random without their
+      // valid, as their data are.
+      if (c > token_cycle[0]) begin
+        cfg_fir_set    = 2'(random32());
+        cfg_last_pilot = 9'(random32());
+      end
+
       // Inputs of this cycle
       est_valid = (estimate_at[c] >= 0);
-      est_first = (estimate_at[c] == 0);
+      est_first = (estimate_at[c] >= 0) ? (estimate_at[c] == 0) : 1'(random32());
       est_i     = (estimate_at[c] >= 0) ? estimate[estimate_at[c]][23:12] : 12'(random32());
       est_q     = (estimate_at[c] >= 0) ? estimate[estimate_at[c]][11:0] : 12'(random32());
       pos_valid = (token_at[c] >= 0);
-      pos_first = (token_at[c] == 0);
-      pos_last  = (token_at[c] == positions - 1);
+      pos_first = (token_at[c] >= 0) ? (token_at[c] == 0) : 1'(random32());
+      pos_last  = (token_at[c] >= 0) ? (token_at[c] == positions - 1) : 1'(random32());
       car_valid = (carrier_at[c] >= 0);
       car_i     = (carrier_at[c] >= 0) ? carrier[carrier_at[c]][23:12] : 12'(random32());
       car_q     = (carrier_at[c] >= 0) ? carrier[carrier_at[c]][11:0] : 12'(random32());
