@@ -14,6 +14,11 @@ source flow/common/checks.tcl
 source flow/common/dont_use.tcl
 source flow/common/layers.tcl
 
+# Registers keep their size here. A bank port's register is FIRM in its
+# rows, and in run R18 the legalizer could place an upsized one only
+# outside them.
+set_dont_use [get_lib_cells {*/sg13g2_sdfrbpq_2 */sg13g2_sdfrbp_2}]
+
 set eco_mode $::env(ECO_MODE)
 # Reports take the stage's name, since the ECO runs in rounds
 set tag [file rootname [file tail $::env(STAGE_OUT)]]
