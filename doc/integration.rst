@@ -281,38 +281,27 @@ layout picture from the same database. The hand-off was built from run R17
 
 The known limitations of the release are listed below.
 
-- The kit's extra DRC rules, run on R11's GDS, put 533 minimum-area markers
-  (Metal2 to Metal4) on eq_core's own shapes near its pin edge, inside the
-  black box where the sign-off command counts none. eq_core's own run of
-  the same rules had none. The cause was not found, and the runs since
-  leave the extra rules out, as a release does.
-- The shift-mode hold repair inserts about 1,800 delay cells at the top
-  (1,802 in R16), many on paths into SCE and SCD pins from scan_en and the
-  chains. They were not analysed one by one.
-- Four eq_core mutant survivors are reasoned invisible at every port, none
-  proved: ``scale_high`` without reset (it reloads every cycle from reset
-  operands), ``zero_e6`` stuck at 0 (zero power gives zero output anyway),
-  ``token_delayed`` stuck at 1 and ``set_held`` reloaded every cycle.
-- Six top-level survivors (commits 3f2fd7e and a8c93b5, the same six) have
-  no test and were reasoned, not proved, to be invisible at the ports:
-  ``s2_data`` of ``carrier_mapper``, ``phase`` of ``freq_interp`` and
-  ``rd_drop`` of ``bin_fifo`` without reset, ``end_2`` of ``phase_search``,
-  ``bank_ren[3]`` of ``di_arbiter`` and ``end_emitted`` of ``time_deint``.
+- The kit's extra DRC rules are left out of the sign-off runs, as for any
+  release of over 10,000 cells. Their minimum-area markers on eq_core
+  (533 on R11's GDS) come from the sign-off command's black-box view of
+  the block, which keeps eq_core's wires without their via pads. R17's
+  merged GDS has none over eq_core (runs/r18_extra_drc.rst).
+- Six mutant survivors stay listed with their reasons in the design review
+  record, section 4. One more (``s2_data``) is proved equal at its
+  module's ports, and two (``zero_e6``, ``token_delayed``) rest on an
+  invariant proved by k-induction and a last step argued by hand.
+- The rotation of a segment in a connected group uses S = F + g, the
+  segment's number in the 33-segment band. The outside reading that the
+  interleaving direction follows rotates a segment by its number in its
+  own 13-segment frame, so this rule is the part's own.
 - The eq_core bench does not cut a symbol, so the estimate FIFO's flush is
   exercised only by the chip bench's ``abort_mode1`` run.
 - The top's fill (Activ, GatPoly and tiled metal, ``flow/common/fill.py``)
   is held to the kit's density limits by the project's own check
-  (``flow/common/density.py``). The kit's density deck gave 0 markers on
-  R16a's filled GDS.
+  (``flow/common/density.py``). The sign-off command runs the kit's
+  density deck on the filled GDS.
 - The kit's seal ring script hands its width to the ring's Y extent, and
   ``flow/common/sealring.sh`` crosses the two.
-- eq_core's Liberty views are written from the block alone with no input
-  transition, so their setup times count a sharp edge at every input. In
-  R16 the net into ``car_q[8]`` arrived with 1.53 ns of slew, and flat
-  timing read setup into eq_core 0.5 ns worse than the sign-off command,
-  which times the block by its views. R17's fifth ECO round mends the
-  inputs within 1 ns of a miss (``block_inputs.tcl``), but the views
-  themselves still count a sharp edge.
 - The flow and the sign-off command read the cells' Liberty from the
   platform's copy under ``$FLOW_HOME`` (revision 0.1.3), while the kit's
   libs.ref holds revision 0.1.4. The design was not judged against 0.1.4
@@ -321,10 +310,9 @@ The known limitations of the release are listed below.
   read the SRAMs' Liberty from libs.ref and the sign-off command the
   platform's copy. The two differ in one line, a max_capacitance written
   ``0.064`` in the kit's copy and ``"6.4e-14"`` in the platform's.
-- Placement depends on the thread count. R09's at 9 threads put one
-  bank-port register outside its rows, where 4 and 6 threads do not. R16
-  placed the top at ``JD_THREADS=6`` and ran the later stages at 8 threads
-  and the routes at 14.
+- eq_core's views count a 0.30 ns edge at every input for setup and a
+  sharp one for hold, and hold the top to 0.30 ns there by a
+  max_transition. A faster top-level edge is timed pessimistically.
 - Icarus rejects two constructs of ``freq_interp.sv``, so the four-state
   simulation runs the chip's RTL with ``eq_core``'s netlist.
 - ``test=reset`` replays a case without its register writes after a soft

@@ -151,3 +151,16 @@ inserted 976 hold cells, the shift stage 22, and global route, without
 its hold repair, ran in 4 min 21 s (R16: 23 min), with no overflow and
 setup +0.314 ns on its estimate. The routed design's figures are in the
 R18 record.
+
+The release layout of R18 confirms it. Its global route, without hold
+repair, read hold at -1.365 ns (-799.9 ns total) at the fast corner and
+-1.135 ns at the slow one. After detailed routing the same cells read, on
+the flow's extraction before the first ECO round, -0.188 ns (-3.564 ns
+total) at the fast corner and -0.243 ns (-1.616 ns total) at the slow one.
+
+==============================  ====================  ====================
+R18 release, functional hold    fast corner           slow corner
+==============================  ====================  ====================
+global route's estimate         -1.365 ns (-799.9)    -1.135 ns (-41.8)
+routed, extracted               -0.188 ns (-3.564)    -0.243 ns (-1.616)
+==============================  ====================  ====================
