@@ -28,7 +28,7 @@ jibe_dem-place:     $(JD)/3_2_detail_place.odb $(JD)/3_2_detail_place.png
 jibe_dem-cts:       $(JD)/4_2_shift.odb
 jibe_dem-grt:       $(JD)/5_1_grt.odb
 jibe_dem-route:     $(JD)/5_2_route.odb
-jibe_dem-eco:       $(JD)/5_10_eco.odb
+jibe_dem-eco:       $(JD)/5_12_eco.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
 # The tree and repair grow the top's placed area by about 24% since run
@@ -85,11 +85,18 @@ $(JD)/5_9_extract.sha: $(JD)/5_8_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_10_eco.sha: $(JD)/5_8_eco.odb $(JD)/5_9_extract.spef FORCE
 	@$(STAMP) $@ $(JD)/5_8_eco.odb $(JD)/5_9_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_FLOW)/reset_branch.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-# eq_core's views hold their inputs to the edge that they were written at
-# (flow/eq_core/views.tcl), so the repair in every functional round sizes
-# those drivers; R17's fifth round for them (block_inputs.tcl) is no longer
-# part of the flow
-$(JD)/6_final.sha: $(JD)/5_10_eco.odb FORCE
+# A fifth round, functional, with an edit ahead of it: a buffer beside each
+# register clock pin whose slew on the extraction is over 0.17 ns at slow
+# (clock_pins.tcl), since the tree's placement estimate left one at 234.6
+# ps at typ in R18. eq_core's views hold their inputs to the edge that they
+# were written at (flow/eq_core/views.tcl), so the repair in every
+# functional round sizes those drivers, and R17's round for them
+# (block_inputs.tcl) is no longer part of the flow.
+$(JD)/5_11_extract.sha: $(JD)/5_10_eco.odb FORCE
+	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
+$(JD)/5_12_eco.sha: $(JD)/5_10_eco.odb $(JD)/5_11_extract.spef FORCE
+	@$(STAMP) $@ $(JD)/5_10_eco.odb $(JD)/5_11_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_FLOW)/clock_pins.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/6_final.sha: $(JD)/5_12_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
 # Synthesis by ORFS, hierarchy kept, at the slow corner
@@ -132,7 +139,8 @@ $(eval $(call jd_stage,5_4_eco,$(JD)/5_2_route.odb,eco,$(JD_ROUTE_THREADS),func,
 $(eval $(call jd_stage,5_6_eco,$(JD)/5_4_eco.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_5_extract.spef))
 $(eval $(call jd_stage,5_8_eco,$(JD)/5_6_eco.odb,eco,$(JD_ROUTE_THREADS),shift,$(JD)/5_7_extract.spef))
 $(eval $(call jd_stage,5_10_eco,$(JD)/5_8_eco.odb,eco,$(JD_ROUTE_THREADS),shift,$(JD)/5_9_extract.spef,$(JD_FLOW)/reset_branch.tcl))
-$(eval $(call jd_stage,6_final,$(JD)/5_10_eco.odb,final))
+$(eval $(call jd_stage,5_12_eco,$(JD)/5_10_eco.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_11_extract.spef,$(JD_FLOW)/clock_pins.tcl))
+$(eval $(call jd_stage,6_final,$(JD)/5_12_eco.odb,final))
 
 # Parasitics of a routed database for the ECO, in a session of its own
 define jd_extract
@@ -146,6 +154,7 @@ $(eval $(call jd_extract,5_3_extract,$(JD)/5_2_route.odb))
 $(eval $(call jd_extract,5_5_extract,$(JD)/5_4_eco.odb))
 $(eval $(call jd_extract,5_7_extract,$(JD)/5_6_eco.odb))
 $(eval $(call jd_extract,5_9_extract,$(JD)/5_8_eco.odb))
+$(eval $(call jd_extract,5_11_extract,$(JD)/5_10_eco.odb))
 
 # Netlist and parasitics come out of the final stage
 $(JD)/6_final.v $(JD)/6_final.spef: $(JD)/6_final.odb
