@@ -37,11 +37,11 @@ DR-4   Delay class taken from the received index: a     high      Per-mode table
                                                                                                                        of modes 1 and 2, compared with the model's
                                                                                                                        transmitter
 DR-5   One 40 um halo between stacked macros leaves no  high      Stacked macros are 120 um apart, with 40 um of rows  make jibe_dem-check in CI places every bank
-       row for the bank ports, and SRAM outputs see               at each pin edge.                                    port in its rows, and sign-off's electrical
-       more than 0.064 pF.                                                                                             check holds the SRAM outputs (no routed design
-                                                                                                                       yet)
-DR-6   In shift, a 0 through the reset synchronizer     high      In test mode every domain reset and the soft reset   scan shift simulation on the final netlist, not
-       clears most flops of all four chains.                      come from rst_n through a reset mux.                 yet run because the chains are not stitched yet
+       row for the bank ports, and SRAM outputs see               at each pin edge.                                    port in its rows (R18: 925 registers held FIRM
+       more than 0.064 pF.                                                                                             there), and sign-off's electrical check holds
+                                                                                                                       the SRAM outputs (run R18)
+DR-6   In shift, a 0 through the reset synchronizer     high      In test mode every domain reset and the soft reset   scan shift simulation through every chain on
+       clears most flops of all four chains.                      come from rst_n through a reset mux.                 the final netlist (make sim-checks, run R18)
 DR-7   A reset synchronizer clocked by spi_sck loses    high      The SPI frame logic is reset while spi_csn is high   +test=reset +case=short_mode1 +symbols=12 and
        the first two bits of the first frame.                     and needs no synchronizer on spi_sck.                +test=sweep write and read back a register in
                                                                                                                        the first frame after each reset
@@ -49,9 +49,9 @@ DR-8   Soft reset mid-symbol: the write side takes      medium    The soft reset
        bins during its synchronizer delay, and never              write side and released through its synchronizer.    +test=sweep, soft reset with din_clk running
        resets with din_clk stopped.                                                                                    and stopped, checking DROP_COUNT and
                                                                                                                        SYMBOL_COUNT
-DR-9   lock and irq leave 2.09 ns for the clock pad     medium    lock and irq sit next to clk, and their registers    sign-off timing of the status outputs and a row
-       and tree, with registers 2.7 mm from the clk               sit beside their pads on an early branch of the      of the I/O budget table, neither run yet
-       pad.                                                       tree.
+DR-9   lock and irq leave 2.09 ns for the clock pad     medium    lock and irq sit next to clk, and their registers    sign-off timing of the status outputs and their
+       and tree, with registers 2.7 mm from the clk               sit beside their pads on an early branch of the      rows of the I/O budget table (doc/io_budget.rst),
+       pad.                                                       tree.                                                run R18
 =====  ===============================================  ========  ===================================================  ===============================================
 
 2 Findings on the revised plan
@@ -75,8 +75,8 @@ DR-12  F changes from 30 to 0 while streaming: the      high      The delayed si
        delayed symbol's last 50 positions use the new             A change of mode, G, F or interleaving restarts the  edges_mode2 (register writes between groups),
        configuration and old pilots mix with new.                 history, and output resumes with delayed symbol      and +case=deep_mode3 (FIR_SET changed half way
                                                                   R+4.                                                 without a restart)
-DR-13  Scan capture with test_mode = 1 and scan_en =    high      The shift constraints hold only test_mode and leave  sign-off timing of mode shift
-       0: a Gray pointer flop on the din_clk tree                 scan_en free, so functional paths between all
+DR-13  Scan capture with test_mode = 1 and scan_en =    high      The shift constraints hold only test_mode and leave  sign-off timing of mode shift at every corner,
+       0: a Gray pointer flop on the din_clk tree                 scan_en free, so functional paths between all        and flat timing of mode shift (run R18)
        feeds a synchronizer on the core tree untimed.             domains are timed on the shared clock.
 DR-14  rst_n released in the middle of an SPI read      medium    An ignore flag, set while rst_n is low and cleared   +test=spi: rst_n is released after the sixth
        frame: the remaining 18 bits decode as a write.            by the first spi_sck edge of a frame, makes a frame  edge of a 30-bit frame that holds whole writes
@@ -114,9 +114,11 @@ DR-18  Mode 3, G = 3, time interleaving on. The model   high      Fixed. The mod
        class, while the bench, checked against the                                                                     RTL's tags with the model in every mode. Every
        same model, passed.                                                                                             bench run uses the regenerated vectors, and
                                                                                                                        +test=stream +case=deep_mode3 and
-                                                                                                                       +case=deep_mode12 fail on the old RTL. A mode
-                                                                                                                       3, G = 3 bench run with time interleaving on
-                                                                                                                       covers the failing case.
+                                                                                                                       +case=deep_mode12 fail on the old RTL.
+                                                                                                                       deep_mode3 is the failing case (mode 3, G = 3,
+                                                                                                                       interleaving on), and its 16-cycle and arbiter
+                                                                                                                       assertions were seen to fire with the bound
+                                                                                                                       lowered and with one arbiter slot withheld.
 =====  ===============================================  ========  ===================================================  ===============================================
 
 4 Mutation survivors

@@ -183,20 +183,19 @@ head chain 0. Both flows replace the flops with scan flops at floorplan and
 stitch the chains by location after global placement, and each writes its
 chain order to ``scan_chains.json`` beside its databases, where the top's
 entry ``u_eq_core`` stands for the block's chain of the same number. The
-RTL ties ``scan_out`` low, so a chain exists only in the netlist. The lengths below
-are taken from those files of run R16, whose chains the release layout R17
-keeps.
+RTL ties ``scan_out`` low, so a chain exists only in the netlist. The
+lengths below are taken from those files of run R18.
 
 =====  ==========  ===========  ===========  ==============  =======
 Chain  Scan in     Scan out     Top flops    eq_core flops   Total
 =====  ==========  ===========  ===========  ==============  =======
-0      scan_in[0]  scan_out[0]  714 + 714    394             1,822
-1      scan_in[1]  scan_out[1]  714 + 715    395             1,824
-2      scan_in[2]  scan_out[2]  714 + 714    395             1,823
-3      scan_in[3]  scan_out[3]  714 + 715    395             1,824
+0      scan_in[0]  scan_out[0]  713 + 713    394             1,820
+1      scan_in[1]  scan_out[1]  713 + 714    395             1,822
+2      scan_in[2]  scan_out[2]  713 + 714    395             1,822
+3      scan_in[3]  scan_out[3]  713 + 714    395             1,822
 =====  ==========  ===========  ===========  ==============  =======
 
-A full load therefore takes 1,824 shift cycles, 91.2 us at 20 MHz.
+A full load therefore takes 1,822 shift cycles, 91.1 us at 20 MHz.
 
 8 Power pads and grid feed points
 =================================
@@ -273,8 +272,9 @@ The chip's Liberty is written one corner a session, because with several
 corners loaded the fast view gets the slow clock-to-output. The session
 stops when a loaded net has no parasitics in the corner's SPEF. ``make
 package-docs RUN=R18`` writes the committed pad list, bonding diagram and
-layout picture from the same database. The hand-off was built from run R17
-(``make handoff RUN=R17``, 27 files, the bonding check passing).
+layout picture from the same database. The hand-off of the release is
+built from run R18 by ``make signoff`` itself, which ends with ``make
+handoff RUN=R18``.
 
 11 Known limitations
 ====================
