@@ -88,6 +88,25 @@ GDS and ``eq_core``'s GDS are read into one layout and KLayout adds the
 contents of cells of the same name. The copies coincide (empty XOR), so no
 rule sees them, but they enlarge the file.
 
+Whole chip
+==========
+
+The three minimum-area rules of the extra deck (M2.d, M3.d and M4.d,
+0.144 um2 of drawn metal outside the seal ring) were then run alone, in
+deep mode, on whole layouts with ``scripts/min_area.drc``. The table below
+gives the markers.
+
+===================================================  =====  =====  =====  ======
+Layout                                               M2.d   M3.d   M4.d   Time
+===================================================  =====  =====  =====  ======
+R18's merged chip GDS (release layout, before fill)  0      0      0      36 s
+R17's layout as the sign-off command checks it       173    6      0      27 s
+===================================================  =====  =====  =====  ======
+
+The merged GDS of the release has no minimum-area marker anywhere, and the
+sign-off command's black-box layout of R17 gives the 179 of the clips, so
+the deck finds them where they are.
+
 Not checked: the other rules that gave markers in the clips (NW.c, Act.c,
-pSD.i and more) were not examined for clip-edge effects, and the extra
-deck was not run on the whole chip.
+pSD.i and more) were not examined for clip-edge effects, and the rest of
+the extra deck was not run on the whole chip.
