@@ -23,7 +23,7 @@ set eco_mode $::env(ECO_MODE)
 # Reports take the stage's name, since the ECO runs in rounds
 set tag [file rootname [file tail $::env(STAGE_OUT)]]
 read_constraints $::env(SDC)
-if {$eco_mode in {func last}} {
+if {$eco_mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
   source [file dirname [info script]]/flow_paths.tcl
 }
@@ -73,17 +73,6 @@ if {$eco_mode eq "func"} {
   source [file dirname [info script]]/electrical.tcl
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
-}
-# The last round makes no new net but hold cells. A net that repair makes is
-# routed without parasitics in its own session, and in run R18 the sixth
-# round's fanout buffers (sg13g2_buf_1 on 0.17 pF) left setup into eq_core
-# 0.343 ns short at sign-off, where the round had read +0.486 ns.
-if {$eco_mode eq "last"} {
-  unset_case_analysis [get_ports test_mode]
-  source [file dirname [info script]]/electrical.tcl
-  set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -skip_buffering \
-    -skip_gate_cloning -skip_buffer_removal
 }
 if {$eco_mode eq "shift"} {
   # Hold buffers of earlier rounds can load weak drivers too (R14: one

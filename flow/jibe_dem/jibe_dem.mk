@@ -104,13 +104,13 @@ $(JD)/5_13_extract.sha: $(JD)/5_12_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_14_eco.sha: $(JD)/5_12_eco.odb $(JD)/5_13_extract.spef FORCE
 	@$(STAMP) $@ $(JD)/5_12_eco.odb $(JD)/5_13_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-# A seventh and last round sizes cells only (ECO_MODE last), so that no net
-# goes unseen to sign-off: in R18 the sixth round's own fanout buffers left
-# setup into eq_core's car_i[7] at -0.343 ns
+# A seventh and last round sizes cells only (ECO_MODE last with
+# last_round.tcl), so that no net goes unseen to sign-off: in R18 the sixth
+# round's own fanout buffers left setup into eq_core's car_i[7] at -0.343 ns
 $(JD)/5_15_extract.sha: $(JD)/5_14_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
 $(JD)/5_16_eco.sha: $(JD)/5_14_eco.odb $(JD)/5_15_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_14_eco.odb $(JD)/5_15_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+	@$(STAMP) $@ $(JD)/5_14_eco.odb $(JD)/5_15_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_FLOW)/last_round.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 $(JD)/6_final.sha: $(JD)/5_16_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
@@ -156,7 +156,7 @@ $(eval $(call jd_stage,5_8_eco,$(JD)/5_6_eco.odb,eco,$(JD_ROUTE_THREADS),shift,$
 $(eval $(call jd_stage,5_10_eco,$(JD)/5_8_eco.odb,eco,$(JD_ROUTE_THREADS),shift,$(JD)/5_9_extract.spef,$(JD_FLOW)/reset_branch.tcl))
 $(eval $(call jd_stage,5_12_eco,$(JD)/5_10_eco.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_11_extract.spef,$(JD_FLOW)/clock_pins.tcl))
 $(eval $(call jd_stage,5_14_eco,$(JD)/5_12_eco.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_13_extract.spef))
-$(eval $(call jd_stage,5_16_eco,$(JD)/5_14_eco.odb,eco,$(JD_ROUTE_THREADS),last,$(JD)/5_15_extract.spef))
+$(eval $(call jd_stage,5_16_eco,$(JD)/5_14_eco.odb,eco,$(JD_ROUTE_THREADS),last,$(JD)/5_15_extract.spef,$(JD_FLOW)/last_round.tcl))
 $(eval $(call jd_stage,6_final,$(JD)/5_16_eco.odb,final))
 
 # Parasitics of a routed database for the ECO, in a session of its own
