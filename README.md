@@ -15,83 +15,83 @@ part's 80-pin LQFP, ten SRAMs and one hardened partition, `eq_core`
 
 <img src="doc/chip_layout.png" width="480" alt="jibe_dem routed">
 
-*`jibe_dem` routed (run R17), from its GDS with the fill hidden: pads on
+*`jibe_dem` routed (run R18), from its GDS with the fill hidden: pads on
 four edges, the ten SRAMs in three columns, the logic band with `eq_core`
 along the bus edge, cell rows and routing. Made by `scripts/chip_picture.py`.*
 
 ## Status
 
-Both levels are signed off in whole sign-off runs with `--record`:
-`eq_core` gives SIGNOFF PASS (27 checks) and the chip `jibe_dem` SIGNOFF
-PASS (30 checks, the kit's DRC and LVS decks among them). The release
-layout is run R17 (RTL of commit 6ff28bb, flow of commit f979f4c), and the
-project's own checks all pass on it. Figures below name the run and commit
-that gave them.
+Run R18 rebuilds both levels from an empty build folder with `make
+signoff`, with the interleaving direction of DR-18 (RTL frozen at commit
+46a0f96) and the outline set from the measured cell area. `eq_core` signs
+off. The chip is not signed off yet: on R18's layout after its sixth ECO
+round the sign-off command fails one item, setup into `eq_core`'s inputs
+by 0.343 ns at the slow corner, which a seventh, sizing-only ECO round is
+to mend; its DRC and LVS decks have not finished on R18. The last chip
+that signed off, R17, predates DR-18 and the new outline. Release 1.0 is
+not declared. Figures below name the run and commit that gave them.
 
 | Target (from the requirements) | Measured | Run | State |
 |---|---|---|---|
-| eq_core: every sign-off check | SIGNOFF PASS, 27 checks passed (setup +0.420 ns slow, hold +0.074 ns fast, 0 DRC, LVS clean); rebuilt from the sources in R16 with the same figures as R08 | [R16](runs/r16_jibe_dem_rebuild.rst), [R08](runs/r08_eq_core_signoff.rst) | met |
-| Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload` | met |
-| Bench runs all pass | 12 of 12 at the top, eq_core's own bench 2 of 2 | `signoff --only design,bench`, commit 86253a1 | met |
-| Bench runs together under 40 s | 36.0 s at `-j 1` in one sign-off run beside the flow (40.4 s for the bench before its last changes in the same session); not yet measured in CI | `signoff --only design,bench`, tb of commit after e76b4c6 | met on this machine |
-| Coverage 90% of lines and branches | 95.88% lines, 93.91% branches (two exclusions, each with its reason) | CI's `signoff --only coverage`, commit a8c93b5 (frozen RTL) | met |
-| Mutants, eq_core level 26 of 30 | 28 of 30 (control 18 of 20) | R08 | met |
-| Mutants, top 26 of 30 and 14 of 20 | 90% of all and 85% of control mutants caught, six survivors | CI's `signoff --only mutants`, commit a8c93b5 (frozen RTL) | met |
-| Scan: four chains through both levels, none ending on a synchronizer | 1,428 and 1,429 flops each (R16); the shift simulation passes on every chain on R16's and R17's final netlists | [R16](runs/r16_jibe_dem_rebuild.rst), `scripts/scan_shift.py`, `scripts/check_floorplan.py` | met |
-| No control output unknown after reset (four-state, Icarus) | 46,489 output samples, no X; 3,071 control register bits of the netlist, none unknown | R16, `scripts/four_state.py` | met |
-| Core utilization 52% | 49.48% on the routed top with eq_core (R16 and R17) | [R16](runs/r16_jibe_dem_rebuild.rst), `scripts/utilization.py` | met |
-| Setup and hold at 85 MHz, top, slow and fast | setup +0.507 ns (slow), hold +0.061 ns (fast), every recovery and removal item passes, in the whole sign-off run (R16: +0.323 ns and +0.061 ns) | [R17](runs/r16_jibe_dem_rebuild.rst), RTL 6ff28bb | met |
-| About 32,000 standard cells, placed | 22,496 in eq_core (R08) and 36,941 cell instances in the routed top's netlist without fill (R16 and R17, 3,403 of them delay cells), at TAPS = 8 | R08, R16 | off the estimate |
-| Bus-edge pad order as the previous part's | 68 pads in the plan's order | `scripts/pad_order.py`, `scripts/check_floorplan.py` | met |
-| Board margins, I/O budget table, flat timing | every interface has a positive margin at both corners, the reset input at slow +0.591 ns ([doc/io_budget.rst](doc/io_budget.rst)); flat timing annotates every net and passes all six sessions, eq_core's registers at +0.42 ns setup (R16: one endpoint -0.182 ns) | R17, `scripts/flat_timing.tcl`, `scripts/io_budget.py` | met |
+| eq_core: every sign-off check | SIGNOFF PASS, 26 checks (setup +0.420 ns slow, hold +0.074 ns fast, 0 DRC, LVS clean), the figures of R08 | [R18](runs/r18_release.rst) | met |
+| jibe_dem: every sign-off check | R18 after six ECO rounds (commit 15467d3): 18 checks passed (clocks, electrical, antenna, grid, power, gate-level simulation among them), slack fails setup/func/slow by -0.343 ns on 8 endpoints into eq_core; DRC and LVS not finished | [R18](runs/r18_release.rst) | open |
+| Die area at most 11.80 mm2 (goal) | 3,360 x 3,480.74 um, 11.695 mm2 | R18 | met |
+| Core utilization 52% (held between 51% and 52%) | 51.53% on the routed top with eq_core | R18, `scripts/utilization.py` | met |
+| Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload`, commit c3aa479 | met |
+| Bench runs all pass, under 40 s together | 12 of 12 at the top (17 items), 37.6 s at `-j 3`; eq_core's bench 5 of 5 | `signoff --only design,bench`, commit c3aa479 | met |
+| Coverage 90% of lines and branches | top 95.88% lines, 93.92% branches; eq_core 99.66% and 98.99% | `signoff --only coverage`, commit c3aa479 | met |
+| Mutants, 26 of 30 and 14 of 20 control | top 27 of 30 and 17 of 20; eq_core 28 of 30 and 19 of 20; six survivors listed with their reasons ([doc/design_review.rst](doc/design_review.rst), section 4) | `signoff --only mutants`, commit c3aa479 | met |
+| Scan: four chains through both levels | 1,820 to 1,822 flops each (R18); the shift simulation passed on every chain on R16's and R17's netlists and has not run on R18's | R18, `scripts/scan_shift.py` | open on R18 |
+| No control output unknown after reset (four-state) | passed on R16's netlist; not run on R18's | R16, `scripts/four_state.py` | open on R18 |
+| About 32,000 standard cells, placed | 22,496 in eq_core and 34,802 at the top without fill (1,288 of them delay cells), at TAPS = 8 | R18 | off the estimate |
+| Bus-edge pad order and pins as the previous part's | 68 pads in the plan's order, bus edge on pins 15 to 46 | R18, `scripts/pad_order.py` | met |
+| Board margins, I/O budget table, flat timing | flat timing passes five of six sessions on R18 after six rounds and fails slow/func setup by -0.325 ns on the paths of the slack item; the I/O budget has not run on R18 (on R17 every margin was positive) | R18, `scripts/flat_timing.tcl`, `scripts/io_budget.py` | open |
 
-Closed: sign-off of both levels, the project's own checks on R17 (pad
-order, utilization, current density, clock skew, flat timing, I/O budget,
-scan shift and four-state simulation), and the hand-off views, pad list and
-bonding diagram built from R17.
+The cell count stays above the plan's estimate with the sizing parameter
+at its floor (TAPS = 8). No function was cut and nothing was added to
+reach a size.
 
-Open:
+Closed: DR-18 (the interleaving direction now follows a broadcast
+receiver's code and one outside reading of the standard's figures), the
+outline and utilization window, bank-port placement at any thread count,
+eq_core's views at the top's input edge, the shift-mode hold cells (1,802
+in R16, 15 in R18, [runs/r18_shift_hold_classes.rst](runs/r18_shift_hold_classes.rst)),
+and the extra DRC rules' markers on eq_core, a black-box artefact
+([runs/r18_extra_drc.rst](runs/r18_extra_drc.rst)).
 
-- Placement depends on the thread count, the one item in
-  [signoff/pending](signoff/pending).
-- The direction of the frequency interleaving stands open against outside
-  readings of the standard (DR-18). The comparison of the standard's tables
-  with outside transcriptions is in [doc/plan.rst](doc/plan.rst), section 1.3.
-- The cell count stays above the plan's estimate with the sizing parameter
-  at its floor (TAPS = 8). No function was cut and nothing was added to
-  reach a size.
-- Known limitations of the release are listed in
-  [doc/integration.rst](doc/integration.rst), section 11.
-
-The run records and their table are in [runs/](runs/runs.rst).
+Open: the chip's sign-off of R18 (the slack item and flat timing in [signoff/pending](signoff/pending), DRC and LVS not yet run), the own checks on R18 that have not run, and release 1.0. The comparison of the standard's tables with outside
+transcriptions is in [doc/plan.rst](doc/plan.rst) section 1.3.1, and the
+known limitations are in [doc/integration.rst](doc/integration.rst)
+section 11. The run records and their table are in [runs/](runs/runs.rst).
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang,
-Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`)
-and the ihp-sg13g2 kit in `$PDK_ROOT`.
+Verilator, Icarus Verilog, SymbiYosys with Yices (for `make proofs`),
+KLayout with its Python module (`$PYTHON_EXE`) and the ihp-sg13g2 kit in
+`$PDK_ROOT`.
 
 ## Building
 
     make ci                 # CI, also run by .ci/run
-    make signoff            # both levels to GDS, sign-off, own checks
+    make signoff RUN=R18 NUM_CORES=8 JD_THREADS=8 JD_ROUTE_THREADS=14 SIGNOFF_JOBS=8
     make handoff RUN=R18    # views of the final databases, build/handoff
     make package-docs RUN=R18
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on
-both levels, the `eq_core` flow through placement with its own checks,
-`signoff run --early` on both levels, the top's placement with its scan
-chains and `scripts/check_floorplan.py`, and the model's own test.
-`make signoff` builds both levels from the sources to GDS, runs the
-sign-off command on `eq_core` and then on `jibe_dem`, and then the
-project's own checks (`make own-checks`). `make handoff` reads the final
+both levels, the model's tests, the `eq_core` flow through placement with
+its own checks, `signoff run --early` on both levels, and the top's
+placement with its scan chains and `scripts/check_floorplan.py`.
+`make signoff` builds both levels from the sources to GDS at the thread
+counts given, runs the sign-off command with `--record` on `eq_core`
+(beside the chip's flow) and then on `jibe_dem`, then the project's own
+checks (`make own-checks`), and ends with the hand-off views. The command
+line above is the one that built R18. `make handoff` reads the final
 databases and sign-off's parasitics and never rebuilds them, and `make
 package-docs` writes the committed pad list, bonding diagram and layout
 picture. Single stages are `make eq_core-gds`, `make eq_core-views`, `make
 jibe_dem-place`, `make jibe_dem-cts`, `make jibe_dem-grt`, `make
-jibe_dem-route`, `make jibe_dem-eco` and `make jibe_dem-gds`. R16 was
-built with `make jibe_dem-place JD_THREADS=6`, then `make jibe_dem-gds
-JD_THREADS=8 JD_ROUTE_THREADS=14`, and R17's fifth round ran at
-`JD_THREADS=6 JD_ROUTE_THREADS=8`. Vectors are made by
-`python3 model/gen_cases.py`.
+jibe_dem-route`, `make jibe_dem-eco` and `make jibe_dem-gds`. `make
+proofs` runs the SymbiYosys proofs of the mutant survivors. Vectors are
+made by `python3 model/gen_cases.py`.
