@@ -15,7 +15,8 @@ guarantees, bank-port registers held FIRM, the shift hold stage on the
 tree's wire estimate and no hold repair on the global route's estimate.
 
 The run started at commit d3271a9. It stopped twice in the first ECO
-round and three times in the chip's sign-off run. Each stop was fixed in
+round and three times in the chip's sign-off run, and the seventh round's
+layout signs off. Each stop was fixed in
 the ECO scripts, and the flow was started again in the same folder at the
 new commit. The
 content stamps kept every stage whose inputs had not changed (eq_core, and
@@ -111,10 +112,12 @@ ECO round 4    5 min 20    reset branch edit, 8 hold cells; 1 slew pin
 ECO round 5    9 min 48    clock-pin edit, 5 buffers for 6 pins; 2 hold cells
 ECO round 6    9 min 21    net14875's driver made sg13g2_buf_4; after: setup
                            +0.486 ns, hold +0.052 ns fast (flow's figures)
+ECO round 7    4 min 54     sizing only: setup -0.343 ns before (as sign-off
+                           read it), 5 cells upsized, +0.033 ns after
 final, GDS     about 13    seal ring, merge and fill; density check passes
 =============  ==========  =====================================================
 
-The layout after the sixth round is compared with R17 below.
+The final layout, after the seventh round, is compared with R17 below.
 
 ==============================  ==================  ==================
 Figure                          R17                 R18
@@ -125,7 +128,7 @@ utilization (51% to 52%)        49.48%              51.53%
 top cells without fill          36,873              34,802
 delay cells at the top          3,403               1,288
 top cell area                   748,600 um2         714,943 um2
-ECO rounds                      5                   6
+ECO rounds                      5                   7
 ==============================  ==================  ==================
 
 Fifth stop, setup into eq_core
@@ -155,17 +158,54 @@ The path runs through ``fanout14880`` and ``fanout14881``, two
 0.17 pF (1.08 ns of slew), routed without parasitics in that session,
 which read setup at +0.486 ns. Fix (commit e91a528): a seventh and last
 round (``ECO_MODE last`` with ``last_round.tcl``) that mends slew and
-setup by sizing only, with no new net but hold cells. The layout is being
-rebuilt from the sixth round, and its sign-off is not judged in this
-record yet.
+setup by sizing only, with no new net but hold cells. On its extraction it
+read the same -0.343 ns and upsized five cells to +0.033 ns.
+
+Sign-off
+========
+
+The whole sign-off run on the seventh round's layout (``make
+signoff-jibe_dem``, ``--record``) gives::
+
+    PASS  electrical   19 of 19 items passed, 150 s
+    PASS  slack        42 of 42 items passed, 154 s
+    PASS  clocks       16 of 16 items passed, 201 s
+    PASS  ir           2 of 2 items passed, 1175 s
+    PASS  lvs          27 of 27 items passed, 1870 s
+    PASS  drc          3 of 3 items passed, 3545 s
+    SIGNOFF PASS jibe_dem: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Its figures: setup +0.087 ns at the slow corner, hold +0.051 ns at the
+fast one, 0 DRC markers, LVS 27 of 27, IR drop 0.27% (3.27 mV), power
+38.60 mW, die 11.695 mm2 against the goal of 11.80 mm2. The lock check is
+not applicable in a clone without the locked limits beside it; the limits
+file is the locked copy. runs/signoff.csv holds the run's figures.
+
+Own checks
+==========
+
+``make own-checks`` on the same layout passes every check: pad order
+(68 pads), utilization 51.53% (51% to 52%), current density at both
+levels, clock skew at slow and fast, flat timing in all six sessions
+(slow/func setup +0.073 ns into eq_core's registers, where R16 read
+-0.182 ns against the views' +0.323 ns), the I/O budget at both corners
+(least margin +0.167 ns, input-bus hold at slow), the scan shift
+simulation on every chain and the four-state simulations. The fifth ECO
+round for eq_core's inputs (R17's ``block_inputs.tcl``) is therefore not
+needed: the views now hold those inputs to 0.30 ns, and flat timing and
+sign-off agree within 0.02 ns there.
 
 Not run or not judged
 =====================
 
-The DRC and LVS decks have not finished on any R18 layout: each sign-off
-run that reached them was stopped when the layout was rebuilt. The I/O
-budget, the scan shift simulation and the four-state simulation have not
-run on R18. The hand-off views have not been built from R18.
+The run was not one uninterrupted ``make signoff``: after the fifth stop
+its last steps were run as ``make jibe_dem-gds``, ``make
+signoff-jibe_dem`` and ``make own-checks`` in the same folder, and the
+hand-off as ``make handoff RUN=R18``. ``eq_core``'s sign-off is the run
+made beside the fifth round (commit fe90b48, the same block inputs and
+testbench). The DRC and LVS decks ran only on the seventh round's layout.
+The full extra DRC deck was not run; its minimum-area rules were
+(runs/r18_extra_drc.rst).
 
 .. image:: r18_release/top_final.png
    :width: 480

@@ -32,7 +32,7 @@ R15    jibe_dem  ECO, partial      +0.217    0          +0.058     0         0  
 R16    jibe_dem  sign-off          +0.323    0          +0.061     0         0      748,567
 R17    jibe_dem  sign-off          +0.507    0          +0.061     0         0      748,600
 R18    eq_core   sign-off          +0.420    0          +0.074     0         0      307,764
-R18    jibe_dem  sign-off, no DRC  -0.343    -1.246     n/a        0         n/a    714,943
+R18    jibe_dem  sign-off          +0.087    0          +0.051     0         0      714,959
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -58,7 +58,7 @@ mends; its figures are the sign-off command's in its whole run, and its
 area is the command's cell area of the top. R17 is R16 with a fifth ECO
 round that gives eq_core's two slowest inputs strong drivers; its figures
 are of the same kind (the command's area, 7.486e+05, to four digits). R18 rebuilds both levels with the
-DR-18 RTL and the 558 um band; its top row is the sign-off command's, on
-the layout after the sixth ECO round, whose run was stopped before its DRC
-and LVS decks finished. Every hold item passed there, and its area is the
-top's standard-cell area from ``scripts/utilization.py`` (51.53%).
+DR-18 RTL and the 558 um band; its top row is the sign-off command's whole
+run on the layout after the seventh ECO round, and its area the top's
+standard-cell area from ``scripts/utilization.py`` (51.53%). The sixth
+round's layout read setup at -0.343 ns (-1.246 ns in all) at sign-off.

@@ -21,31 +21,32 @@ along the bus edge, cell rows and routing. Made by `scripts/chip_picture.py`.*
 
 ## Status
 
-Run R18 rebuilds both levels from an empty build folder with `make
-signoff`, with the interleaving direction of DR-18 (RTL frozen at commit
-46a0f96) and the outline set from the measured cell area. `eq_core` signs
-off. The chip is not signed off yet: on R18's layout after its sixth ECO
-round the sign-off command fails one item, setup into `eq_core`'s inputs
-by 0.343 ns at the slow corner, which a seventh, sizing-only ECO round is
-to mend; its DRC and LVS decks have not finished on R18. The last chip
-that signed off, R17, predates DR-18 and the new outline. Release 1.0 is
-not declared. Figures below name the run and commit that gave them.
+Both levels are signed off in run R18, rebuilt from an empty build folder
+by `make signoff` with the interleaving direction of DR-18 (RTL frozen at
+commit 46a0f96) and the outline set from the measured cell area.
+`eq_core` gives SIGNOFF PASS (26 checks) and the chip `jibe_dem` SIGNOFF
+PASS (29 checks, the kit's DRC and LVS decks among them), and the
+project's own checks all pass on it. The run was stopped five times on its
+way, each time fixed in the flow's ECO scripts and started again in the same
+folder, so release 1.0 is not declared: that needs one `make signoff` from
+a clean checkout that runs through. The layout is that of commit e91a528.
+Figures below name the run and commit that gave them.
 
 | Target (from the requirements) | Measured | Run | State |
 |---|---|---|---|
 | eq_core: every sign-off check | SIGNOFF PASS, 26 checks (setup +0.420 ns slow, hold +0.074 ns fast, 0 DRC, LVS clean), the figures of R08 | [R18](runs/r18_release.rst) | met |
-| jibe_dem: every sign-off check | R18 after six ECO rounds (commit 15467d3): 18 checks passed (clocks, electrical, antenna, grid, power, gate-level simulation among them), slack fails setup/func/slow by -0.343 ns on 8 endpoints into eq_core; DRC and LVS not finished | [R18](runs/r18_release.rst) | open |
+| jibe_dem: every sign-off check | SIGNOFF PASS, 29 checks (setup +0.087 ns slow, hold +0.051 ns fast, 0 DRC markers, LVS clean, IR drop 0.27%, power 38.60 mW) | [R18](runs/r18_release.rst), commit e91a528 | met |
 | Die area at most 11.80 mm2 (goal) | 3,360 x 3,480.74 um, 11.695 mm2 | R18 | met |
 | Core utilization 52% (held between 51% and 52%) | 51.53% on the routed top with eq_core | R18, `scripts/utilization.py` | met |
 | Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload`, commit c3aa479 | met |
-| Bench runs all pass, under 40 s together | 12 of 12 at the top (17 items), 37.6 s at `-j 3`; eq_core's bench 5 of 5 | `signoff --only design,bench`, commit c3aa479 | met |
+| Bench runs all pass, under 40 s together | 12 of 12 at the top (17 items); 37.6 s at `-j 3` alone, 40.8 s in R18's whole sign-off run beside its other checks; eq_core's bench 5 of 5 | `signoff --only design,bench`, commit c3aa479; R18 | met alone, 0.8 s over in R18's run |
 | Coverage 90% of lines and branches | top 95.88% lines, 93.92% branches; eq_core 99.66% and 98.99% | `signoff --only coverage`, commit c3aa479 | met |
 | Mutants, 26 of 30 and 14 of 20 control | top 27 of 30 and 17 of 20; eq_core 28 of 30 and 19 of 20; six survivors listed with their reasons ([doc/design_review.rst](doc/design_review.rst), section 4) | `signoff --only mutants`, commit c3aa479 | met |
-| Scan: four chains through both levels | 1,820 to 1,822 flops each (R18); the shift simulation passed on every chain on R16's and R17's netlists and has not run on R18's | R18, `scripts/scan_shift.py` | open on R18 |
-| No control output unknown after reset (four-state) | passed on R16's netlist; not run on R18's | R16, `scripts/four_state.py` | open on R18 |
+| Scan: four chains through both levels | 1,820 to 1,822 flops each; the shift simulation passes on every chain of the final netlist | R18, `scripts/scan_shift.py` | met |
+| No control output unknown after reset (four-state) | passes on the RTL and on R18's netlist | R18, `scripts/four_state.py` | met |
 | About 32,000 standard cells, placed | 22,496 in eq_core and 34,802 at the top without fill (1,288 of them delay cells), at TAPS = 8 | R18 | off the estimate |
 | Bus-edge pad order and pins as the previous part's | 68 pads in the plan's order, bus edge on pins 15 to 46 | R18, `scripts/pad_order.py` | met |
-| Board margins, I/O budget table, flat timing | flat timing passes five of six sessions on R18 after six rounds and fails slow/func setup by -0.325 ns on the paths of the slack item; the I/O budget has not run on R18 (on R17 every margin was positive) | R18, `scripts/flat_timing.tcl`, `scripts/io_budget.py` | open |
+| Board margins, I/O budget table, flat timing | every interface has a positive margin at both corners, the least +0.167 ns (input hold, slow) ([doc/io_budget.rst](doc/io_budget.rst)); flat timing passes all six sessions, eq_core's registers at +0.073 ns setup and +0.07 ns hold | R18, `scripts/flat_timing.tcl`, `scripts/io_budget.py` | met |
 
 The cell count stays above the plan's estimate with the sizing parameter
 at its floor (TAPS = 8). No function was cut and nothing was added to
@@ -59,7 +60,7 @@ in R16, 15 in R18, [runs/r18_shift_hold_classes.rst](runs/r18_shift_hold_classes
 and the extra DRC rules' markers on eq_core, a black-box artefact
 ([runs/r18_extra_drc.rst](runs/r18_extra_drc.rst)).
 
-Open: the chip's sign-off of R18 (the slack item and flat timing in [signoff/pending](signoff/pending), DRC and LVS not yet run), the own checks on R18 that have not run, and release 1.0. The comparison of the standard's tables with outside
+Open: release 1.0, for want of one `make signoff` from a clean checkout that runs through without a stop; [signoff/pending](signoff/pending) holds no item. The comparison of the standard's tables with outside
 transcriptions is in [doc/plan.rst](doc/plan.rst) section 1.3.1, and the
 known limitations are in [doc/integration.rst](doc/integration.rst)
 section 11. The run records and their table are in [runs/](runs/runs.rst).
