@@ -240,9 +240,10 @@ package-docs:
 # views. Both runs record their figures in runs/signoff.csv, and the
 # hand-off views come last, from the signed-off databases.
 SIGNOFF_JOBS ?= 8
-# SIGNOFF_FLAGS=--release applies the release bars (every check, nothing
-# open); a release is signed off so.
-SIGNOFF_FLAGS ?=
+# A release run gives SIGNOFF_FLAGS=--release, which applies the release bars
+# (every check, nothing open) and compares the figures with runs/signoff.csv
+# instead of recording them.
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff signoff-eq_core signoff-jibe_dem
 signoff:
 	test -n "$(RUN)" || { echo "signoff: name the run, as in RUN=R18"; exit 1; }
@@ -256,10 +257,10 @@ signoff:
 	$(MAKE) handoff RUN=$(RUN)
 
 signoff-eq_core: $(EQ)/6_final.gds
-	signoff run signoff/eq_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --record --out build/signoff/eq_core
+	signoff run signoff/eq_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eq_core
 
 signoff-jibe_dem: $(JD)/6_final.gds
-	signoff run signoff/jibe_dem.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --record --out build/signoff/jibe_dem
+	signoff run signoff/jibe_dem.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/jibe_dem
 
 # ==========================================================================
 # CI
