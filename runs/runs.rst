@@ -61,4 +61,7 @@ are of the same kind (the command's area, 7.486e+05, to four digits). R18 rebuil
 DR-18 RTL and the 558 um band; its top row is the sign-off command's whole
 run on the layout after the seventh ECO round, and its area the top's
 standard-cell area from ``scripts/utilization.py`` (51.53%). The sixth
-round's layout read setup at -0.343 ns (-1.246 ns in all) at sign-off.
+round's layout read setup at -0.343 ns (-1.246 ns in all) at sign-off. R19, a release run of R18's design,
+rebuilt R18's databases byte for byte and stopped
+at the sign-off command's refusal of ``--record`` with ``--release``; it
+has no figures of its own (runs/r19_release.rst).

@@ -60,7 +60,7 @@ in R16, 15 in R18, [runs/r18_shift_hold_classes.rst](runs/r18_shift_hold_classes
 and the extra DRC rules' markers on eq_core, a black-box artefact
 ([runs/r18_extra_drc.rst](runs/r18_extra_drc.rst)).
 
-Open: release 1.0, for want of one `make signoff` from a clean checkout that runs through without a stop; [signoff/pending](signoff/pending) holds no item. The comparison of the standard's tables with outside
+Open: release 1.0, for want of one `make signoff` from a clean checkout that runs through without a stop. Release run R19 rebuilt R18's databases byte for byte in one pass and stopped when the sign-off command refused `--record` beside `--release`, and the release bars pass on R18's layout at both levels ([runs/r19_release.rst](runs/r19_release.rst)); [signoff/pending](signoff/pending) holds no item. The comparison of the standard's tables with outside
 transcriptions is in [doc/plan.rst](doc/plan.rst) section 1.3.1, and the
 known limitations are in [doc/integration.rst](doc/integration.rst)
 section 11. The run records and their table are in [runs/](runs/runs.rst).
