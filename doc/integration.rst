@@ -184,7 +184,7 @@ stitch the chains by location after global placement, and each writes its
 chain order to ``scan_chains.json`` beside its databases, where the top's
 entry ``u_eq_core`` stands for the block's chain of the same number. The
 RTL ties ``scan_out`` low, so a chain exists only in the netlist. The
-lengths below are taken from those files of run R18.
+lengths below are taken from those files of run R20.
 
 =====  ==========  ===========  ===========  ==============  =======
 Chain  Scan in     Scan out     Top flops    eq_core flops   Total
@@ -238,7 +238,7 @@ bonding diagram's script fails on a crossing wire or a broken rule.
 10 Hand-off views
 =================
 
-``make handoff RUN=R18`` packs the views of the final databases into
+``make handoff RUN=R20`` packs the views of the final databases into
 ``build/handoff`` (``HANDOFF``). It reads the databases of ``EQ`` and ``JD``
 and never rebuilds them, and it takes the parasitics from the sign-off run
 on the same databases, which must be newer than them. The views are listed
@@ -271,10 +271,10 @@ Manifest                         MANIFEST.txt                                 SH
 The chip's Liberty is written one corner a session, because with several
 corners loaded the fast view gets the slow clock-to-output. The session
 stops when a loaded net has no parasitics in the corner's SPEF. ``make
-package-docs RUN=R18`` writes the committed pad list, bonding diagram and
-layout picture from the same database. The hand-off of the release is
-built from run R18 by ``make signoff`` itself, which ends with ``make
-handoff RUN=R18``.
+package-docs RUN=R20`` writes the committed pad list, bonding diagram and
+layout picture from the same database. The hand-off of release 1.0 is
+built from run R20 by ``make signoff`` itself, which ends with ``make
+handoff RUN=R20``. Its manifest is kept in ``runs/r20_release``.
 
 11 Known limitations
 ====================
@@ -326,3 +326,7 @@ The known limitations of the release are listed below.
 - The ``eq_core`` constraint files source the sign-off command's
   clock-arrival procedures from its installation, so reading them needs
   that command.
+- The bench's twelve runs took 29.2 s together in the release run and
+  40.8 s in R18's sign-off run, against an aim of 40 s. Their time follows
+  the machine's load, and most of it is spent stepping the RTL's gated
+  clocks, so a loaded machine can take the sum over the aim.

@@ -33,6 +33,8 @@ R16    jibe_dem  sign-off          +0.323    0          +0.061     0         0  
 R17    jibe_dem  sign-off          +0.507    0          +0.061     0         0      748,600
 R18    eq_core   sign-off          +0.420    0          +0.074     0         0      307,764
 R18    jibe_dem  sign-off          +0.087    0          +0.051     0         0      714,959
+R20    eq_core   release sign-off  +0.420    0          +0.074     0         0      307,764
+R20    jibe_dem  release sign-off  +0.087    0          +0.051     0         0      714,959
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -64,4 +66,7 @@ standard-cell area from ``scripts/utilization.py`` (51.53%). The sixth
 round's layout read setup at -0.343 ns (-1.246 ns in all) at sign-off. R19, a release run of R18's design,
 rebuilt R18's databases byte for byte and stopped
 at the sign-off command's refusal of ``--record`` with ``--release``; it
-has no figures of its own (runs/r19_release.rst).
+has no figures of its own (runs/r19_release.rst). R20 is the release run
+of 1.0, one ``make signoff`` with ``--release`` that rebuilt the same
+databases; its figures are the command's and its area the top's from
+``scripts/utilization.py`` (runs/r20_release.rst).

@@ -15,38 +15,39 @@ part's 80-pin LQFP, ten SRAMs and one hardened partition, `eq_core`
 
 <img src="doc/chip_layout.png" width="480" alt="jibe_dem routed">
 
-*`jibe_dem` routed (run R18), from its GDS with the fill hidden: pads on
+*`jibe_dem` routed (run R20), from its GDS with the fill hidden: pads on
 four edges, the ten SRAMs in three columns, the logic band with `eq_core`
 along the bus edge, cell rows and routing. Made by `scripts/chip_picture.py`.*
 
 ## Status
 
-Both levels are signed off in run R18, rebuilt from an empty build folder
-by `make signoff` with the interleaving direction of DR-18 (RTL frozen at
-commit 46a0f96) and the outline set from the measured cell area.
-`eq_core` gives SIGNOFF PASS (26 checks) and the chip `jibe_dem` SIGNOFF
-PASS (29 checks, the kit's DRC and LVS decks among them), and the
-project's own checks all pass on it. The run was stopped five times on its
-way, each time fixed in the flow's ECO scripts and started again in the same
-folder, so release 1.0 is not declared: that needs one `make signoff` from
-a clean checkout that runs through. The layout is that of commit e91a528.
+Release 1.0 is signed off by run R20, one `make signoff` with the
+sign-off command's release bars (`--release`) from a clean checkout of
+commit 8204d83 into an empty build folder, which ran through without a
+stop in 2 h 52 min. `eq_core` gives SIGNOFF PASS (28 checks) and the chip
+`jibe_dem` SIGNOFF PASS (31 checks, the kit's DRC and LVS decks and the
+lock on the specification's limits among them), and every own check of
+the project passes. The release is tagged `v1.0`. Its databases are
+equal byte for byte to those of run R18, and commits after 8204d83 change
+only documents, run records and a GDS comparison script
+(`scripts/gds_same.py`). The RTL is that of commit 46a0f96.
 Figures below name the run and commit that gave them.
 
 | Target (from the requirements) | Measured | Run | State |
 |---|---|---|---|
-| eq_core: every sign-off check | SIGNOFF PASS, 26 checks (setup +0.420 ns slow, hold +0.074 ns fast, 0 DRC, LVS clean), the figures of R08 | [R18](runs/r18_release.rst) | met |
-| jibe_dem: every sign-off check | SIGNOFF PASS, 29 checks (setup +0.087 ns slow, hold +0.051 ns fast, 0 DRC markers, LVS clean, IR drop 0.27%, power 38.60 mW) | [R18](runs/r18_release.rst), commit e91a528 | met |
-| Die area at most 11.80 mm2 (goal) | 3,360 x 3,480.74 um, 11.695 mm2 | R18 | met |
-| Core utilization 52% (held between 51% and 52%) | 51.53% on the routed top with eq_core | R18, `scripts/utilization.py` | met |
-| Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload`, commit c3aa479 | met |
-| Bench runs all pass, under 40 s together | 12 of 12 at the top (17 items); 37.6 s at `-j 3` alone, 40.8 s in R18's whole sign-off run beside its other checks; eq_core's bench 5 of 5 | `signoff --only design,bench`, commit c3aa479; R18 | met alone, 0.8 s over in R18's run |
-| Coverage 90% of lines and branches | top 95.88% lines, 93.92% branches; eq_core 99.66% and 98.99% | `signoff --only coverage`, commit c3aa479 | met |
-| Mutants, 26 of 30 and 14 of 20 control | top 27 of 30 and 17 of 20; eq_core 28 of 30 and 19 of 20; six survivors listed with their reasons ([doc/design_review.rst](doc/design_review.rst), section 4) | `signoff --only mutants`, commit c3aa479 | met |
-| Scan: four chains through both levels | 1,820 to 1,822 flops each; the shift simulation passes on every chain of the final netlist | R18, `scripts/scan_shift.py` | met |
-| No control output unknown after reset (four-state) | passes on the RTL and on R18's netlist | R18, `scripts/four_state.py` | met |
-| About 32,000 standard cells, placed | 22,496 in eq_core and 34,802 at the top without fill (1,288 of them delay cells), at TAPS = 8 | R18 | off the estimate |
-| Bus-edge pad order and pins as the previous part's | 68 pads in the plan's order, bus edge on pins 15 to 46 | R18, `scripts/pad_order.py` | met |
-| Board margins, I/O budget table, flat timing | every interface has a positive margin at both corners, the least +0.167 ns (input hold, slow) ([doc/io_budget.rst](doc/io_budget.rst)); flat timing passes all six sessions, eq_core's registers at +0.073 ns setup and +0.07 ns hold | R18, `scripts/flat_timing.tcl`, `scripts/io_budget.py` | met |
+| eq_core: every sign-off check | SIGNOFF PASS, 28 checks (setup +0.420 ns slow, hold +0.074 ns fast, 0 DRC, LVS clean) | [R20](runs/r20_release.rst) | met |
+| jibe_dem: every sign-off check | SIGNOFF PASS, 31 checks (setup +0.087 ns slow, hold +0.051 ns fast, 0 DRC markers, LVS clean, IR drop 0.27%, power 38.60 mW) | [R20](runs/r20_release.rst), commit 8204d83 | met |
+| Die area at most 11.80 mm2 (goal) | 3,360 x 3,480.74 um, 11.695 mm2 | R20 | met |
+| Core utilization 52% (held between 51% and 52%) | 51.53% on the routed top with eq_core | R20, `scripts/utilization.py` | met |
+| Throughput `bench_cycles_per_bin` at most 2.0 | 1.9996, FIFO peak 1 of 8, no drop | bench `test=stream,case=workload`, R20 | met |
+| Bench runs all pass, under 40 s together | 12 of 12 at the top (17 items) in 29.2 s; eq_core's bench 5 of 5. The sum follows the machine's load (40.8 s in R18's sign-off run) | R20 | met |
+| Coverage 90% of lines and branches | top 95.88% lines, 93.92% branches; eq_core 99.66% and 98.99% | R20 | met |
+| Mutants, 26 of 30 and 14 of 20 control | top 27 of 30 and 17 of 20; eq_core 28 of 30 and 19 of 20; six survivors listed with their reasons ([doc/design_review.rst](doc/design_review.rst), section 4) | R20 | met |
+| Scan: four chains through both levels | 1,820 to 1,822 flops each; the shift simulation passes on every chain of the final netlist | R20, `scripts/scan_shift.py` | met |
+| No control output unknown after reset (four-state) | passes on the RTL and on R20's netlist | R20, `scripts/four_state.py` | met |
+| About 32,000 standard cells, placed | 22,496 in eq_core and 34,802 at the top without fill (1,288 of them delay cells), at TAPS = 8 | R20 | off the estimate |
+| Bus-edge pad order and pins as the previous part's | 68 pads in the plan's order, bus edge on pins 15 to 46 | R20, `scripts/pad_order.py` | met |
+| Board margins, I/O budget table, flat timing | every interface has a positive margin at both corners, the least +0.167 ns (input hold, slow) ([doc/io_budget.rst](doc/io_budget.rst)); flat timing passes all six sessions, eq_core's registers at +0.073 ns setup and +0.07 ns hold | R20, `scripts/flat_timing.tcl`, `scripts/io_budget.py` | met |
 
 The cell count stays above the plan's estimate with the sizing parameter
 at its floor (TAPS = 8). No function was cut and nothing was added to
@@ -60,7 +61,7 @@ in R16, 15 in R18, [runs/r18_shift_hold_classes.rst](runs/r18_shift_hold_classes
 and the extra DRC rules' markers on eq_core, a black-box artefact
 ([runs/r18_extra_drc.rst](runs/r18_extra_drc.rst)).
 
-Open: release 1.0, for want of one `make signoff` from a clean checkout that runs through without a stop. Release run R19 rebuilt R18's databases byte for byte in one pass and stopped when the sign-off command refused `--record` beside `--release`, and the release bars pass on R18's layout at both levels ([runs/r19_release.rst](runs/r19_release.rst)); [signoff/pending](signoff/pending) holds no item. The comparison of the standard's tables with outside
+Open: nothing; [signoff/pending](signoff/pending) holds no item. The comparison of the standard's tables with outside
 transcriptions is in [doc/plan.rst](doc/plan.rst) section 1.3.1, and the
 known limitations are in [doc/integration.rst](doc/integration.rst)
 section 11. The run records and their table are in [runs/](runs/runs.rst).
@@ -76,19 +77,20 @@ KLayout with its Python module (`$PYTHON_EXE`) and the ihp-sg13g2 kit in
 ## Building
 
     make ci                 # CI, also run by .ci/run
-    make signoff RUN=R18 NUM_CORES=8 JD_THREADS=8 JD_ROUTE_THREADS=14 SIGNOFF_JOBS=8
-    make handoff RUN=R18    # views of the final databases, build/handoff
-    make package-docs RUN=R18
+    make signoff RUN=R20 NUM_CORES=8 JD_THREADS=8 JD_ROUTE_THREADS=14 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
+    make handoff RUN=R20    # views of the final databases, build/handoff
+    make package-docs RUN=R20
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on
 both levels, the model's tests, the `eq_core` flow through placement with
 its own checks, `signoff run --early` on both levels, and the top's
 placement with its scan chains and `scripts/check_floorplan.py`.
 `make signoff` builds both levels from the sources to GDS at the thread
-counts given, runs the sign-off command with `--record` on `eq_core`
+counts given, runs the sign-off command (`--record`, or `--release` as
+given) on `eq_core`
 (beside the chip's flow) and then on `jibe_dem`, then the project's own
 checks (`make own-checks`), and ends with the hand-off views. The command
-line above is the one that built R18. `make handoff` reads the final
+line above is the one that built release 1.0 (R20). `make handoff` reads the final
 databases and sign-off's parasitics and never rebuilds them, and `make
 package-docs` writes the committed pad list, bonding diagram and layout
 picture. Single stages are `make eq_core-gds`, `make eq_core-views`, `make
