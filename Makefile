@@ -127,6 +127,7 @@ include flow/jibe_dem/jibe_dem.mk
 
 include scripts/physical.mk
 include scripts/flat.mk
+include scripts/liberty.mk
 include scripts/simulation.mk
 
 .PHONY: own-checks

@@ -1,0 +1,405 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# liberty_revision.py : cell changes and slack between Liberty revisions
+# ==========================================================================
+# python3 scripts/liberty_revision.py cells OLD.lib NEW.lib [NETLIST ...]
+# python3 scripts/liberty_revision.py slack FOLDER OLD NEW SESSION ...
+#     SESSION is CORNER/MODE/CHECK, and FOLDER/LIBRARY/SESSION holds the
+#     endpoints.txt, paths.json and session.txt of liberty_revision.tcl.
+
+import collections
+import json
+import pathlib
+import re
+import sys
+
+
+class Unreadable(Exception):
+    pass
+
+
+# --------------------------------------------------------------------------
+# Liberty reader
+# --------------------------------------------------------------------------
+
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
+COMMENT = re.compile(r"/\*.*?\*/", re.S)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = []
+        self.groups = []
+
+    def name(self):
+        return self.args[0].strip('"') if self.args else ""
+
+    def attribute(self, name):
+        for key, value in self.attributes:
+            if key == name:
+                return value
+        return None
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def read_liberty(path):
+    text = pathlib.Path(path).read_text()
+    text = COMMENT.sub(" ", text).replace("\\\n", " ")
+    tokens = TOKEN.findall(text)
+    position = 0
+
+    def statement():
+        nonlocal position
+        name = tokens[position]
+        position += 1
+        if tokens[position] == ":":
+            end = tokens.index(";", position)
+            value = " ".join(tokens[position + 1:end])
+            position = end + 1
+            return (name, value)
+        if tokens[position] != "(":
+            raise Unreadable(f"{path}: unexpected '{tokens[position]}' after {name}")
+        end = tokens.index(")", position)
+        args = [token for token in tokens[position + 1:end] if token != ","]
+        position = end + 1
+        if position < len(tokens) and tokens[position] == "{":
+            position += 1
+            group = Group(name, args)
+            while tokens[position] != "}":
+                item = statement()
+                if isinstance(item, Group):
+                    group.groups.append(item)
+                else:
+                    group.attributes.append(item)
+            position += 1
+            return group
+        if position < len(tokens) and tokens[position] == ";":
+            position += 1
+        return (name, " ".join(args))
+
+    try:
+        library = statement()
+    except (IndexError, ValueError) as error:
+        raise Unreadable(f"{path}: cut short ({error})")
+    if not isinstance(library, Group) or library.kind != "library":
+        raise Unreadable(f"{path}: no library group")
+    return library
+
+
+def revision(library):
+    value = library.attribute("revision") or ""
+    match = re.search(r"Revision:\s*([\d.]+)", value)
+    if not match:
+        raise Unreadable(f"library {library.name()}: no revision line")
+    return match.group(1)
+
+
+# --------------------------------------------------------------------------
+# Cell changes
+# --------------------------------------------------------------------------
+
+# Groups whose contents are numbers only: they are compared as a whole
+TABLES = {"cell_rise", "cell_fall", "rise_transition", "fall_transition",
+          "rise_constraint", "fall_constraint", "rise_power", "fall_power",
+          "ocv_sigma_cell_rise", "ocv_sigma_cell_fall"}
+
+
+def flatten(group):
+    return (group.kind, tuple(group.args), tuple(group.attributes),
+            tuple(flatten(child) for child in group.groups))
+
+
+# Relative change of a pin capacitance: the later revision rewrites many in
+# the last digit, which is left out below 0.1%
+def nominal_change(old, new):
+    if old == new:
+        return 0.0
+    if old is None or new is None:
+        return 1.0
+    old, new = float(old), float(new)
+    return abs(new - old) / max(abs(old), 1e-30)
+
+
+def arcs(pin):
+    found = {}
+    for timing in pin.children("timing"):
+        key = (timing.attribute("related_pin"), timing.attribute("timing_type") or "combinational",
+               timing.attribute("timing_sense"), timing.attribute("when"))
+        tables = {child.kind: flatten(child) for child in timing.groups}
+        found[key] = tables
+    return found
+
+
+def cell_changes(old, new):
+    notes = []
+    if old.attribute("area") != new.attribute("area"):
+        notes.append(f"area {old.attribute('area')} -> {new.attribute('area')}")
+    skip = {"area", "cell_leakage_power"}
+    for name in sorted({key for key, _ in old.attributes + new.attributes} - skip):
+        if old.attribute(name) != new.attribute(name):
+            notes.append(f"{name} rewritten")
+    if [flatten(group) for group in old.children("leakage_power")] != \
+       [flatten(group) for group in new.children("leakage_power")] or \
+       old.attribute("cell_leakage_power") != new.attribute("cell_leakage_power"):
+        notes.append("leakage")
+    for kind in ("ff", "latch", "statetable", "clock_gating_integrated_cell"):
+        if [flatten(group) for group in old.children(kind)] != [flatten(group) for group in new.children(kind)]:
+            notes.append(f"{kind} rewritten")
+
+    old_pins = {pin.name(): pin for pin in old.children("pin")}
+    new_pins = {pin.name(): pin for pin in new.children("pin")}
+    for name in sorted(old_pins.keys() - new_pins.keys()):
+        notes.append(f"pin {name} removed")
+    for name in sorted(new_pins.keys() - old_pins.keys()):
+        notes.append(f"pin {name} added")
+    capacitance, ranges, delay, constraint, transition, power = set(), set(), set(), set(), set(), set()
+    for name in sorted(old_pins.keys() & new_pins.keys()):
+        old_pin, new_pin = old_pins[name], new_pins[name]
+        for attribute in ("direction", "function", "max_capacitance", "max_transition"):
+            if old_pin.attribute(attribute) != new_pin.attribute(attribute):
+                notes.append(f"pin {name} {attribute} rewritten")
+        for attribute in ("capacitance", "rise_capacitance", "fall_capacitance"):
+            if nominal_change(old_pin.attribute(attribute), new_pin.attribute(attribute)) > 0.001:
+                capacitance.add(name)
+        for attribute in ("rise_capacitance_range", "fall_capacitance_range"):
+            if old_pin.attribute(attribute) != new_pin.attribute(attribute):
+                ranges.add(name)
+        old_arcs, new_arcs = arcs(old_pin), arcs(new_pin)
+        for key in old_arcs.keys() - new_arcs.keys():
+            notes.append(f"arc {key[0]}->{name} {key[1]} removed")
+        for key in new_arcs.keys() - old_arcs.keys():
+            notes.append(f"arc {key[0]}->{name} {key[1]} added")
+        for key in old_arcs.keys() & new_arcs.keys():
+            old_tables, new_tables = old_arcs[key], new_arcs[key]
+            if old_tables.keys() != new_tables.keys():
+                notes.append(f"arc {key[0]}->{name} tables {sorted(old_tables)} -> {sorted(new_tables)}")
+            for table in old_tables.keys() & new_tables.keys():
+                if old_tables[table] == new_tables[table]:
+                    continue
+                if table in ("cell_rise", "cell_fall"):
+                    delay.add(f"{key[0]}->{name}")
+                elif table.endswith("constraint"):
+                    constraint.add(f"{key[0]}->{name}")
+                elif table.endswith("transition"):
+                    transition.add(f"{key[0]}->{name}")
+                else:
+                    power.add(f"{key[0]}->{name}")
+        old_power = [flatten(group) for group in old_pin.children("internal_power")]
+        new_power = [flatten(group) for group in new_pin.children("internal_power")]
+        if old_power != new_power:
+            power.add(name)
+    if capacitance:
+        notes.append("pin capacitance " + ",".join(sorted(capacitance)))
+    if ranges:
+        notes.append("capacitance range " + ",".join(sorted(ranges)))
+    if delay:
+        notes.append("delay tables " + ",".join(sorted(delay)))
+    if transition:
+        notes.append("transition tables " + ",".join(sorted(transition)))
+    if constraint:
+        notes.append("constraint tables " + ",".join(sorted(constraint)))
+    if power:
+        notes.append("internal power")
+    return notes
+
+
+def instance_counts(netlists):
+    counts = collections.Counter()
+    for netlist in netlists:
+        for match in re.finditer(r"^\s*(sg13g2_\w+)\s+\S", pathlib.Path(netlist).read_text(), re.M):
+            counts[match.group(1)] += 1
+    return counts
+
+
+def cells(old_path, new_path, netlists):
+    old, new = read_liberty(old_path), read_liberty(new_path)
+    old_cells = {cell.name(): cell for cell in old.children("cell")}
+    new_cells = {cell.name(): cell for cell in new.children("cell")}
+    if not old_cells or not new_cells:
+        raise Unreadable("a library without cells")
+    counts = instance_counts(netlists)
+    print(f"old  {old_path}  revision {revision(old)}  {len(old_cells)} cells")
+    print(f"new  {new_path}  revision {revision(new)}  {len(new_cells)} cells")
+    for name in sorted(old_cells.keys() - new_cells.keys()):
+        print(f"  {name:<24} removed  ({counts[name]} instances)")
+    for name in sorted(new_cells.keys() - old_cells.keys()):
+        print(f"  {name:<24} added")
+    changed = 0
+    print(f"\n{'cell':<24} {'instances':>9}  changes")
+    for name in sorted(old_cells.keys() & new_cells.keys()):
+        notes = cell_changes(old_cells[name], new_cells[name])
+        if notes:
+            changed += 1
+            print(f"{name:<24} {counts[name]:>9}  {'; '.join(notes)}")
+    print(f"\n{changed} of {len(old_cells.keys() & new_cells.keys())} common cells differ")
+
+
+# --------------------------------------------------------------------------
+# Slack comparison
+# --------------------------------------------------------------------------
+
+def read_endpoints(folder):
+    path = folder / "endpoints.txt"
+    slack = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3:
+            raise Unreadable(f"{path}:{number}: '{line}'")
+        group, endpoint, value = fields
+        try:
+            value = float(value)
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: slack '{fields[2]}'")
+        slack[endpoint] = min(value, slack.get(endpoint, value))
+    if not slack:
+        raise Unreadable(f"{path}: no endpoint")
+    return slack
+
+
+def read_session(folder):
+    path = folder / "session.txt"
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "SESSION DONE":
+        raise Unreadable(f"{path}: the session did not finish")
+    fields = dict(line.split(None, 1) for line in lines[:-1] if line.strip())
+    for key in ("revision", "liberty", "unannotated"):
+        if key not in fields:
+            raise Unreadable(f"{path}: no {key} line")
+    return fields
+
+
+def read_paths(folder):
+    path = folder / "paths.json"
+    # The report can open with the search's warnings, never with other text
+    lines = path.read_text().splitlines()
+    while lines and re.match(r"Warning \d+: ", lines[0]):
+        lines.pop(0)
+    try:
+        checks = json.loads("\n".join(lines))["checks"]
+    except (ValueError, KeyError) as error:
+        raise Unreadable(f"{path}: {error}")
+    paths = {}
+    for check in checks:
+        try:
+            endpoint = check["endpoint"]
+            slack = check["slack"] * 1e9
+            parts = {section: [(point["pin"], point.get("cell", ""), point["arrival"] * 1e9)
+                               for point in check.get(section, [])]
+                     for section in ("source_clock_path", "source_path", "target_clock_path")}
+        except (KeyError, TypeError) as error:
+            raise Unreadable(f"{path}: check without {error}")
+        if not parts["source_path"]:
+            raise Unreadable(f"{path}: {endpoint} has no data path")
+        parts["margin"] = check.get("margin", 0.0) * 1e9
+        parts["crpr"] = check.get("crpr", 0.0) * 1e9
+        parts["slack"] = slack
+        if endpoint not in paths or slack < paths[endpoint]["slack"]:
+            paths[endpoint] = parts
+    return paths
+
+
+def stage_delays(points):
+    # Delay into each point, booked to the cell that drives it: a cell's own
+    # arc when the previous point is on the same instance, else the wire
+    delays = []
+    for index, (pin, cell, arrival) in enumerate(points):
+        if index == 0:
+            continue
+        previous_pin, _, previous_arrival = points[index - 1]
+        same = pin.rsplit("/", 1)[0] == previous_pin.rsplit("/", 1)[0] and "/" in pin
+        delays.append((pin, cell if same else "wire", arrival - previous_arrival))
+    return delays
+
+
+def causes(old, new, check):
+    # Slack change booked by cell: launch delays count against setup and
+    # for hold, capture delays the other way round
+    sign = {"setup": (-1, 1), "hold": (1, -1)}[check]
+    booked = collections.Counter()
+    for section, weight in (("source_clock_path", sign[0]), ("source_path", sign[0]), ("target_clock_path", sign[1])):
+        old_stages, new_stages = stage_delays(old[section]), stage_delays(new[section])
+        if [stage[0] for stage in old_stages] != [stage[0] for stage in new_stages]:
+            return None
+        for (pin, cell, old_delay), (_, _, new_delay) in zip(old_stages, new_stages):
+            booked[cell] += weight * (new_delay - old_delay)
+    booked["check time at the end"] -= new["margin"] - old["margin"]
+    booked["clock reconvergence"] += new["crpr"] - old["crpr"]
+    return booked
+
+
+def slack(folder, old_name, new_name, sessions, top=10):
+    folder = pathlib.Path(folder)
+    print(f"{'corner':<6} {'mode':<6} {'check':<6} {'library':<8} {'revision':<9} "
+          f"{'worst (ns)':>10} {'failing':>8} {'endpoints':>10}")
+    details = []
+    for session in sessions:
+        corner, mode, check = session.split("/")
+        runs = {}
+        for name in (old_name, new_name):
+            run_folder = folder / name / session
+            info = read_session(run_folder)
+            endpoints = read_endpoints(run_folder)
+            paths = read_paths(run_folder)
+            runs[name] = (info, endpoints, paths)
+            worst = min(endpoints.values())
+            failing = sum(value < 0 for value in endpoints.values())
+            print(f"{corner:<6} {mode:<6} {check:<6} {name:<8} {info['revision']:<9} "
+                  f"{worst:>10.3f} {failing:>8} {len(endpoints):>10}")
+        old_info, old_slack, old_paths = runs[old_name]
+        new_info, new_slack, new_paths = runs[new_name]
+        if old_info["unannotated"] != new_info["unannotated"]:
+            raise Unreadable(f"{session}: unannotated nets differ between the libraries")
+        if old_slack.keys() != new_slack.keys():
+            raise Unreadable(f"{session}: the libraries time different endpoints")
+        details.append((session, check, old_slack, new_slack, old_paths, new_paths))
+
+    for session, check, old_slack, new_slack, old_paths, new_paths in details:
+        print(f"\n{session}: endpoints detailed in both libraries, most changed first")
+        common = [endpoint for endpoint in old_paths if endpoint in new_paths]
+        shift = [new_slack[endpoint] - old_slack[endpoint] for endpoint in old_slack]
+        print(f"  slack change over all {len(shift)} endpoints: "
+              f"least {min(shift):+.3f} ns, most {max(shift):+.3f} ns, "
+              f"mean {sum(shift) / len(shift):+.4f} ns")
+        common.sort(key=lambda endpoint: new_slack[endpoint] - old_slack[endpoint])
+        print(f"  {'endpoint':<58} {old_name:>8} {new_name:>8} {'change':>7}  largest causes (ns)")
+        totals = collections.Counter()
+        unmatched = 0
+        for endpoint in common[:top]:
+            booked = causes(old_paths[endpoint], new_paths[endpoint], check)
+            if booked is None:
+                unmatched += 1
+                text = "path changed, not booked"
+            else:
+                totals.update(booked)
+                largest = sorted(booked.items(), key=lambda item: item[1])[:3]
+                text = ", ".join(f"{cell} {value:+.3f}" for cell, value in largest if abs(value) >= 0.0005)
+            print(f"  {endpoint:<58} {old_slack[endpoint]:>8.3f} {new_slack[endpoint]:>8.3f} "
+                  f"{new_slack[endpoint] - old_slack[endpoint]:>+7.3f}  {text}")
+        if totals:
+            print(f"  summed over these {min(top, len(common)) - unmatched} paths, by cell:")
+            for cell, value in sorted(totals.items(), key=lambda item: item[1])[:8]:
+                print(f"    {cell:<40} {value:+.3f}")
+
+
+def main(argv):
+    try:
+        if len(argv) >= 3 and argv[0] == "cells":
+            cells(argv[1], argv[2], argv[3:])
+        elif len(argv) >= 5 and argv[0] == "slack":
+            slack(argv[1], argv[2], argv[3], argv[4:])
+        else:
+            print("usage: liberty_revision.py cells OLD.lib NEW.lib [NETLIST ...]\n"
+                  "       liberty_revision.py slack FOLDER OLD NEW CORNER/MODE/CHECK ...", file=sys.stderr)
+            return 2
+    except (Unreadable, OSError) as error:
+        print(f"LIBERTY COMPARE FAIL: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
