@@ -22,13 +22,14 @@ liberty_spef = $(LIBERTY_BUILD)/signoff/$(1)/parasitics/$(liberty_corner_$(2)).s
 # One session for each library, corner, mode and check
 # --------------------------------------------------------------------------
 
-# $(1) library label, $(2) its folder, $(3) corner, $(4) mode, $(5) check
+# $(1) library label, $(2) its folder, $(3) corner, $(4) mode, $(5) check,
+# $(6) paths of the other library to time pin by pin, if any
 define liberty_session
 $(LIBERTY_OUT)/$(1)/$(3)/$(4)/$(5)/session.txt: $(LIBERTY_BUILD)/jibe_dem/6_final.v $(LIBERTY_BUILD)/eq_core/6_final.v \
     $(call liberty_spef,jibe_dem,$(3)) $(call liberty_spef,eq_core,$(3)) \
-    scripts/liberty_revision.tcl flow/constraints/jibe_dem_$(4).sdc
+    scripts/liberty_revision.tcl flow/constraints/jibe_dem_$(4).sdc $(6)
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	CORNER=$(3) MODE=$(4) CHECK=$(5) REPORTS=$$(@D) CELL_LIBERTY=$(2) \
+	CORNER=$(3) MODE=$(4) CHECK=$(5) REPORTS=$$(@D) CELL_LIBERTY=$(2) $(if $(6),RETIME=$(6)) \
 	  SDC=flow/constraints/jibe_dem_$(4).sdc \
 	  TOP_NETLIST=$(LIBERTY_BUILD)/jibe_dem/6_final.v BLOCK_NETLIST=$(LIBERTY_BUILD)/eq_core/6_final.v \
 	  TOP_SPEF=$(call liberty_spef,jibe_dem,$(3)) BLOCK_SPEF=$(call liberty_spef,eq_core,$(3)) \
@@ -36,11 +37,17 @@ $(LIBERTY_OUT)/$(1)/$(3)/$(4)/$(5)/session.txt: $(LIBERTY_BUILD)/jibe_dem/6_fina
 	  || { tail -20 $$(@D)/session.log; rm -f $$@; exit 1; }
 	test "$$$$(tail -1 $$@)" = "SESSION DONE" || { tail -20 $$(@D)/session.log; rm -f $$@; exit 1; }
 endef
-liberty_folder_platform = $(LIBERTY_PLATFORM)
-liberty_folder_kit      = $(LIBERTY_KIT)
+# The kit's worst paths are timed again, pin by pin, on the platform's
+# Liberty, so that a change of slack can be booked to the cells of one path.
+LIBERTY_RETIME ?= 100
 liberty_word = $(word $(2),$(subst /, ,$(1)))
-liberty_rule = $(call liberty_session,$(1),$(liberty_folder_$(1)),$(call liberty_word,$(2),1),$(call liberty_word,$(2),2),$(call liberty_word,$(2),3))
-$(foreach library,platform kit,$(foreach session,$(LIBERTY_SESSIONS),$(eval $(call liberty_rule,$(library),$(session)))))
+liberty_kit_rule = $(call liberty_session,kit,$(LIBERTY_KIT),$(call liberty_word,$(1),1),$(call liberty_word,$(1),2),$(call liberty_word,$(1),3))
+liberty_platform_rule = $(call liberty_session,platform,$(LIBERTY_PLATFORM),$(call liberty_word,$(1),1),$(call liberty_word,$(1),2),$(call liberty_word,$(1),3),$(LIBERTY_OUT)/kit/$(1)/through.txt)
+$(foreach session,$(LIBERTY_SESSIONS),$(eval $(call liberty_kit_rule,$(session))))
+$(foreach session,$(LIBERTY_SESSIONS),$(eval $(call liberty_platform_rule,$(session))))
+
+$(LIBERTY_OUT)/kit/%/through.txt: $(LIBERTY_OUT)/kit/%/session.txt scripts/liberty_revision.py
+	python3 scripts/liberty_revision.py through $(@D) $(LIBERTY_RETIME) > $@ || { rm -f $@; exit 1; }
 
 # --------------------------------------------------------------------------
 # Cell changes and the slack table

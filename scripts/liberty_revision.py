@@ -272,34 +272,66 @@ def read_session(folder):
     return fields
 
 
-def read_paths(folder):
-    path = folder / "paths.json"
-    # The report can open with the search's warnings, never with other text
-    lines = path.read_text().splitlines()
-    while lines and re.match(r"Warning \d+: ", lines[0]):
-        lines.pop(0)
+WARNING = re.compile(r"Warning \d+: ")
+
+
+def parse_checks(text, path):
+    # A report can carry the search's warnings, never other text
+    lines = [line for line in text.splitlines() if not WARNING.match(line)]
+    if not any(line.strip() for line in lines):
+        return []
     try:
         checks = json.loads("\n".join(lines))["checks"]
     except (ValueError, KeyError) as error:
         raise Unreadable(f"{path}: {error}")
-    paths = {}
+    paths = []
     for check in checks:
         try:
-            endpoint = check["endpoint"]
-            slack = check["slack"] * 1e9
             parts = {section: [(point["pin"], point.get("cell", ""), point["arrival"] * 1e9)
                                for point in check.get(section, [])]
                      for section in ("source_clock_path", "source_path", "target_clock_path")}
+            parts["load"] = sum(point.get("capacitance", 0.0) for point in check["source_path"]) * 1e15
+            parts["endpoint"] = check["endpoint"]
+            parts["slack"] = check["slack"] * 1e9
         except (KeyError, TypeError) as error:
             raise Unreadable(f"{path}: check without {error}")
         if not parts["source_path"]:
-            raise Unreadable(f"{path}: {endpoint} has no data path")
+            raise Unreadable(f"{path}: {parts['endpoint']} has no data path")
         parts["margin"] = check.get("margin", 0.0) * 1e9
         parts["crpr"] = check.get("crpr", 0.0) * 1e9
-        parts["slack"] = slack
-        if endpoint not in paths or slack < paths[endpoint]["slack"]:
+        paths.append(parts)
+    return paths
+
+
+def read_paths(folder):
+    path = folder / "paths.json"
+    paths = {}
+    for parts in parse_checks(path.read_text(), path):
+        endpoint = parts["endpoint"]
+        if endpoint not in paths or parts["slack"] < paths[endpoint]["slack"]:
             paths[endpoint] = parts
     return paths
+
+
+def read_retimed(folder):
+    path = folder / "retimed.json"
+    if not path.exists():
+        return {}
+    retimed = {}
+    for chunk in re.split(r"^== ", path.read_text(), flags=re.M)[1:]:
+        endpoint, _, text = chunk.partition("\n")
+        checks = parse_checks(text, path)
+        if len(checks) > 1 or (checks and checks[0]["endpoint"] != endpoint):
+            raise Unreadable(f"{path}: {endpoint} retimed as another path")
+        retimed[endpoint] = checks[0] if checks else None
+    return retimed
+
+
+def through(folder, count):
+    # The worst detailed paths of one library as endpoint and data pins
+    paths = sorted(read_paths(pathlib.Path(folder)).values(), key=lambda parts: parts["slack"])
+    for parts in paths[:int(count)]:
+        print(" ".join([parts["endpoint"]] + [point[0] for point in parts["source_path"]]))
 
 
 def stage_delays(points):
@@ -310,14 +342,14 @@ def stage_delays(points):
         if index == 0:
             continue
         previous_pin, _, previous_arrival = points[index - 1]
-        same = pin.rsplit("/", 1)[0] == previous_pin.rsplit("/", 1)[0] and "/" in pin
+        same = "/" in pin and pin.rsplit("/", 1)[0] == previous_pin.rsplit("/", 1)[0]
         delays.append((pin, cell if same else "wire", arrival - previous_arrival))
     return delays
 
 
 def causes(old, new, check):
-    # Slack change booked by cell: launch delays count against setup and
-    # for hold, capture delays the other way round
+    # Slack change of one path booked by cell. Launch delays count against
+    # setup slack and for hold slack, capture delays the other way round.
     sign = {"setup": (-1, 1), "hold": (1, -1)}[check]
     booked = collections.Counter()
     for section, weight in (("source_clock_path", sign[0]), ("source_path", sign[0]), ("target_clock_path", sign[1])):
@@ -329,6 +361,34 @@ def causes(old, new, check):
     booked["check time at the end"] -= new["margin"] - old["margin"]
     booked["clock reconvergence"] += new["crpr"] - old["crpr"]
     return booked
+
+
+def path_table(title, endpoints, old_slack, new_slack, old_paths, new_paths, retimed, check, names):
+    print(f"\n  {title}")
+    print(f"  {'endpoint':<58} {names[0]:>8} {names[1]:>8} {'change':>7} {'same path':>9} {'load':>6}  largest causes (ns)")
+    totals = collections.Counter()
+    booked_paths = 0
+    for endpoint in endpoints:
+        new = new_paths[endpoint]
+        old = retimed.get(endpoint)
+        if old is None and endpoint in old_paths:
+            old = old_paths[endpoint]
+        booked = causes(old, new, check) if old else None
+        if booked is None:
+            same, load, text = "", "", "not retimed"
+        else:
+            booked_paths += 1
+            totals.update(booked)
+            same = f"{new['slack'] - old['slack']:+.3f}"
+            load = f"{100 * (new['load'] / old['load'] - 1):+.1f}%" if old["load"] else ""
+            largest = sorted(booked.items(), key=lambda item: item[1])[:3]
+            text = ", ".join(f"{cell} {value:+.3f}" for cell, value in largest if abs(value) >= 0.0005)
+        print(f"  {endpoint:<58} {old_slack[endpoint]:>8.3f} {new_slack[endpoint]:>8.3f} "
+              f"{new_slack[endpoint] - old_slack[endpoint]:>+7.3f} {same:>9} {load:>6}  {text}")
+    if totals:
+        print(f"  summed over the {booked_paths} paths above, by cell (ns):")
+        for cell, value in sorted(totals.items(), key=lambda item: item[1])[:8]:
+            print(f"    {cell:<40} {value:+.3f}")
 
 
 def slack(folder, old_name, new_name, sessions, top=10):
@@ -343,56 +403,50 @@ def slack(folder, old_name, new_name, sessions, top=10):
             run_folder = folder / name / session
             info = read_session(run_folder)
             endpoints = read_endpoints(run_folder)
-            paths = read_paths(run_folder)
-            runs[name] = (info, endpoints, paths)
+            runs[name] = (info, endpoints, read_paths(run_folder), read_retimed(run_folder))
             worst = min(endpoints.values())
             failing = sum(value < 0 for value in endpoints.values())
             print(f"{corner:<6} {mode:<6} {check:<6} {name:<8} {info['revision']:<9} "
                   f"{worst:>10.3f} {failing:>8} {len(endpoints):>10}")
-        old_info, old_slack, old_paths = runs[old_name]
-        new_info, new_slack, new_paths = runs[new_name]
-        if old_info["unannotated"] != new_info["unannotated"]:
+        if runs[old_name][0]["unannotated"] != runs[new_name][0]["unannotated"]:
             raise Unreadable(f"{session}: unannotated nets differ between the libraries")
-        if old_slack.keys() != new_slack.keys():
+        if runs[old_name][1].keys() != runs[new_name][1].keys():
             raise Unreadable(f"{session}: the libraries time different endpoints")
-        details.append((session, check, old_slack, new_slack, old_paths, new_paths))
+        details.append((session, check, runs))
 
-    for session, check, old_slack, new_slack, old_paths, new_paths in details:
-        print(f"\n{session}: endpoints detailed in both libraries, most changed first")
-        common = [endpoint for endpoint in old_paths if endpoint in new_paths]
-        shift = [new_slack[endpoint] - old_slack[endpoint] for endpoint in old_slack]
-        print(f"  slack change over all {len(shift)} endpoints: "
-              f"least {min(shift):+.3f} ns, most {max(shift):+.3f} ns, "
-              f"mean {sum(shift) / len(shift):+.4f} ns")
-        common.sort(key=lambda endpoint: new_slack[endpoint] - old_slack[endpoint])
-        print(f"  {'endpoint':<58} {old_name:>8} {new_name:>8} {'change':>7}  largest causes (ns)")
-        totals = collections.Counter()
-        unmatched = 0
-        for endpoint in common[:top]:
-            booked = causes(old_paths[endpoint], new_paths[endpoint], check)
-            if booked is None:
-                unmatched += 1
-                text = "path changed, not booked"
-            else:
-                totals.update(booked)
-                largest = sorted(booked.items(), key=lambda item: item[1])[:3]
-                text = ", ".join(f"{cell} {value:+.3f}" for cell, value in largest if abs(value) >= 0.0005)
-            print(f"  {endpoint:<58} {old_slack[endpoint]:>8.3f} {new_slack[endpoint]:>8.3f} "
-                  f"{new_slack[endpoint] - old_slack[endpoint]:>+7.3f}  {text}")
-        if totals:
-            print(f"  summed over these {min(top, len(common)) - unmatched} paths, by cell:")
-            for cell, value in sorted(totals.items(), key=lambda item: item[1])[:8]:
-                print(f"    {cell:<40} {value:+.3f}")
+    for session, check, runs in details:
+        _, old_slack, old_paths, retimed = runs[old_name]
+        _, new_slack, new_paths, _ = runs[new_name]
+        change = {endpoint: new_slack[endpoint] - old_slack[endpoint] for endpoint in old_slack}
+        print(f"\n{session}: slack change over all {len(change)} endpoints: "
+              f"least {min(change.values()):+.3f} ns, most {max(change.values()):+.3f} ns, "
+              f"mean {sum(change.values()) / len(change):+.4f} ns")
+        if not new_paths:
+            print(f"  no path of {new_name} is detailed")
+            continue
+        print(f"  'same path' is the change on {new_name}'s worst path, which {old_name} times pin by pin,\n"
+              f"  and 'load' the change of the capacitance that its data path drives. A stage's delay\n"
+              f"  is booked to the cell that drives it, with 10 ps steps where the arrival is over 10 ns.")
+        worst = sorted(new_paths, key=lambda endpoint: new_slack[endpoint])[:top]
+        path_table(f"worst endpoints on {new_name}", worst, old_slack, new_slack,
+                   old_paths, new_paths, retimed, check, (old_name, new_name))
+        changed = sorted((endpoint for endpoint in new_paths if endpoint in retimed),
+                         key=lambda endpoint: change[endpoint])[:top]
+        path_table(f"most changed endpoints among {new_name}'s retimed paths", changed, old_slack, new_slack,
+                   old_paths, new_paths, retimed, check, (old_name, new_name))
 
 
 def main(argv):
     try:
         if len(argv) >= 3 and argv[0] == "cells":
             cells(argv[1], argv[2], argv[3:])
+        elif len(argv) == 3 and argv[0] == "through":
+            through(argv[1], argv[2])
         elif len(argv) >= 5 and argv[0] == "slack":
             slack(argv[1], argv[2], argv[3], argv[4:])
         else:
             print("usage: liberty_revision.py cells OLD.lib NEW.lib [NETLIST ...]\n"
+                  "       liberty_revision.py through SESSION_FOLDER COUNT\n"
                   "       liberty_revision.py slack FOLDER OLD NEW CORNER/MODE/CHECK ...", file=sys.stderr)
             return 2
     except (Unreadable, OSError) as error:

@@ -152,6 +152,43 @@ set detail_count [expr {[info exists ::env(DETAIL_COUNT)] ? $::env(DETAIL_COUNT)
 report_checks -path_delay $delay -group_path_count $detail_count -endpoint_path_count 1 \
   -slack_max $detail_slack -format json > $reports/paths.json
 
+# Another library's worst paths, pin by pin, so that both libraries time
+# exactly the same path. One line a path: endpoint, then its data pins.
+proc pin_or_port {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {[llength $object] != 1} {
+    error "retimed path: $name is not one pin or port"
+  }
+  return $object
+}
+
+set retimed 0
+if {[info exists ::env(RETIME)]} {
+  set output $reports/retimed.json
+  close [open $output w]
+  set channel [open [need $::env(RETIME)]]
+  while {[gets $channel line] >= 0} {
+    set names [regexp -all -inline {\S+} $line]
+    if {[llength $names] < 2} {
+      error "retimed path without pins: $line"
+    }
+    set through {}
+    foreach name [lrange $names 1 end] {
+      lappend through -through [pin_or_port $name]
+    }
+    set marker [open $output a]
+    puts $marker "== [lindex $names 0]"
+    close $marker
+    report_checks -path_delay $delay {*}$through -to [pin_or_port [lindex $names 0]] \
+      -group_path_count 1 -endpoint_path_count 1 -format json >> $output
+    incr retimed
+  }
+  close $channel
+}
+
 set channel [open $reports/session.txt w]
 puts $channel "revision    $revision"
 puts $channel "liberty     $cell_liberty [string range [exec sha256sum $cell_liberty] 0 11]"
@@ -160,5 +197,6 @@ foreach {label path} [list netlist $top_netlist netlist $block_netlist spef $top
 }
 puts $channel "unannotated $unannotated"
 puts $channel "endpoints   $count"
+puts $channel "retimed     $retimed"
 puts $channel "SESSION DONE"
 close $channel
