@@ -10,11 +10,12 @@ source flow/common/dont_use.tcl
 # --------------------------------------------------------------------------
 
 # ABC's buffers go before placement, so that repair sizes the nets afresh.
-# Pads and macros are held first, since the Liberty of an input pad reads
-# as a buffer.
+# Pads are held first, since the Liberty of an input pad reads as a
+# buffer. Macros are not held: 1,205 port buffers between bank-port
+# registers and SRAM pins stayed in R20 when they were.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isPad] || [$master isBlock]} {
+  if {[$master isPad]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -30,11 +30,54 @@ foreach bterm [$block getBTerms] {
 # Ties
 # --------------------------------------------------------------------------
 
-# One tie cell beside each pin that it drives. A wrapper's single tielo
-# drove an SRAM's 143 test inputs at 1.56 ns slew, against the SRAM's
-# 0.6 ns limit, and repair leaves constant nets alone.
+# A tie cell for each eight pins, the kit's fanout limit. A wrapper's
+# single tielo drove an SRAM's 143 test inputs at 1.56 ns slew, against
+# the SRAM's 0.6 ns limit, and repair leaves constant nets alone; one tie
+# a pin (R20) took 1,904 cells.
 repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# Each tie keeps the first of up to eight loads of one macro, or of one
+# module, in pin order, and takes the others from the ties next to it
+set tie_groups [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
+  set net [[$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  set owner [$load getInst]
+  if {[[$owner getMaster] isBlock]} {
+    set key "$master [$owner getName]"
+    set order [[$load getBBox] xMin]
+  } else {
+    set key "$master [regsub {(\\?/)?[^/]*$} [$owner getName] {}]"
+    set order [$owner getName]
+  }
+  dict lappend tie_groups $key [list $order $inst $net $load]
+}
+set ties_removed 0
+dict for {key members} $tie_groups {
+  set members [lsort -dictionary -index 0 $members]
+  for {set first 0} {$first < [llength $members]} {incr first 8} {
+    set kept_net [lindex $members $first 2]
+    foreach member [lrange $members [expr {$first + 1}] [expr {$first + 7}]] {
+      lassign $member order inst net load
+      $load disconnect
+      $load connect $kept_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr ties_removed
+    }
+  }
+}
+puts "ties: $ties_removed removed, [dict size $tie_groups] groups"
 
 # --------------------------------------------------------------------------
 # Bank ports at their macro's pin edge

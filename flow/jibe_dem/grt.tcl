@@ -7,6 +7,11 @@ source flow/common/checks.tcl
 source flow/common/dont_use.tcl
 source flow/common/layers.tcl
 
+# Registers keep their size from here on. A bank port's register is FIRM
+# in its rows, and an upsized one overlapped its neighbour in a trial of
+# the clock-ordered chains.
+set_dont_use [get_lib_cells {*/sg13g2_sdfrbpq_2 */sg13g2_sdfrbp_2}]
+
 read_constraints $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 source [file dirname [info script]]/flow_paths.tcl
