@@ -5,10 +5,9 @@
 # python3 scripts/liberty_revision.py cells OLD.lib NEW.lib [NETLIST ...]
 # python3 scripts/liberty_revision.py slack FOLDER OLD NEW SESSION ...
 #     SESSION is CORNER/MODE/CHECK, and FOLDER/LIBRARY/SESSION holds the
-#     endpoints.txt, paths.json and session.txt of liberty_revision.tcl.
+#     endpoints.txt, paths.rpt and session.txt of liberty_revision.tcl.
 
 import collections
-import json
 import pathlib
 import re
 import sys
@@ -272,39 +271,75 @@ def read_session(folder):
     return fields
 
 
+# Path reports: report_checks -format full_clock_expanded -fields {cap slew input_pin}
+NUMBER = r"-?\d+\.\d+"
+POINT = re.compile(rf"^\s*((?:{NUMBER}\s+){{2,4}})[\^v]\s+(\S+)\s+\((\S+)\)\s*$")
+LINE = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+(?:[\^v]\s+)?(clock \S+ \((?:rise|fall) edge\)|"
+                  r"clock source latency|clock network delay \(\w+\)|clock reconvergence pessimism|clock uncertainty|"
+                  r"input external delay|output external delay|library \w+ time|max_delay|min_delay)\s*$")
+TOTAL = re.compile(rf"^\s*({NUMBER})\s+(data arrival time|data required time|slack \((?:MET|VIOLATED)\))\s*$")
 WARNING = re.compile(r"Warning \d+: ")
 
 
+# Delays are printed to 0.1 ps, so a sum of them drifts from its total
+def rounding(points):
+    return 0.0005 + 0.0001 * len(points)
+
+
 def parse_checks(text, path):
-    # A report can carry the search's warnings, never other text
-    lines = [line for line in text.splitlines() if not WARNING.match(line)]
-    if not any(line.strip() for line in lines):
-        return []
-    try:
-        checks = json.loads("\n".join(lines))["checks"]
-    except (ValueError, KeyError) as error:
-        raise Unreadable(f"{path}: {error}")
     paths = []
-    for check in checks:
-        try:
-            parts = {section: [(point["pin"], point.get("cell", ""), point["arrival"] * 1e9)
-                               for point in check.get(section, [])]
-                     for section in ("source_clock_path", "source_path", "target_clock_path")}
-            parts["load"] = sum(point.get("capacitance", 0.0) for point in check["source_path"]) * 1e15
-            parts["endpoint"] = check["endpoint"]
-            parts["slack"] = check["slack"] * 1e9
-        except (KeyError, TypeError) as error:
-            raise Unreadable(f"{path}: check without {error}")
-        if not parts["source_path"]:
-            raise Unreadable(f"{path}: {parts['endpoint']} has no data path")
-        parts["margin"] = check.get("margin", 0.0) * 1e9
-        parts["crpr"] = check.get("crpr", 0.0) * 1e9
-        paths.append(parts)
+    parts = None
+    for number, line in enumerate(text.splitlines(), 1):
+        if line.startswith("Startpoint: "):
+            parts = {"start": line.split()[1], "launch": [], "capture": [], "section": "launch"}
+            paths.append(parts)
+            continue
+        if parts is None or not line.strip() or WARNING.match(line) or line.startswith("-----"):
+            continue
+        if re.match(r"^(\s*\(|Endpoint: |Path Group: |Path Type: |\s+Cap\s+Slew)", line):
+            continue
+        point = POINT.match(line)
+        total = TOTAL.match(line)
+        other = LINE.match(line)
+        if point:
+            numbers = [float(value) for value in point.group(1).split()]
+            capacitance = numbers[0] if len(numbers) == 4 else None
+            parts[parts["section"]].append((point.group(2), point.group(3), numbers[-2], capacitance))
+        elif total:
+            if total.group(2) == "data arrival time" and parts["section"] == "launch":
+                parts["arrival"] = float(total.group(1))
+                parts["section"] = "capture"
+            elif total.group(2) == "data required time" and parts["section"] == "capture":
+                parts["required"] = float(total.group(1))
+                parts["section"] = "done"
+            elif total.group(2).startswith("slack"):
+                parts["slack"] = float(total.group(1))
+        elif other and parts["section"] in ("launch", "capture"):
+            parts[parts["section"]].append((other.group(3), "", float(other.group(1)), None))
+        else:
+            raise Unreadable(f"{path}:{number}: '{line.strip()}'")
+    for parts in paths:
+        pins = [point for point in parts["launch"] if point[1]]
+        if "slack" not in parts or "required" not in parts or not pins:
+            raise Unreadable(f"{path}: path from {parts['start']} cut short")
+        # Every line counts: the delays must add up to the path's totals
+        for section, total in (("launch", "arrival"), ("capture", "required")):
+            if abs(sum(point[2] for point in parts[section]) - parts[total]) > rounding(parts[section]):
+                raise Unreadable(f"{path}: the {section} delays from {parts['start']} miss the {total} time")
+        parts["endpoint"] = pins[-1][0]
+        # Data path: from the startpoint's last pin (a register's output or
+        # an input port) to the endpoint
+        starts = [index for index, point in enumerate(parts["launch"])
+                  if point[1] and (point[0] == parts["start"] or point[0].rsplit("/", 1)[0] == parts["start"])]
+        if not starts:
+            raise Unreadable(f"{path}: startpoint {parts['start']} not on its path")
+        parts["data"] = [point for point in parts["launch"][starts[-1]:] if point[1]]
+        parts["load"] = sum(point[3] or 0.0 for point in parts["data"]) * 1e3
     return paths
 
 
 def read_paths(folder):
-    path = folder / "paths.json"
+    path = folder / "paths.rpt"
     paths = {}
     for parts in parse_checks(path.read_text(), path):
         endpoint = parts["endpoint"]
@@ -314,7 +349,7 @@ def read_paths(folder):
 
 
 def read_retimed(folder):
-    path = folder / "retimed.json"
+    path = folder / "retimed.rpt"
     if not path.exists():
         return {}
     retimed = {}
@@ -331,35 +366,26 @@ def through(folder, count):
     # The worst detailed paths of one library as endpoint and data pins
     paths = sorted(read_paths(pathlib.Path(folder)).values(), key=lambda parts: parts["slack"])
     for parts in paths[:int(count)]:
-        print(" ".join([parts["endpoint"]] + [point[0] for point in parts["source_path"]]))
-
-
-def stage_delays(points):
-    # Delay into each point, booked to the cell that drives it: a cell's own
-    # arc when the previous point is on the same instance, else the wire
-    delays = []
-    for index, (pin, cell, arrival) in enumerate(points):
-        if index == 0:
-            continue
-        previous_pin, _, previous_arrival = points[index - 1]
-        same = "/" in pin and pin.rsplit("/", 1)[0] == previous_pin.rsplit("/", 1)[0]
-        delays.append((pin, cell if same else "wire", arrival - previous_arrival))
-    return delays
+        print(" ".join([parts["endpoint"]] + [point[0] for point in parts["data"]]))
 
 
 def causes(old, new, check):
-    # Slack change of one path booked by cell. Launch delays count against
-    # setup slack and for hold slack, capture delays the other way round.
-    sign = {"setup": (-1, 1), "hold": (1, -1)}[check]
+    # Slack change of one path booked by cell: a stage's delay to the cell
+    # that drives it (an output pin's line), else to the wire. Launch delays
+    # count against setup slack and for hold, capture delays the other way.
+    sign = {"setup": {"launch": -1, "capture": 1}, "hold": {"launch": 1, "capture": -1}}[check]
     booked = collections.Counter()
-    for section, weight in (("source_clock_path", sign[0]), ("source_path", sign[0]), ("target_clock_path", sign[1])):
-        old_stages, new_stages = stage_delays(old[section]), stage_delays(new[section])
-        if [stage[0] for stage in old_stages] != [stage[0] for stage in new_stages]:
+    for section in ("launch", "capture"):
+        if [point[0] for point in old[section]] != [point[0] for point in new[section]]:
             return None
-        for (pin, cell, old_delay), (_, _, new_delay) in zip(old_stages, new_stages):
-            booked[cell] += weight * (new_delay - old_delay)
-    booked["check time at the end"] -= new["margin"] - old["margin"]
-    booked["clock reconvergence"] += new["crpr"] - old["crpr"]
+        for (name, cell, old_delay, capacitance), (_, _, new_delay, _) in zip(old[section], new[section]):
+            if not cell:
+                label = name
+            elif capacitance is not None and cell not in ("in", "out"):
+                label = cell
+            else:
+                label = "wire"
+            booked[label] += sign[section] * (new_delay - old_delay)
     return booked
 
 
@@ -377,6 +403,8 @@ def path_table(title, endpoints, old_slack, new_slack, old_paths, new_paths, ret
         if booked is None:
             same, load, text = "", "", "not retimed"
         else:
+            if abs(sum(booked.values()) - (new["slack"] - old["slack"])) > rounding(new["launch"] + new["capture"]):
+                raise Unreadable(f"{endpoint}: its stages do not add up to its slack")
             booked_paths += 1
             totals.update(booked)
             same = f"{new['slack'] - old['slack']:+.3f}"
@@ -421,12 +449,13 @@ def slack(folder, old_name, new_name, sessions, top=10):
         print(f"\n{session}: slack change over all {len(change)} endpoints: "
               f"least {min(change.values()):+.3f} ns, most {max(change.values()):+.3f} ns, "
               f"mean {sum(change.values()) / len(change):+.4f} ns")
+        most = min(change, key=change.get)
+        print(f"  most changed: {most} {old_slack[most]:.3f} -> {new_slack[most]:.3f} ns")
         if not new_paths:
             print(f"  no path of {new_name} is detailed")
             continue
         print(f"  'same path' is the change on {new_name}'s worst path, which {old_name} times pin by pin,\n"
-              f"  and 'load' the change of the capacitance that its data path drives. A stage's delay\n"
-              f"  is booked to the cell that drives it, with 10 ps steps where the arrival is over 10 ns.")
+              f"  and 'load' the change of the capacitance that its data path drives.")
         worst = sorted(new_paths, key=lambda endpoint: new_slack[endpoint])[:top]
         path_table(f"worst endpoints on {new_name}", worst, old_slack, new_slack,
                    old_paths, new_paths, retimed, check, (old_name, new_name))

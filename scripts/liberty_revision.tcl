@@ -150,7 +150,7 @@ if {$count == 0} {
 set detail_slack [expr {[info exists ::env(DETAIL_SLACK)] ? $::env(DETAIL_SLACK) : 1.0}]
 set detail_count [expr {[info exists ::env(DETAIL_COUNT)] ? $::env(DETAIL_COUNT) : 2000}]
 report_checks -path_delay $delay -group_path_count $detail_count -endpoint_path_count 1 \
-  -slack_max $detail_slack -format json > $reports/paths.json
+  -slack_max $detail_slack -format full_clock_expanded -fields {cap slew input_pin} -digits 4 > $reports/paths.rpt
 
 # Another library's worst paths, pin by pin, so that both libraries time
 # exactly the same path. One line a path: endpoint, then its data pins.
@@ -167,7 +167,7 @@ proc pin_or_port {name} {
 
 set retimed 0
 if {[info exists ::env(RETIME)]} {
-  set output $reports/retimed.json
+  set output $reports/retimed.rpt
   close [open $output w]
   set channel [open [need $::env(RETIME)]]
   while {[gets $channel line] >= 0} {
@@ -183,7 +183,7 @@ if {[info exists ::env(RETIME)]} {
     puts $marker "== [lindex $names 0]"
     close $marker
     report_checks -path_delay $delay {*}$through -to [pin_or_port [lindex $names 0]] \
-      -group_path_count 1 -endpoint_path_count 1 -format json >> $output
+      -group_path_count 1 -endpoint_path_count 1 -format full_clock_expanded -fields {cap slew input_pin} -digits 4 >> $output
     incr retimed
   }
   close $channel
