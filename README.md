@@ -27,7 +27,9 @@ commit 8204d83 into an empty build folder, which ran through without a
 stop in 2 h 52 min. `eq_core` gives SIGNOFF PASS (28 checks) and the chip
 `jibe_dem` SIGNOFF PASS (31 checks, the kit's DRC and LVS decks and the
 lock on the specification's limits among them), and every own check of
-the project passes. The release is tagged `v1.0`. Its databases are
+the project passes. Release 1.0 is commit 8204d83 with run R20; the
+repository carries no tags, and [runs/releases.rst](runs/releases.rst)
+lists each release by commit and run. Its databases are
 equal byte for byte to those of run R18, and commits after 8204d83 change
 only documents, run records and a GDS comparison script
 (`scripts/gds_same.py`). The RTL is that of commit 46a0f96.
