@@ -30,9 +30,11 @@ lock on the specification's limits among them), and every own check of
 the project passes. Release 1.0 is commit 8204d83 with run R20; the
 repository carries no tags, and [runs/releases.rst](runs/releases.rst)
 lists each release by commit and run. Its databases are
-equal byte for byte to those of run R18, and commits after 8204d83 change
-only documents, run records and a GDS comparison script
-(`scripts/gds_same.py`). The RTL is that of commit 46a0f96.
+equal byte for byte to those of run R18, and the commits from 8204d83 to
+2b8db00 change only documents, run records and a GDS comparison script
+(`scripts/gds_same.py`). The RTL is that of commit 46a0f96. Later commits
+change the top's flow for area (release 1.1, [runs/r21_area.rst](runs/r21_area.rst))
+and are not signed off; the table below holds release 1.0's figures.
 Figures below name the run and commit that gave them.
 
 | Target (from the requirements) | Measured | Run | State |
