@@ -808,29 +808,32 @@ room for 1.004 mm2 at 52%.
 Utilization is held between 51% and 52% on the routed design, and the die
 to at most 11.80 mm2. The depth is therefore set from the cell area
 measured after global route, the last stage with large growth, plus the
-growth from there to the routed design. With the RTL of 10.1 and the flow
-of run R18, a trial with a 562 um band (734 rows, 1.995 mm2 of free core)
-held the areas below.
+growth from there to the routed design. The flow of release 1.1 (ties
+shared by up to eight pins, no port buffers at SRAM pins, small gated nets
+driven by their gates, scan chains in clock order) was tried on R20's
+netlist and die to global route (runs/r21_area.rst) and held the areas
+below.
 
 ==========================================  ============
 Item                                        Area (um2)
 ==========================================  ============
-``eq_core``, routed                         307,764
-top cells after the shift hold repair       703,641
-top cells after global route                709,187
-growth in the ECO rounds (estimate)         about 6,000
-both levels, routed (estimate)              1,023,000
+``eq_core``, routed (R20)                   307,764
+top cells after the shift hold repair       646,000
+top cells after global route                654,031
+growth from global route to routed (R20)    6,560
+both levels, routed (estimate)              968,355
 ==========================================  ============
 
-At 51.5% the cells need 1.986 mm2 of free core, one row of 3.78 um less
-than the trial's. The band is therefore 558 um deep. The flow rounds the
-core height up to whole rows plus three, one for each macro of a side
-column, which sits on the nearest row up, so the core is 733 rows
-(2,770.74 um) high, the die 3,360 x 3,480.74 um (11.695 mm2), and the free
-core 1.985 mm2. The ECO growth estimate is R16's, with the hold repair that
-global route no longer makes (``flow/jibe_dem/grt.tcl``) moved to the ECO
-rounds. The measured utilization of the routed design is given in runs/
-and the README.
+A core row is 3.78 x 2,649.6 um (10,015.5 um2). At 51.5% the cells need
+1.880 mm2 of free core, which with the halos' 5.357 mm2 lies between 722
+rows (51.7%) and 723 rows (51.4%). The band takes 723 rows, since the ECO
+of a denser band is more likely to add area than to remove it, and is
+therefore 520 um deep. The flow rounds the core height up to whole rows
+plus three, one for each macro of a side column, which sits on the
+nearest row up, so the core is 723 rows (2,732.94 um) high, the die 3,360
+x 3,442.94 um (11.568 mm2), and the free core 1.884 mm2. Release 1.0 had a
+558 um band, 733 rows and a die of 11.695 mm2 at 51.53%. The measured
+utilization of the routed design is given in runs/ and the README.
 
 8 Power
 =======
