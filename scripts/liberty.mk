@@ -37,6 +37,7 @@ $(LIBERTY_OUT)/$(1)/$(3)/$(4)/$(5)/session.txt: $(LIBERTY_BUILD)/jibe_dem/6_fina
 	  || { tail -20 $$(@D)/session.log; rm -f $$@; exit 1; }
 	test "$$$$(tail -1 $$@)" = "SESSION DONE" || { tail -20 $$(@D)/session.log; rm -f $$@; exit 1; }
 endef
+
 # The kit's worst paths are timed again, pin by pin, on the platform's
 # Liberty, so that a change of slack can be booked to the cells of one path.
 LIBERTY_RETIME ?= 100

@@ -112,10 +112,16 @@ proc read_parasitics {spef args} {
   close $channel
   if {$divider ne "/"} {
     set copy [file join $::reports [file tail $spef]]
+    if {[file normalize $copy] eq [file normalize $spef]} {
+      error "the reports folder holds the SPEF $spef"
+    }
     exec sed {s/^\*DIVIDER .*/*DIVIDER \//} $spef > $copy
     set spef $copy
   }
   read_spef {*}$args $spef
+  if {$divider ne "/"} {
+    file delete $spef
+  }
 }
 
 set top_spef   [need $::env(TOP_SPEF)]
@@ -125,7 +131,6 @@ read_parasitics $block_spef -path u_eq_core
 
 sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set unannotated [llength [lsearch -all -inline -not -regexp [split $text \n] {^\s*$|^Found }]]
-file delete [file join $reports [file tail $top_spef]]
 
 # --------------------------------------------------------------------------
 # Endpoint slack and worst paths
