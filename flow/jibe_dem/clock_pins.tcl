@@ -1,7 +1,7 @@
 # ==========================================================================
 # clock_pins.tcl : ECO edit, buffers at slow register clock pins
 # ==========================================================================
-# Sourced by eco.tcl (ECO_EDIT) in a functional round.
+# Sourced by eco.tcl (ECO_EDIT) in the first round's functional session.
 #
 # The tree stage buffers clock pins by the placement estimate, which in run
 # R18 missed u_di_arbiter/track_bypass[0], a register that the tree hung on

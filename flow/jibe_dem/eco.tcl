@@ -1,14 +1,16 @@
 # ==========================================================================
-# eco.tcl : repair on the routed chip with extracted parasitics
+# eco.tcl : one ECO session on the routed chip, extracted parasitics
 # ==========================================================================
 
-# The routed database keeps its wires. Against the extracted parasitics of
-# extract.tcl, the functional pass (ECO_MODE func) repairs slew,
-# capacitance, setup and hold, and the shift pass (ECO_MODE shift, the
-# shift constraints) slew and capacitance (electrical.tcl) and hold. Only the new and resized cells move, and
-# only the nets whose pins were added, moved or resized lose their wires and
-# are routed again. Nets that the repair adds have no extracted parasitics
-# in the session, so their delay counts no wire.
+# eco_rounds.sh runs this file once for each mode in every round, each
+# session on a fresh extraction of its input (extract.tcl). The functional
+# session (ECO_MODE func) repairs slew, capacitance, setup and hold, the
+# shift session (ECO_MODE shift, the shift constraints) slew, capacitance
+# and hold. Only the new and resized cells move, and only the nets whose
+# pins were added, moved or resized lose their wires and are routed again.
+# Nets made here are timed without wire until the next session's
+# extraction, so a session that changes nothing writes no database and the
+# rounds end there.
 source [file dirname [info script]]/load.tcl
 source flow/common/checks.tcl
 source flow/common/dont_use.tcl
@@ -20,13 +22,9 @@ source flow/common/layers.tcl
 set_dont_use [get_lib_cells {*/sg13g2_sdfrbpq_2 */sg13g2_sdfrbp_2}]
 
 set eco_mode $::env(ECO_MODE)
-# Reports take the stage's name, since the ECO runs in rounds
 set tag [file rootname [file tail $::env(STAGE_OUT)]]
+set reports $::env(REPORTS)
 read_constraints $::env(SDC)
-if {$eco_mode eq "func"} {
-  unset_case_analysis [get_ports scan_en]
-  source [file dirname [info script]]/flow_paths.tcl
-}
 set_propagated_clock [all_clocks]
 set_dont_touch [get_cells u_ddr_out/u_clock_buffer]
 foreach bterm [$block getBTerms] {
@@ -34,18 +32,28 @@ foreach bterm [$block getBTerms] {
     set_dont_touch [get_nets [[$bterm getNet] getName]]
   }
 }
-set reports $::env(REPORTS)
-# Each corner's SPEF: the sign-off command's slow and fast files when
-# given, else extract.tcl's corner copies beside its nominal file
+
+# Corner SPEF files beside extract.tcl's nominal one
 set spef_base [file rootname $::env(SPEF)]
-if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
-  read_spef -corner slow $::env(SPEF_SLOW)
-  read_spef -corner fast $::env(SPEF_FAST)
-} elseif {[file exists $spef_base.slow.spef] && [file exists $spef_base.fast.spef]} {
-  read_spef -corner slow $spef_base.slow.spef
-  read_spef -corner fast $spef_base.fast.spef
-} else {
-  error "no corner SPEF files beside $::env(SPEF)"
+foreach corner $corners {
+  if {![file exists $spef_base.$corner.spef]} {
+    error "no $corner SPEF file beside $::env(SPEF)"
+  }
+  read_spef -corner $corner $spef_base.$corner.spef
+}
+
+# The check (ECO_MODE check) times one corner on the SDC alone, as
+# sign-off does. With two corners in a session the forwarded clock's
+# latency mixes them, and the output bus reads several ns short.
+if {$eco_mode eq "check"} {
+  report_corners $reports/${tag}.txt
+  report_checks -path_delay min_max -digits 3 > $reports/${tag}_paths.txt
+  exit
+}
+
+if {$eco_mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  source [file dirname [info script]]/flow_paths.tcl
 }
 report_corners $reports/${tag}_before.txt
 
@@ -72,7 +80,7 @@ if {$eco_mode eq "func"} {
   # What repair_design leaves on the routed wires is mended directly
   source [file dirname [info script]]/electrical.tcl
   set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 }
 if {$eco_mode eq "shift"} {
   # Hold buffers of earlier rounds can load weak drivers too (R14: one
@@ -95,6 +103,24 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Cells that repair removed, fillers aside
+set removed 0
+foreach name [array names before] {
+  if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill_* [lindex $before($name) 1]]} {
+    incr removed
+  }
+}
+puts "eco: $removed cells removed"
+
+# Nothing changed: the input database stands, with every net extracted
+if {[llength $changed] == 0 && $removed == 0 && [llength $::eco_touched_nets] == 0} {
+  set out [open $reports/${tag}_changes.txt w]
+  puts $out "0 0"
+  close $out
+  puts "eco: 0 cells new, resized or moved, no database written"
+  exit
+}
+
 # A bank port's register is FIRM in its rows. When repair has resized one,
 # it is legalized with the new cells and must stay in its bank's rows: in
 # run R18 five upsized registers were left overlapping their neighbours.
@@ -158,6 +184,9 @@ foreach {name net} $nets {
   }
 }
 puts "eco: [dict size $nets] nets to route again"
+set out [open $reports/${tag}_changes.txt w]
+puts $out "[expr {[llength $changed] + $removed}] [dict size $nets]"
+close $out
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
 # Fill goes in before each detailed route, as in route.tcl. Placed after

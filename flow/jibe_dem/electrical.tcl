@@ -1,8 +1,8 @@
 # ==========================================================================
 # electrical.tcl : slew and capacitance misses that repair_design leaves
 # ==========================================================================
-# Sourced by eco.tcl in every round (after repair_design in the functional
-# rounds, ahead of the hold repair in the shift rounds), with the routed
+# Sourced by eco.tcl in every session (after repair_design in the functional
+# sessions, ahead of the hold repair in the shift sessions), with the routed
 # database's extracted parasitics loaded at the slow and fast corners. In run R14 the ECO's repair_design found 36 slew and 80
 # capacitance misses on the routed wires and inserted 4 buffers: it plans
 # its buffering on estimated wires, which it judged clean, and sign-off

@@ -28,7 +28,7 @@ jibe_dem-place:     $(JD)/3_2_detail_place.odb $(JD)/3_2_detail_place.png
 jibe_dem-cts:       $(JD)/4_2_shift.odb
 jibe_dem-grt:       $(JD)/5_1_grt.odb
 jibe_dem-route:     $(JD)/5_2_route.odb
-jibe_dem-eco:       $(JD)/5_16_eco.odb
+jibe_dem-eco:       $(JD)/5_3_eco.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
 # The tree and repair grow the top's placed area by about 24% since run
@@ -60,58 +60,9 @@ $(JD)/5_1_grt.sha: $(JD)/4_2_shift.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/grt.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 $(JD)/5_2_route.sha: $(JD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/route.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC)
-# Two ECO rounds, each on a fresh extraction: the first round's new nets
-# carry no parasitics in its own session, and the second sees them
-$(JD)/5_3_extract.sha: $(JD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
-$(JD)/5_4_eco.sha: $(JD)/5_2_route.odb $(JD)/5_3_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_2_route.odb $(JD)/5_3_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-$(JD)/5_5_extract.sha: $(JD)/5_4_eco.odb FORCE
-	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
-$(JD)/5_6_eco.sha: $(JD)/5_4_eco.odb $(JD)/5_5_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_4_eco.odb $(JD)/5_5_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-# A third round in the shift constraints, hold alone: rst_n's removal
-# paths are repaired only there (flow_paths.tcl), and in run R14 the
-# placement-stage repair left them 0.45 ns short at sign-off
-$(JD)/5_7_extract.sha: $(JD)/5_6_eco.odb FORCE
-	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
-$(JD)/5_8_eco.sha: $(JD)/5_6_eco.odb $(JD)/5_7_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_6_eco.odb $(JD)/5_7_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-# A fourth round, in the shift constraints with an edit ahead of it: the
-# FIFO write side's reset synchronizer takes its reset from the pad
-# (reset_branch.tcl), since the trunk's delay chain made its release 0.737 ns
-# late in R14
-$(JD)/5_9_extract.sha: $(JD)/5_8_eco.odb FORCE
-	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
-$(JD)/5_10_eco.sha: $(JD)/5_8_eco.odb $(JD)/5_9_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_8_eco.odb $(JD)/5_9_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_FLOW)/reset_branch.tcl $(JD_COMMON) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-# A fifth round, functional, with an edit ahead of it: a buffer beside each
-# register clock pin whose slew on the extraction is over 0.17 ns at slow
-# (clock_pins.tcl), since the tree's placement estimate left one at 234.6
-# ps at typ in R18. eq_core's views hold their inputs to the edge that they
-# were written at (flow/eq_core/views.tcl), so the repair in every
-# functional round sizes those drivers, and R17's round for them
-# (block_inputs.tcl) is no longer part of the flow.
-$(JD)/5_11_extract.sha: $(JD)/5_10_eco.odb FORCE
-	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
-$(JD)/5_12_eco.sha: $(JD)/5_10_eco.odb $(JD)/5_11_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_10_eco.odb $(JD)/5_11_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_FLOW)/clock_pins.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-# A sixth round, functional, mends the nets that the fifth round's repair
-# made and routed unseen: in R18 its repair_design left net14875, a
-# sg13g2_buf_1 on 0.59 pF across the centre column, at 3.914 ns of slew at
-# the slow corner against the 2.507 ns limit
-$(JD)/5_13_extract.sha: $(JD)/5_12_eco.odb FORCE
-	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
-$(JD)/5_14_eco.sha: $(JD)/5_12_eco.odb $(JD)/5_13_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_12_eco.odb $(JD)/5_13_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-# A seventh and last round sizes cells only (ECO_MODE last with
-# last_round.tcl), so that no net goes unseen to sign-off: in R18 the sixth
-# round's own fanout buffers left setup into eq_core's car_i[7] at -0.343 ns
-$(JD)/5_15_extract.sha: $(JD)/5_14_eco.odb FORCE
-	@$(STAMP) $@ $< $(JD_FLOW)/extract.tcl $(JD_COMMON)
-$(JD)/5_16_eco.sha: $(JD)/5_14_eco.odb $(JD)/5_15_extract.spef FORCE
-	@$(STAMP) $@ $(JD)/5_14_eco.odb $(JD)/5_15_extract.spef $(JD_FLOW)/eco.tcl $(JD_FLOW)/electrical.tcl $(JD_FLOW)/last_round.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
-$(JD)/6_final.sha: $(JD)/5_16_eco.odb FORCE
+$(JD)/5_3_eco.sha: $(JD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(JD_ECO_INPUTS) -- rounds $(JD_ECO_ROUNDS)
+$(JD)/6_final.sha: $(JD)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
 # Synthesis by ORFS, hierarchy kept, at the slow corner
@@ -146,34 +97,25 @@ $(eval $(call jd_stage,4_1_cts,$(JD)/3_2_detail_place.odb,cts))
 $(eval $(call jd_stage,4_2_shift,$(JD)/4_1_cts.odb,shift_hold))
 $(eval $(call jd_stage,5_1_grt,$(JD)/4_2_shift.odb,grt))
 $(eval $(call jd_stage,5_2_route,$(JD)/5_1_grt.odb,route,$(JD_ROUTE_THREADS)))
-# The shift pass of eco.tcl (ECO_MODE shift) stays out of the chain: in run
-# R12 its detailed route held 983 Metal1 and Metal2 spacing violations
-# through every pass after one hold buffer, on a database filled after its
-# route (eco.tcl now fills ahead of the route)
-$(eval $(call jd_stage,5_4_eco,$(JD)/5_2_route.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_3_extract.spef))
-$(eval $(call jd_stage,5_6_eco,$(JD)/5_4_eco.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_5_extract.spef))
-$(eval $(call jd_stage,5_8_eco,$(JD)/5_6_eco.odb,eco,$(JD_ROUTE_THREADS),shift,$(JD)/5_7_extract.spef))
-$(eval $(call jd_stage,5_10_eco,$(JD)/5_8_eco.odb,eco,$(JD_ROUTE_THREADS),shift,$(JD)/5_9_extract.spef,$(JD_FLOW)/reset_branch.tcl))
-$(eval $(call jd_stage,5_12_eco,$(JD)/5_10_eco.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_11_extract.spef,$(JD_FLOW)/clock_pins.tcl))
-$(eval $(call jd_stage,5_14_eco,$(JD)/5_12_eco.odb,eco,$(JD_ROUTE_THREADS),func,$(JD)/5_13_extract.spef))
-$(eval $(call jd_stage,5_16_eco,$(JD)/5_14_eco.odb,eco,$(JD_ROUTE_THREADS),last,$(JD)/5_15_extract.spef,$(JD_FLOW)/last_round.tcl))
-$(eval $(call jd_stage,6_final,$(JD)/5_16_eco.odb,final))
+$(eval $(call jd_stage,6_final,$(JD)/5_3_eco.odb,final))
 
-# Parasitics of a routed database for the ECO, in a session of its own
-define jd_extract
-$(JD)/$(1).spef: $(JD)/$(1).sha
-	mkdir -p $(JD)/logs
-	{ time STAGE_IN=$(2) STAGE_OUT=$$@ EQ_CORE_LEF=$(EQ_CORE_LEF) EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) CORNERS=typ \
-	  openroad -no_init -threads $(JD_THREADS) -exit $(JD_FLOW)/extract.tcl; } > $(JD)/logs/$(1).log 2>&1 \
-	  || { tail -30 $(JD)/logs/$(1).log; rm -f $$@; exit 1; }
-endef
-$(eval $(call jd_extract,5_3_extract,$(JD)/5_2_route.odb))
-$(eval $(call jd_extract,5_5_extract,$(JD)/5_4_eco.odb))
-$(eval $(call jd_extract,5_7_extract,$(JD)/5_6_eco.odb))
-$(eval $(call jd_extract,5_9_extract,$(JD)/5_8_eco.odb))
-$(eval $(call jd_extract,5_11_extract,$(JD)/5_10_eco.odb))
-$(eval $(call jd_extract,5_13_extract,$(JD)/5_12_eco.odb))
-$(eval $(call jd_extract,5_15_extract,$(JD)/5_14_eco.odb))
+# ECO rounds on the routed chip (eco_rounds.sh), each mode in its own
+# session on a fresh extraction, until a round changes nothing. Run R20
+# needed seven hand-numbered rounds: its functional rounds changed 292,
+# 61, 12, 5 and 7 cells, and rounds five to seven mended what the rounds
+# before had added and timed without wire. The limit of six rounds leaves
+# two over that count. A round that still changes cells at the limit
+# stops the flow, since its own cells would reach sign-off untimed.
+JD_ECO_ROUNDS ?= 6
+JD_ECO_INPUTS := $(addprefix $(JD_FLOW)/,eco_rounds.sh eco.tcl extract.tcl electrical.tcl clock_pins.tcl reset_branch.tcl flow_paths.tcl) \
+  $(JD_COMMON) $(JIBE_DEM_SDC) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/5_3_eco.odb: $(JD)/5_3_eco.sha
+	mkdir -p $(JD)/logs $(JD)/reports
+	{ time SDC=$(JIBE_DEM_SDC) SHIFT_SDC=$(JIBE_DEM_SHIFT_SDC) EQ_CORE_LEF=$(EQ_CORE_LEF) \
+	  EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) REPORTS=$(JD)/reports LOGS=$(JD)/logs \
+	  THREADS=$(JD_THREADS) ROUTE_THREADS=$(JD_ROUTE_THREADS) \
+	  bash $(JD_FLOW)/eco_rounds.sh $(JD)/5_2_route.odb $@ $(JD_ECO_ROUNDS); } > $(JD)/logs/5_3_eco.log 2>&1 \
+	  || { tail -30 $(JD)/logs/5_3_eco.log; rm -f $@; exit 1; }
 
 # Netlist and parasitics come out of the final stage
 $(JD)/6_final.v $(JD)/6_final.spef: $(JD)/6_final.odb

@@ -1,7 +1,7 @@
 # ==========================================================================
 # reset_branch.tcl : ECO edit, the FIFO write side's reset from the pad
 # ==========================================================================
-# Sourced by eco.tcl (ECO_EDIT) in the shift constraints.
+# Sourced by eco.tcl (ECO_EDIT) in the first round's shift session.
 #
 # rst_n's trunk carries the delay chain that the shift mode's removal
 # checks need at every register. The FIFO write side's synchronizer

@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# eco_rounds.sh : chip ECO rounds until one changes nothing
+# ==========================================================================
+# Usage: eco_rounds.sh IN.odb OUT.odb ROUNDS
+# Environment: SDC, SHIFT_SDC, EQ_CORE_LEF, EQ_CORE_VIEWS, REPORTS, LOGS,
+# THREADS, ROUTE_THREADS
+set -euo pipefail
+in=$1
+out=$2
+limit=$3
+flow=$(dirname "$0")
+work=$(dirname "$out")/eco
+table=$REPORTS/5_3_eco_rounds.txt
+export EQ_CORE_LEF EQ_CORE_VIEWS REPORTS
+
+rm -rf "$work" "$out"
+mkdir -p "$work" "$REPORTS" "$LOGS"
+rm -f "$REPORTS"/5_3_eco_*
+
+# Slack from a report_corners file
+slack() {
+  awk -v corner="$2" -v check="$3" \
+    '$1 == corner && $2 == check { print $4; found = 1 } END { exit !found }' "$1" \
+    || { echo "eco: no $2 $3 line in $1" >&2; exit 1; }
+}
+
+session() {
+  local name=$1 script=$2 threads=$3
+  shift 3
+  if ! env "$@" openroad -no_init -threads "$threads" -exit "$flow/$script" > "$LOGS/$name.log" 2>&1; then
+    tail -30 "$LOGS/$name.log"
+    echo "eco: session $name failed, log $LOGS/$name.log"
+    exit 1
+  fi
+}
+
+# The final database timed as sign-off times it, one corner a session
+final_check() {
+  local mode corner name setup hold
+  printf '\n%-5s %-5s %9s %9s\n' mode corner setup_ns hold_ns >> "$table"
+  for mode in func shift; do
+    for corner in slow fast; do
+      name=5_3_eco_check_${mode}_$corner
+      session "$name" eco.tcl "$THREADS" STAGE_IN="$current" STAGE_OUT="$work/$name.odb" \
+        SDC="$([ "$mode" = func ] && echo "$SDC" || echo "$SHIFT_SDC")" ECO_MODE=check \
+        CORNERS="$corner" SPEF="$spef"
+      setup=$(slack "$REPORTS/$name.txt" "$corner" setup)
+      hold=$(slack "$REPORTS/$name.txt" "$corner" hold)
+      printf '%-5s %-5s %9s %9s\n' "$mode" "$corner" "$setup" "$hold" >> "$table"
+    done
+  done
+}
+
+printf '%-5s %-5s %9s %9s %7s %6s %9s %7s\n' round mode setup_ns hold_ns changed nets extract_s eco_s > "$table"
+
+# A round is a functional session and a shift session, each on a fresh
+# extraction of the database as it stands. The edits go into the first
+# round only. The rounds end when the last session of each mode changed
+# nothing, so both modes have timed the final database with every net
+# extracted.
+current=$in
+spef=
+quiet=0
+cells=0
+for round in $(seq 1 "$limit"); do
+  for mode in func shift; do
+    name=5_3_eco_r${round}_$mode
+    extract_s=0
+    if [ -z "$spef" ]; then
+      spef=$work/${name}_extract.spef
+      start=$SECONDS
+      session ${name}_extract extract.tcl "$THREADS" STAGE_IN="$current" STAGE_OUT="$spef" CORNERS=typ
+      extract_s=$((SECONDS - start))
+    fi
+
+    sdc=$SDC
+    edit=
+    if [ "$mode" = shift ]; then
+      sdc=$SHIFT_SDC
+    fi
+    if [ "$round" = 1 ]; then
+      edit=$flow/$([ "$mode" = func ] && echo clock_pins.tcl || echo reset_branch.tcl)
+    fi
+    start=$SECONDS
+    session "$name" eco.tcl "$ROUTE_THREADS" STAGE_IN="$current" STAGE_OUT="$work/$name.odb" \
+      SDC="$sdc" ECO_MODE="$mode" ECO_EDIT="$edit" SPEF="$spef"
+    eco_s=$((SECONDS - start))
+
+    read -r changed nets < "$REPORTS/${name}_changes.txt"
+    setup=$(slack "$REPORTS/${name}_before.txt" slow setup)
+    hold=$(slack "$REPORTS/${name}_before.txt" fast hold)
+    printf '%-5s %-5s %9s %9s %7s %6s %9s %7s\n' "$round" "$mode" "$setup" "$hold" \
+      "$changed" "$nets" "$extract_s" "$eco_s" >> "$table"
+
+    if [ "$changed" = 0 ]; then
+      quiet=$((quiet + 1))
+    else
+      test -f "$work/$name.odb"
+      current=$work/$name.odb
+      spef=
+      quiet=0
+      cells=$((cells + changed))
+    fi
+    if [ "$quiet" = 2 ]; then
+      echo "eco: converged in $round rounds, $cells cells new, resized or moved, $SECONDS s" >> "$table"
+      final_check
+      cat "$table"
+      cp "$current" "$out"
+      exit 0
+    fi
+  done
+done
+
+# The last session's own cells are timed without wire, so its database is
+# not handed on
+echo "eco: still changing after $limit rounds, no database written" >> "$table"
+cat "$table"
+exit 1
