@@ -130,12 +130,19 @@ include scripts/flat.mk
 include scripts/liberty.mk
 include scripts/simulation.mk
 
+# Every check writes under build/ only: the checkout's state before and
+# after must be the same, ignored files included
+FLAT_JOBS ?= 3
+checkout_state = { git status --porcelain --ignored --untracked-files=all | grep -v '^!! build/' || true; git diff HEAD | sha256sum; }
 .PHONY: own-checks
 own-checks:
+	mkdir -p build && $(checkout_state) > build/own_checks.before
 	$(MAKE) physical CHECK_TOP_DB=$(JD)/6_final.odb CHECK_EQ_DB=$(EQ)/6_final.odb CHECK_CLOCK_DB=$(JD)/6_final.odb
-	$(MAKE) -j 3 flat-timing FLAT_PARASITICS=signoff
+	$(MAKE) -j $(FLAT_JOBS) flat-timing FLAT_PARASITICS=signoff
 	$(MAKE) io-budget FLAT_PARASITICS=signoff
 	$(MAKE) sim-checks
+	$(checkout_state) | diff build/own_checks.before - \
+	  || { echo "own-checks: the checkout changed"; exit 1; }
 
 # ==========================================================================
 # Hand-off views
@@ -157,30 +164,34 @@ HANDOFF_INPUTS := $(EQ)/6_final.odb $(EQ)/6_final.gds $(EQ)/views/eq_core.lef \
   $(JD)/6_final.odb $(JD)/6_final.gds $(JD)/1_synth.v $(JD)/6_final.v \
   $(foreach level,eq_core jibe_dem,$(foreach corner,fast typ slow,$(call handoff_spef,$(level),$(corner))))
 PACKAGE_PYTHON := openroad -no_init -python -exit
+HANDOFF_COPY   := python3 scripts/handoff_copy.py
+checkout_path   = $(shell realpath -s -m --relative-to=$(PROJECT_ROOT) $(1))
 
 .PHONY: handoff handoff-inputs package-docs
 handoff: handoff-inputs
+	$(checkout_state) > build/handoff.before
 	rm -rf $(HANDOFF)/eq_core $(HANDOFF)/jibe_dem $(HANDOFF)/package $(HANDOFF)/logs $(HANDOFF)/MANIFEST.txt
 	mkdir -p $(HANDOFF)/eq_core $(HANDOFF)/jibe_dem $(HANDOFF)/package $(HANDOFF)/logs
 
-# eq_core
-	cp $(EQ)/6_final.gds $(HANDOFF)/eq_core/eq_core.gds
+# eq_core. GDS, SPEF and synthesized netlist are copied without their
+# dates and paths, so that a rerun gives the same bytes.
+	$(HANDOFF_COPY) gds $(EQ)/6_final.gds $(HANDOFF)/eq_core/eq_core.gds
+	python3 scripts/gds_same.py $(EQ)/6_final.gds $(HANDOFF)/eq_core/eq_core.gds | tail -1
 	cp $(EQ)/views/eq_core.lef $(EQ)/views/eq_core_fast.lib $(EQ)/views/eq_core_typ.lib $(EQ)/views/eq_core_slow.lib $(HANDOFF)/eq_core/
-	cp $(EQ)/1_synth.v $(HANDOFF)/eq_core/eq_core.synth.v
+	$(HANDOFF_COPY) netlist $(EQ)/1_synth.v $(HANDOFF)/eq_core/eq_core.synth.v
 	cp $(EQ)/6_final.v $(HANDOFF)/eq_core/eq_core.v
-	cp $(call handoff_spef,eq_core,fast) $(HANDOFF)/eq_core/eq_core_fast.spef
-	cp $(call handoff_spef,eq_core,typ)  $(HANDOFF)/eq_core/eq_core_typ.spef
-	cp $(call handoff_spef,eq_core,slow) $(HANDOFF)/eq_core/eq_core_slow.spef
-	cp flow/constraints/eq_core_func.sdc flow/constraints/eq_core_shift.sdc $(HANDOFF)/eq_core/
+	$(HANDOFF_COPY) spef $(call handoff_spef,eq_core,fast) $(HANDOFF)/eq_core/eq_core_fast.spef
+	$(HANDOFF_COPY) spef $(call handoff_spef,eq_core,typ)  $(HANDOFF)/eq_core/eq_core_typ.spef
+	$(HANDOFF_COPY) spef $(call handoff_spef,eq_core,slow) $(HANDOFF)/eq_core/eq_core_slow.spef
 
 # jibe_dem: abstract and Liberty from the routed chip, one corner a session
-	cp $(JD)/6_final.gds $(HANDOFF)/jibe_dem/jibe_dem.gds
-	cp $(JD)/1_synth.v $(HANDOFF)/jibe_dem/jibe_dem.synth.v
+	$(HANDOFF_COPY) gds $(JD)/6_final.gds $(HANDOFF)/jibe_dem/jibe_dem.gds
+	python3 scripts/gds_same.py $(JD)/6_final.gds $(HANDOFF)/jibe_dem/jibe_dem.gds | tail -1
+	$(HANDOFF_COPY) netlist $(JD)/1_synth.v $(HANDOFF)/jibe_dem/jibe_dem.synth.v
 	cp $(JD)/6_final.v $(HANDOFF)/jibe_dem/jibe_dem.v
-	cp $(call handoff_spef,jibe_dem,fast) $(HANDOFF)/jibe_dem/jibe_dem_fast.spef
-	cp $(call handoff_spef,jibe_dem,typ)  $(HANDOFF)/jibe_dem/jibe_dem_typ.spef
-	cp $(call handoff_spef,jibe_dem,slow) $(HANDOFF)/jibe_dem/jibe_dem_slow.spef
-	cp flow/constraints/jibe_dem_func.sdc flow/constraints/jibe_dem_shift.sdc $(HANDOFF)/jibe_dem/
+	$(HANDOFF_COPY) spef $(call handoff_spef,jibe_dem,fast) $(HANDOFF)/jibe_dem/jibe_dem_fast.spef
+	$(HANDOFF_COPY) spef $(call handoff_spef,jibe_dem,typ)  $(HANDOFF)/jibe_dem/jibe_dem_typ.spef
+	$(HANDOFF_COPY) spef $(call handoff_spef,jibe_dem,slow) $(HANDOFF)/jibe_dem/jibe_dem_slow.spef
 	for corner in fast typ slow; do \
 	  CORNERS=$$corner STAGE_IN=$(JD)/6_final.odb SDC=flow/constraints/jibe_dem_func.sdc \
 	    SPEF=$(HANDOFF)/jibe_dem/jibe_dem_$$corner.spef EQ_CORE_VIEWS=$(EQ)/views/ VIEWS=$(HANDOFF)/jibe_dem \
@@ -188,6 +199,11 @@ handoff: handoff-inputs
 	    > $(HANDOFF)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/views_$$corner.log; exit 1; }; \
 	done
+
+# Constraints as plain SDC, each read in a session that cannot see the
+# sign-off installation, and three broken files that must fail there
+	bash scripts/handoff_sdc.sh $(HANDOFF)
+	bash scripts/handoff_sdc.sh $(HANDOFF) bad
 
 # Pad list, bonding diagram and I/O budget table
 	$(PACKAGE_PYTHON) scripts/pad_list.py $(JD)/6_final.odb $(HANDOFF)/package/pad_list.rst --run $(RUN) \
@@ -197,21 +213,33 @@ handoff: handoff-inputs
 	grep -E '^(longest|largest|crossing|bonding:)' $(HANDOFF)/logs/bonding.log
 	cp doc/io_budget.rst $(HANDOFF)/package/
 
-# Manifest
-	commit=$$(git rev-parse --short HEAD); git diff-index --quiet HEAD -- || commit="$$commit with local changes"; \
+# Manifest, with paths relative to the checkout. Only a tracked file whose
+# content differs from the commit counts as a local change.
+	commit=$$(git rev-parse --short HEAD); git update-index -q --refresh > /dev/null || true; \
+	changed=$$(git diff-index --name-only HEAD -- | paste -sd ' ' -); \
+	test -z "$$changed" || commit="$$commit with local changes in $$changed"; \
 	{ echo "Jibe-DEM hand-off views, written by make handoff (Makefile)"; \
 	  echo "run $(RUN), commit $$commit"; \
-	  echo "databases $(abspath $(EQ))/6_final.odb and $(abspath $(JD))/6_final.odb"; \
-	  echo "parasitics $(abspath $(HANDOFF_SIGNOFF))/LEVEL/parasitics"; \
+	  echo "databases $(call checkout_path,$(EQ)/6_final.odb) and $(call checkout_path,$(JD)/6_final.odb)"; \
+	  echo "parasitics $(call checkout_path,$(HANDOFF_SIGNOFF))/LEVEL/parasitics"; \
+	  echo; \
+	  echo "A rerun on the same databases gives the same bytes, except pad_list.rst, which names"; \
+	  echo "its run. GDS files are written with zero dates and each structure's elements in byte"; \
+	  echo "order (scripts/gds_same.py finds them equal to the flow's), SPEF files with an empty"; \
+	  echo "*DATE, synthesized netlists with src paths from the checkout (rtl/...), and SDC files"; \
+	  echo "as plain SDC that sources nothing (scripts/handoff_sdc.tcl). io_budget.rst is the"; \
+	  echo "committed table, whose margins make own-checks compares with the run's."; \
 	  echo; \
 	  printf '%-64s  %10s  %-9s  %s\n' sha256 bytes made path; \
 	  cd $(HANDOFF) && find eq_core jibe_dem package -type f | sort | while read -r file; do \
-	    case $$file in *.sdc|package/io_budget.rst) made=committed ;; *) made="$(RUN)" ;; esac; \
+	    case $$file in package/io_budget.rst) made=committed ;; *) made="$(RUN)" ;; esac; \
 	    printf '%-64s  %10s  %-9s  %s\n' "$$(sha256sum < $$file | cut -d' ' -f1)" "$$(stat -c %s $$file)" "$$made" "$$file"; \
 	  done; \
 	} > $(HANDOFF)/MANIFEST.txt.new
 	mv $(HANDOFF)/MANIFEST.txt.new $(HANDOFF)/MANIFEST.txt
 	cat $(HANDOFF)/MANIFEST.txt
+	$(checkout_state) | diff build/handoff.before - \
+	  || { echo "handoff: the checkout changed"; exit 1; }
 
 # Every input present, and sign-off's parasitics no older than their layout
 handoff-inputs:
@@ -226,9 +254,11 @@ handoff-inputs:
 	  done; \
 	done
 
-# Committed pictures and pad list, from the final chip
+# Committed pictures, pad list and I/O budget table, from the final chip.
+# The own checks compare their budget table with this one.
 package-docs:
 	test -n "$(RUN)" || { echo "package-docs: name the run, as in RUN=R18"; exit 1; }
+	$(MAKE) -j $(FLAT_JOBS) io-budget FLAT_PARASITICS=signoff FLAT_BUDGET=doc/io_budget.rst BUDGET_COMPARED=
 	$(PACKAGE_PYTHON) scripts/pad_list.py $(JD)/6_final.odb doc/pad_list.rst --run $(RUN)
 	$(PACKAGE_PYTHON) scripts/bonding.py $(JD)/6_final.odb doc/bonding.png
 	$${PYTHON_EXE:-python3} scripts/chip_picture.py $(JD)/6_final.gds doc/chip_layout.png

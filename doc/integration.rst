@@ -261,18 +261,61 @@ Netlist, final                   LEVEL.v                                      ro
                                                                               pad cells
 SPEF                             LEVEL_fast.spef, LEVEL_typ.spef,             sign-off's extraction at each corner
                                  LEVEL_slow.spef
-SDC                              LEVEL_func.sdc, LEVEL_shift.sdc              the constraint files of section 5
+SDC                              jibe_dem_func.sdc, jibe_dem_shift.sdc,       the constraint files of section 5 as plain
+                                 eq_core_MODE_CORNER.sdc                      SDC, eq_core's one corner a file
 Pad list, bonding diagram        package/pad_list.rst, package/bonding.png    generated from the final chip database
 I/O budget table                 package/io_budget.rst                        the committed table from flat timing
 Manifest                         MANIFEST.txt                                 SHA-256, size and run of every file, and
-                                                                              the commit
+                                                                              the commit, with paths relative to the
+                                                                              checkout
 ===============================  ===========================================  ============================================
+
+The constraint files of section 5 count ``eq_core``'s port budgets from
+the mean clock arrival at its registers, through a file of the sign-off
+command's installation that chip integration does not have. The hand-off
+therefore writes each mode as plain SDC (``scripts/handoff_sdc.tcl``). Each
+mode is read at each corner on the handed-off netlist, Liberty and SPEF,
+and its constraints are written as OpenSTA holds them, with the clock
+arrival at each reference register added to an input delay or subtracted
+from an output delay. The arrivals differ by corner, so ``eq_core`` gets a
+file per mode and corner (``eq_core_func_slow.sdc``). The chip's files keep
+their text and comments, since they do not depend on the corner, and gain
+``set_propagated_clock [all_clocks]`` for the routed layout.
+
+Every file is then read by ``scripts/sta_standalone.sh`` in an OpenSTA
+session of its own mount namespace, where the installation and every folder
+that a committed SDC sources lie under an empty tmpfs. The session fails on
+any warning or error while the SDC is read, reports setup and hold, and
+must find the design's and every port's worst slack within 1 ps of the
+committed constraints. The committed ``eq_core_func.sdc`` and two broken
+plain files (an unknown port, a misspelt command) must fail there, and do
+so in every ``make handoff``.
+
+A rerun on the same databases gives the same bytes in every view except
+the pad list, which names its run. Dates and paths are left out by
+``scripts/handoff_copy.py``, as listed below. ``make handoff`` compares each
+GDS with the flow's by ``scripts/gds_same.py``.
+
+==========================  ==============================================  ==============================================
+View                        In the flow's file                              In the hand-off
+==========================  ==============================================  ==============================================
+GDS                         date of writing in BGNLIB and every BGNSTR,     zero dates, each structure's elements in byte
+                            the top cell's elements in a new order          order
+SPEF                        ``*DATE`` of extraction                         ``*DATE ""``
+Netlist, synthesized        the checkout's path in every ``src``            the design file's own path (``rtl/...``)
+                            attribute
+==========================  ==============================================  ==============================================
+
+R18, R19 and R20 built the same databases. Their flow files differ in
+these bytes only, and their hand-off copies are equal.
 
 The chip's Liberty is written one corner a session, because with several
 corners loaded the fast view gets the slow clock-to-output. The session
 stops when a loaded net has no parasitics in the corner's SPEF. ``make
-package-docs RUN=R20`` writes the committed pad list, bonding diagram and
-layout picture from the same database. The hand-off of release 1.0 is
+package-docs RUN=R20`` writes the committed pad list, bonding diagram,
+layout picture and I/O budget table from the same database, and ``make
+own-checks`` writes its own table under ``build/flat`` and compares its
+margins with the committed one. The hand-off of release 1.0 is
 built from run R20 by ``make signoff`` itself, which ends with ``make
 handoff RUN=R20``. Its manifest is kept in ``runs/r20_release``.
 

@@ -85,10 +85,13 @@ flat-timing: $(flat_summaries)
 # I/O budget table
 # --------------------------------------------------------------------------
 
-# The table is written before it is judged, so that a failing run is seen
-FLAT_BUDGET ?= $(if $(filter final,$(FLAT_STAGE)),doc/io_budget.rst,$(FLAT)/$(FLAT_STAGE)/io_budget.rst)
+# The table is written into the build folder before it is judged, so that
+# a failing run is seen. The final layout's margins must equal those of the
+# committed table, which make package-docs renews.
+FLAT_BUDGET     ?= $(FLAT)/$(FLAT_STAGE)/io_budget.rst
+BUDGET_COMPARED ?= $(if $(filter final,$(FLAT_STAGE)),doc/io_budget.rst)
 io-budget: $(FLAT)/$(FLAT_STAGE)/slow/func/summary.txt $(FLAT)/$(FLAT_STAGE)/fast/func/summary.txt scripts/io_budget.py
-	python3 scripts/io_budget.py $(FLAT)/$(FLAT_STAGE) $(FLAT_BUDGET)
+	python3 scripts/io_budget.py $(FLAT)/$(FLAT_STAGE) $(FLAT_BUDGET) $(if $(BUDGET_COMPARED),--compare $(BUDGET_COMPARED))
 
 # --------------------------------------------------------------------------
 # Cases that each check must fail
@@ -96,3 +99,16 @@ io-budget: $(FLAT)/$(FLAT_STAGE)/slow/func/summary.txt $(FLAT)/$(FLAT_STAGE)/fas
 
 flat-test:
 	bash tests/scripts/flat_cases.sh $(FLAT)/test
+
+# A committed table with one margin moved must fail the comparison
+.PHONY: io-budget-bad
+io-budget-bad: $(FLAT)/$(FLAT_STAGE)/slow/func/summary.txt $(FLAT)/$(FLAT_STAGE)/fast/func/summary.txt scripts/io_budget.py
+	mkdir -p $(FLAT)/test/budget_moved
+	sed -E '0,/^Input bus +hold /s/^(Input bus +hold .* )[0-9.]+$$/\19.999/' doc/io_budget.rst > $(FLAT)/test/budget_moved/committed.rst
+	status=0; python3 scripts/io_budget.py $(FLAT)/$(FLAT_STAGE) $(FLAT)/test/budget_moved/io_budget.rst \
+	  --compare $(FLAT)/test/budget_moved/committed.rst > $(FLAT)/test/budget_moved/io_budget.log 2>&1 || status=$$?; \
+	grep -E '^(compared|FAIL|IO BUDGET)' $(FLAT)/test/budget_moved/io_budget.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'Input bus hold: margin .* committed 9.999 ns' $(FLAT)/test/budget_moved/io_budget.log; then \
+	  echo "expected status 1 and a moved margin, got status $$status"; exit 1; \
+	fi; \
+	echo "missed as expected (status 1)"

@@ -2,7 +2,7 @@
 # ==========================================================================
 # io_budget.py : board interface margins from flat timing
 # ==========================================================================
-# python3 scripts/io_budget.py RUN OUTPUT.rst
+# python3 scripts/io_budget.py RUN OUTPUT.rst [--compare COMMITTED.rst]
 #     RUN holds CORNER/func/summary.txt and ports_{max,min}.rpt from
 #     flat_timing.tcl, for the slow and fast corners.
 
@@ -304,6 +304,59 @@ def document(results, runs, failures):
 
 
 # --------------------------------------------------------------------------
+# Comparison with the committed table
+# --------------------------------------------------------------------------
+
+def read_margins(text):
+    """{(corner, interface, check): (worst port, margin)} from a document's corner tables."""
+    rows = {}
+    corner = None
+    lines = text.splitlines()
+    for number, line in enumerate(lines):
+        title = re.match(r"^\d+ (\w+) corner$", line)
+        if title:
+            corner = title.group(1).lower()
+            continue
+        if corner is None or not line.startswith("=") or number + 1 >= len(lines):
+            continue
+        if not re.match(r"^Interface +Check", lines[number + 1]):
+            continue
+        spans = [match.span() for match in re.finditer(r"=+", line)]
+        for row in lines[number + 3:]:
+            if row.startswith("="):
+                break
+            cells = [row[start:end if index + 1 < len(spans) else None].strip()
+                     for index, (start, end) in enumerate(spans)]
+            rows[(corner, cells[0], cells[1])] = (cells[2], cells[-1])
+        corner = None
+    return rows
+
+
+def compare(new_text, committed):
+    """Differences in margin between this run's table and the committed one."""
+    if not committed.exists():
+        return [f"missing file {committed}"], []
+    old = read_margins(committed.read_text())
+    new = read_margins(new_text)
+    expected = {(corner, name, check) for corner in CORNERS for name, *_ in INTERFACES for check in ("setup", "hold")}
+    failures, notes = [], []
+    for key in sorted(expected):
+        label = " ".join(key)
+        if key not in old:
+            failures.append(f"{label}: no row in {committed}")
+            continue
+        if key not in new:
+            failures.append(f"{label}: no row in this run's table")
+            continue
+        (old_port, old_margin), (new_port, new_margin) = old[key], new[key]
+        if old_margin != new_margin:
+            failures.append(f"{label}: margin {new_margin} ns ({new_port}), committed {old_margin} ns ({old_port})")
+        elif old_port != new_port:
+            notes.append(f"{label}: worst port {new_port}, committed {old_port}, same margin")
+    return failures, notes
+
+
+# --------------------------------------------------------------------------
 # Verdict
 # --------------------------------------------------------------------------
 
@@ -325,22 +378,38 @@ def judge(results, runs):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: io_budget.py RUN OUTPUT.rst")
-    run_folder, output = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
+    arguments = sys.argv[1:]
+    committed = None
+    if len(arguments) == 4 and arguments[2] == "--compare":
+        committed = pathlib.Path(arguments[3])
+    elif len(arguments) != 2:
+        raise SystemExit("usage: io_budget.py RUN OUTPUT.rst [--compare COMMITTED.rst]")
+    run_folder, output = pathlib.Path(arguments[0]), pathlib.Path(arguments[1])
     results, runs = {}, {}
     for corner in CORNERS:
         folder = run_folder / corner / "func"
         runs[corner] = read_run(folder)
         results[corner] = measure(folder)
     failures = judge(results, runs)
-    output.write_text(document(results, runs, failures))
+    text = document(results, runs, failures)
+    output.write_text(text)
     print(f"wrote {output}")
 
     for corner in CORNERS:
         for row in results[corner]:
             label = f"{corner} {row['interface']} {row['check']}"
             print(f"{label:<24} {figure(row, 'margin'):>8}  {row['port'] or 'none'}")
+
+    # The committed table is compared by its margins, row by row. Its run
+    # table names files by hash, which a rerun of the same layout changes.
+    if committed is not None:
+        differences, notes = compare(text, committed)
+        rows = len(CORNERS) * len(INTERFACES) * 2
+        print(f"compared the margin of {rows} rows (corner, interface, check) with {committed}: "
+              f"{len(differences)} differ")
+        for note in notes:
+            print(f"note: {note}")
+        failures += [f"against {committed}: {difference}" for difference in differences]
     for failure in failures:
         print(f"FAIL: {failure}")
     print("IO BUDGET FAIL" if failures else "IO BUDGET PASS")
