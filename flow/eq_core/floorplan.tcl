@@ -39,10 +39,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 set utilization 55
 puts [format "cell area %.0f um2, %d instances, core at %d%%" $cell_area [llength [[ord::get_db_block] getInsts]] $utilization]
 
-# The top's logic band leaves about 470 um of height under the centre
-# column, so a larger block grows in width instead
+# The top's logic band leaves about 440 um of height under the centre
+# column, so a larger block grows in width instead. At 470 um (release
+# 1.0) the 520 um band kept 20.7 um for the symbol bank's port rows,
+# which need 40.
 set core_area [expr {$cell_area * 100.0 / $utilization}]
-set height    [expr {min(sqrt($core_area), 470.0)}]
+set height    [expr {min(sqrt($core_area), 440.0)}]
 set aspect    [expr {$height * $height / $core_area}]
 
 initialize_floorplan \
