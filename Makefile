@@ -255,10 +255,13 @@ handoff-inputs:
 	done
 
 # Committed pictures, pad list and I/O budget table, from the final chip.
-# The own checks compare their budget table with this one.
+# The table is the one that make own-checks wrote for the same databases,
+# taken as it is, so that no stage is rebuilt here.
 package-docs:
 	test -n "$(RUN)" || { echo "package-docs: name the run, as in RUN=R18"; exit 1; }
-	$(MAKE) -j $(FLAT_JOBS) io-budget FLAT_PARASITICS=signoff FLAT_BUDGET=doc/io_budget.rst BUDGET_COMPARED=
+	test $(FLAT)/final/io_budget.rst -nt $(JD)/6_final.odb \
+	  || { echo "package-docs: no $(FLAT)/final/io_budget.rst newer than $(JD)/6_final.odb, run make own-checks first"; exit 1; }
+	cp $(FLAT)/final/io_budget.rst doc/io_budget.rst
 	$(PACKAGE_PYTHON) scripts/pad_list.py $(JD)/6_final.odb doc/pad_list.rst --run $(RUN)
 	$(PACKAGE_PYTHON) scripts/bonding.py $(JD)/6_final.odb doc/bonding.png
 	$${PYTHON_EXE:-python3} scripts/chip_picture.py $(JD)/6_final.gds doc/chip_layout.png

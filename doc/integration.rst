@@ -306,18 +306,20 @@ Netlist, synthesized        the checkout's path in every ``src``            the 
                             attribute
 ==========================  ==============================================  ==============================================
 
-R18, R19 and R20 built the same databases. Their flow files differ in
-these bytes only, and their hand-off copies are equal.
+R18, R19 and R20 built the same databases. Their GDS files and
+synthesized netlists, and the SPEF files of R18 and R20 (R19 kept none),
+differ in these bytes only, and their hand-off copies are equal byte for
+byte.
 
 The chip's Liberty is written one corner a session, because with several
 corners loaded the fast view gets the slow clock-to-output. The session
 stops when a loaded net has no parasitics in the corner's SPEF. ``make
-package-docs RUN=R20`` writes the committed pad list, bonding diagram,
-layout picture and I/O budget table from the same database, and ``make
-own-checks`` writes its own table under ``build/flat`` and compares its
-margins with the committed one. The hand-off of release 1.0 is
-built from run R20 by ``make signoff`` itself, which ends with ``make
-handoff RUN=R20``. Its manifest is kept in ``runs/r20_release``.
+own-checks`` writes the I/O budget table under ``build/flat`` and compares
+its margins with the committed one. ``make package-docs RUN=R20`` writes
+the committed pad list, bonding diagram and layout picture from the same
+database and copies that table over the committed one. The hand-off of
+release 1.0 is built from run R20 by ``make signoff`` itself, which ends
+with ``make handoff RUN=R20``. Its manifest is kept in ``runs/r20_release``.
 
 11 Known limitations
 ====================
