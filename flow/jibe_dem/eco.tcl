@@ -48,6 +48,7 @@ foreach corner $corners {
 if {$eco_mode eq "check"} {
   report_corners $reports/${tag}.txt
   report_checks -path_delay min_max -digits 3 > $reports/${tag}_paths.txt
+  report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical.txt
   exit
 }
 

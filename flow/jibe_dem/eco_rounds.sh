@@ -35,10 +35,13 @@ session() {
   fi
 }
 
-# The final database timed as sign-off times it, one corner a session
+# The final database timed as sign-off times it, one corner a session.
+# Misses counts negative slack and slew or capacitance pins over their
+# limits, the pads' own pins aside (sign-off holds those to their tables).
+misses=0
 final_check() {
-  local mode corner name setup hold
-  printf '\n%-5s %-5s %9s %9s\n' mode corner setup_ns hold_ns >> "$table"
+  local mode corner name setup hold electrical
+  printf '\n%-5s %-5s %9s %9s %10s\n' mode corner setup_ns hold_ns electrical >> "$table"
   for mode in func shift; do
     for corner in slow fast; do
       name=5_3_eco_check_${mode}_$corner
@@ -47,7 +50,13 @@ final_check() {
         CORNERS="$corner" SPEF="$spef"
       setup=$(slack "$REPORTS/$name.txt" "$corner" setup)
       hold=$(slack "$REPORTS/$name.txt" "$corner" hold)
-      printf '%-5s %-5s %9s %9s\n' "$mode" "$corner" "$setup" "$hold" >> "$table"
+      test -f "$REPORTS/${name}_electrical.txt"
+      electrical=$(grep '(VIOLATED)' "$REPORTS/${name}_electrical.txt" | grep -cv '^u_pad_[^ ]*/u_cell/pad ' || true)
+      printf '%-5s %-5s %9s %9s %10s\n' "$mode" "$corner" "$setup" "$hold" "$electrical" >> "$table"
+      misses=$((misses + electrical))
+      case "$setup$hold" in
+        *-*) misses=$((misses + 1)) ;;
+      esac
     done
   done
 }
@@ -112,8 +121,19 @@ for round in $(seq 1 "$limit"); do
   done
 done
 
-# The last session's own cells are timed without wire, so its database is
-# not handed on
-echo "eco: still changing after $limit rounds, no database written" >> "$table"
+# At the limit the last session's own cells have been timed without wire.
+# Its database goes on only if the check on its extraction finds no miss.
+echo "eco: still changing after $limit rounds, $cells cells new, resized or moved, $SECONDS s" >> "$table"
+if [ -z "$spef" ]; then
+  spef=$work/5_3_eco_limit_extract.spef
+  session 5_3_eco_limit_extract extract.tcl "$THREADS" STAGE_IN="$current" STAGE_OUT="$spef" CORNERS=typ
+fi
+final_check
+if [ "$misses" != 0 ]; then
+  echo "eco: $misses misses on the last database, none written" >> "$table"
+  cat "$table"
+  exit 1
+fi
+echo "eco: no miss on the last database, written unconverged" >> "$table"
 cat "$table"
-exit 1
+cp "$current" "$out"

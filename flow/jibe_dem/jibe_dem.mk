@@ -104,8 +104,11 @@ $(eval $(call jd_stage,6_final,$(JD)/5_3_eco.odb,final))
 # needed seven hand-numbered rounds: its functional rounds changed 292,
 # 61, 12, 5 and 7 cells, and rounds five to seven mended what the rounds
 # before had added and timed without wire. The limit of six rounds leaves
-# two over that count. A round that still changes cells at the limit
-# stops the flow, since its own cells would reach sign-off untimed.
+# two over that count. A round that still changes cells at the limit has
+# timed them without wire, so its database goes on only if the final check
+# on its extraction (sign-off's way, one corner a session) finds no
+# negative slack and no slew or capacitance pin over its limit; else the
+# stage stops with no database.
 JD_ECO_ROUNDS ?= 6
 JD_ECO_INPUTS := $(addprefix $(JD_FLOW)/,eco_rounds.sh eco.tcl extract.tcl electrical.tcl clock_pins.tcl reset_branch.tcl flow_paths.tcl) \
   $(JD_COMMON) $(JIBE_DEM_SDC) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
