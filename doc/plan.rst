@@ -377,6 +377,51 @@ above, so TAPS defaults to 8, the accepted value nearest the planned
 counts of both levels, by unit and by tap count, are recorded in run R01
 (First synthesis and choice of TAPS) in runs/.
 
+4.1.1 Measured cells and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 places 57,298 cells: 34,802 at the top from a synthesized
+24,594, and 22,496 in ``eq_core`` from 21,411 (runs/r21_area.rst, which
+counts them by unit and kind). The top's physical implementation thus adds
+about 10,200 cells, and its largest units are the three deinterleavers
+(10,705 placed), ``bin_capture`` (5,650) and ``out_formatter`` (3,681).
+Release 1.1 recovers area in the order of the saving that each change was
+measured or estimated to give, as listed below. Function, ports,
+registers, latencies, output stream and throughput stay as they are.
+
+==  ===========================================  ===========  ==========  ==============================
+#   Change                                       Saving       Risk        Basis
+==  ===========================================  ===========  ==========  ==============================
+1   ring pointers, walk and symbol count         3,800        low         placement trial of the RTL,
+    shared by the three deinterleavers (4.9)                              copies proven equal
+2   tie cells shared by up to eight pins         1,650        low         flow trial (R21)
+3   head buffer as a shift register (4.10)       1,300        medium      estimate from synthesis
+4   synthesis port buffers at SRAM pins removed  1,200        low         flow trial (R21), offset by
+                                                                          about 100 SRAM hold cells
+5   scan chains in clock order after the tree    250 to 550   medium      flow trial (R21): hold cells
+                                                                          817 against 1,064, more
+                                                                          antenna and repair cells
+6   gated nets of up to eight registers driven   600          medium      flow trial (R21): 991 tree
+    by their gates                                                        cells less, 395 far-sink
+                                                                          buffers more
+7   output queue of 4 entries, not 16 (4.10)     770          low         estimate from synthesis
+8   ``carrier_position_rom`` by segment mod 13   450          none        estimate, tables proven equal
+==  ===========================================  ===========  ==========  ==============================
+
+Savings are placed cells. The flow changes (2, 4, 5, 6) are measured
+together at the top's shift hold stage, 30,087 cells against R20's 33,668.
+The risk of 5 and 6 lies in clock skew: a gate that drives its registers
+directly clocks them up to about 0.5 ns earlier than the tree's buffers
+did, and the far bank's data paths read setup at -0.945 ns at global
+route in the trial, for the ECO to repair. Three candidates were judged
+and left out. One multiplier shared in ``equalizer`` saves about 1,350
+cells but cuts the slack of a path that signs off at +0.42 ns by 1.8 ns at
+the tree's estimate. Repeater sizes and layers on the nets to the far
+banks are set by repair, whose buffers there are mostly fanout repair of
+the scan enable and reset (1,958 of 4,741). The clock tree's own buffers
+are the builder's choice of ``sg13g2_buf_16`` throughout (106,369 um2);
+smaller buffers change no count.
+
 4.2 Data flow and lag
 ---------------------
 
