@@ -16,6 +16,7 @@
     "rtl/ddr_out.sv",
     "rtl/clock_gate.sv",
     "rtl/di_arbiter.sv",
+    "rtl/di_pointers.sv",
     "rtl/di_bank_port.sv",
     "rtl/din_capture.sv",
     "rtl/equalizer.sv",

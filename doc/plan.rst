@@ -360,7 +360,8 @@ Unit                               Level     Function                           
 ``symbol_bank`` x3                 top       pin registers and read capture of one 1024x64 bank   2,400
 ``freq_interp``                    eq_core   three-phase FIR, T taps a phase                      6,500
 ``equalizer``                      eq_core   Y conj(H) / abs(H)^2, 6/6/4-bit quantizer            4,500
-``time_deint`` x3                  top       96 delay classes a segment as rings of packed words  4,500
+``time_deint`` x3,                 top       96 delay classes a segment as rings of packed words  4,500
+``di_pointers``                              and one ring-pointer array shared by the segments
 ``di_arbiter``, ``di_bank_port``   top       one access a bank a cycle, bank-local capture and    3,000
 x7                                           quarter select
 ``out_formatter``, ``ddr_out``     top       head buffer, output queue, DDR output registers,     1,200
@@ -691,6 +692,34 @@ step one class a cycle in a walk of 96 cycles after a delayed symbol's last
 carrier (95 reads, each write one cycle behind its read), so at least 97
 cycles must separate a delayed symbol's last carrier from the next one's
 first. The 128-bin gap of 1.1 gives about 240 cycles.
+
+The count c and the ring pointers depend on no segment, so one copy in
+``di_pointers`` serves the three deinterleavers. c counts delayed symbols
+in which a data carrier of any segment was emitted, and a step of the walk
+advances every class's ring by one word in all three segment regions at
+once. The three ``time_deint`` copies of release 1.0 therefore held the
+same c, walk and pointers in every cycle from reset. Each ``time_deint``
+keeps its own request and address stages, its class arithmetic and its
+ring bases, and reads its class's pointer from its own read port of the
+shared array at E13 as before, so the latencies of 4.3 and the output
+stream do not change. The walk reads through segment 0's port. While it
+runs, every port takes the walk's class, as each copy's own port did. The
+shared unit holds the registers listed below.
+
+=================================================  =====  ==========================================
+Registers                                          Bits   Use
+=================================================  =====  ==========================================
+``symbol_emitted``, ``end_seen``, ``end_emitted``  3      symbol boundary and emission
+``count``                                          9      c, sent to the three deinterleavers
+``walk_busy``, ``walk_class``, ``walk_limit``      15     walk read stage
+``walk_write``, ``write_class``, ``write_limit``   15     walk write stage
+``walk_pointer``                                   7      pointer read by the walk
+pointers of classes 0 to 93                        538    ceil(log2(95 - m)) bits each, one gated
+                                                          clock each
+=================================================  =====  ==========================================
+
+An assertion in ``di_pointers`` checks that no carrier request of any
+segment and no symbol end falls in the walk.
 
 4.10 Output formatting
 ----------------------

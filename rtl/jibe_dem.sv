@@ -493,11 +493,13 @@ module jibe_dem (
   logic [2:0][1:0]  req_quarter;
   logic [2:0][15:0] req_data;
   logic [2:0]       dr3_request;
+  logic [2:0][6:0]  pointer_class;
+  logic [2:0][6:0]  pointer_value;
+  logic [8:0]       symbol_count;
 
   time_deint #(.SEGMENT (0)) u_time_deint0 (
     .clk            (clk_core),
     .rst_n          (datapath_rst_n),
-    .scan_en        (scan_en_core),
     .in_valid       (out_valid),
     .in_i           (out_i),
     .in_q           (out_q),
@@ -512,13 +514,15 @@ module jibe_dem (
     .req_row        (req_row[0]),
     .req_quarter    (req_quarter[0]),
     .req_data       (req_data[0]),
-    .dr3_request    (dr3_request[0])
+    .dr3_request    (dr3_request[0]),
+    .pointer_class  (pointer_class[0]),
+    .pointer_value  (pointer_value[0]),
+    .count          (symbol_count)
   );
 
   time_deint #(.SEGMENT (1)) u_time_deint1 (
     .clk            (clk_core),
     .rst_n          (datapath_rst_n),
-    .scan_en        (scan_en_core),
     .in_valid       (out_valid),
     .in_i           (out_i),
     .in_q           (out_q),
@@ -533,13 +537,15 @@ module jibe_dem (
     .req_row        (req_row[1]),
     .req_quarter    (req_quarter[1]),
     .req_data       (req_data[1]),
-    .dr3_request    (dr3_request[1])
+    .dr3_request    (dr3_request[1]),
+    .pointer_class  (pointer_class[1]),
+    .pointer_value  (pointer_value[1]),
+    .count          (symbol_count)
   );
 
   time_deint #(.SEGMENT (2)) u_time_deint2 (
     .clk            (clk_core),
     .rst_n          (datapath_rst_n),
-    .scan_en        (scan_en_core),
     .in_valid       (out_valid),
     .in_i           (out_i),
     .in_q           (out_q),
@@ -554,7 +560,23 @@ module jibe_dem (
     .req_row        (req_row[2]),
     .req_quarter    (req_quarter[2]),
     .req_data       (req_data[2]),
-    .dr3_request    (dr3_request[2])
+    .dr3_request    (dr3_request[2]),
+    .pointer_class  (pointer_class[2]),
+    .pointer_value  (pointer_value[2]),
+    .count          (symbol_count)
+  );
+
+  di_pointers u_di_pointers (
+    .clk            (clk_core),
+    .rst_n          (datapath_rst_n),
+    .scan_en        (scan_en_core),
+    .in_valid       (out_valid),
+    .in_tag         (out_tag),
+    .cfg_mode       (dly_mode),
+    .request        (dr3_request),
+    .read_class     (pointer_class),
+    .read_pointer   (pointer_value),
+    .count          (symbol_count)
   );
 
   // ========================================================================
