@@ -77,7 +77,13 @@ if {$eco_mode eq "func"} {
   # The routed wires left weak cells on long nets (R11: 102 pins over the
   # slew limit at the slow corner, 3.37 ns at worst)
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 10 -cap_margin 10
+  # repair_design runs in the first round only. It counts antenna diodes
+  # as fanout, which sign-off does not, and in a trial on R20's routed
+  # database it hung one more buffer on the same u_di_arbiter net in every
+  # round. Later rounds mend slew and capacitance below.
+  if {$::env(ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   # What repair_design leaves on the routed wires is mended directly
   source [file dirname [info script]]/electrical.tcl
   set_case_analysis 0 [get_ports test_mode]

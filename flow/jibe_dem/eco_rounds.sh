@@ -85,6 +85,7 @@ for round in $(seq 1 "$limit"); do
 
     sdc=$SDC
     edit=
+    repair_design=$([ "$round" = 1 ] && echo 1 || echo 0)
     if [ "$mode" = shift ]; then
       sdc=$SHIFT_SDC
     fi
@@ -93,7 +94,7 @@ for round in $(seq 1 "$limit"); do
     fi
     start=$SECONDS
     session "$name" eco.tcl "$ROUTE_THREADS" STAGE_IN="$current" STAGE_OUT="$work/$name.odb" \
-      SDC="$sdc" ECO_MODE="$mode" ECO_EDIT="$edit" SPEF="$spef"
+      SDC="$sdc" ECO_MODE="$mode" ECO_EDIT="$edit" ECO_REPAIR_DESIGN="$repair_design" SPEF="$spef"
     eco_s=$((SECONDS - start))
 
     read -r changed nets < "$REPORTS/${name}_changes.txt"
