@@ -727,10 +727,48 @@ segment and no symbol end falls in the walk.
 AC and TMCC carriers are equalized at their own positions and written to a
 36-entry head buffer in group position order, indexed from position 0 of
 the delayed symbol. After the last data carrier of a delayed symbol from
-R+3 on, a marker holding the head length enters the 16-entry output queue,
-and the head is sent from the buffer when the marker reaches the front. The worst-case queue occupancy is three entries
-(two data carriers and a marker). ``ddr_out`` takes a carrier only at a
-carrier boundary, every second core cycle.
+R+3 on, a marker holding the head length enters the 4-entry output queue,
+and the head is sent from the buffer when the marker reaches the front.
+``ddr_out`` takes a carrier only at a carrier boundary, every second core
+cycle.
+
+The queue holds at most three entries (two data carriers and a marker) in
+every mode, and has one entry of margin. An assertion in ``out_formatter``
+checks the bound of three in every cycle. The bound follows from the
+carrier spacing, which does not depend on the mode, and from the gap between
+delayed symbols.
+
+1. Data carriers leave ``eq_core`` at least two cycles apart, because the
+   two positions of a delayed pair enter it two cycles apart and frames are
+   four cycles long (4.2). Let r be the cycle in which a carrier would reach
+   the queue without waiting, 8 cycles after its ``eq_core`` output (E19).
+   The r of successive carriers are at least two cycles apart.
+2. The arbiter issues its oldest request, one a cycle. A read waits only
+   in a cycle in which its bank is written, and that write belongs to the
+   carrier that issued in the cycle before. If every earlier carrier
+   issued by its r + 1, a carrier finds no older request in its own r
+   cycle and waits at most once, so every carrier reaches the queue in
+   cycle r or r + 1.
+3. Outside a head, the queue sends its front data carrier at every
+   boundary. A carrier is sent at the first boundary after it arrives,
+   unless the carrier before it leaves at the same boundary, and then two
+   cycles later. By induction every carrier leaves by cycle r + 3, since the
+   one before it left by its own r + 3, at most r + 1. In any cycle t the
+   queued data carriers therefore have r between t - 3 and t - 1, and at
+   most two carriers fall in three cycles.
+4. The marker is pushed at the earliest 13 cycles after the symbol's last
+   carrier leaves ``eq_core`` (the 12-cycle marker delay and one cycle to
+   push), and that carrier's r is 8 cycles after it, so every data carrier
+   of the symbol has left by then. The marker enters an empty queue and
+   leaves in the next cycle.
+5. The head takes at most 2 x 36 = 72 cycles, so the queue sends again at
+   most 87 cycles after the last carrier. The first carrier of the next
+   delayed symbol leaves ``eq_core`` at least 97 cycles after it (4.9, and
+   about 240 cycles with the 128-bin gap of 1.1). No data carrier
+   therefore arrives while a head is sent.
+
+Data carriers thus occupy at most two entries, and the marker enters a
+queue that holds none, within the three entries of the bound.
 
 5 Memories
 ==========

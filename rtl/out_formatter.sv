@@ -27,7 +27,7 @@ module out_formatter (
 );
 
   localparam int HeadEntries = 36;
-  localparam int QueueDepth  = 16;
+  localparam int QueueDepth  = 4;
 
   // The deinterleaved carrier leaves eq_core 8 cycles before it reaches di_data. The head
   // marker is delayed 12 cycles, so the symbol's last data carrier is queued ahead of it
@@ -109,16 +109,16 @@ module out_formatter (
   logic                  queue_pop;
   logic [16:0]           queue_in;
   logic [16:0]           queue_entry [QueueDepth];
-  logic [3:0]            write_slot;
-  logic [3:0]            read_slot;
-  logic [4:0]            queue_count;
+  logic [1:0]            write_slot;
+  logic [1:0]            read_slot;
+  logic [2:0]            queue_count;
   logic [16:0]           queue_head;
   logic                  queue_ready;
 
   assign queue_push  = di_valid | marker_push;
   assign queue_in    = di_valid ? {1'b0, di_data} : {1'b1, 10'd0, marker_length};
   assign queue_head  = queue_entry[read_slot];
-  assign queue_ready = (queue_count != 5'd0);
+  assign queue_ready = (queue_count != 3'd0);
 
   for (genvar k = 0; k < QueueDepth; k++) begin : g_queue
     logic        entry_clk;
@@ -126,7 +126,7 @@ module out_formatter (
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (queue_push & (write_slot == 4'(k))),
+      .enable      (queue_push & (write_slot == 2'(k))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -144,17 +144,17 @@ module out_formatter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_slot  <= 4'd0;
-      read_slot   <= 4'd0;
-      queue_count <= 5'd0;
+      write_slot  <= 2'd0;
+      read_slot   <= 2'd0;
+      queue_count <= 3'd0;
     end else begin
       if (queue_push) begin
-        write_slot <= write_slot + 4'd1;
+        write_slot <= write_slot + 2'd1;
       end
       if (queue_pop) begin
-        read_slot <= read_slot + 4'd1;
+        read_slot <= read_slot + 2'd1;
       end
-      queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
+      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
     end
   end
 
@@ -196,8 +196,12 @@ module out_formatter (
 
   // Queue and buffer hazards
   queue_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !(queue_push && !queue_pop && queue_count == 5'(QueueDepth)))
+    !(queue_push && !queue_pop && queue_count == 3'(QueueDepth)))
     else $error("out_formatter: output queue overflow");
+
+  // The queue is sized one entry above the worst case of two data carriers and a marker
+  queue_bound : assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'd3)
+    else $error("out_formatter: output queue above its worst case of 3 entries");
 
   head_stable : assert property (@(posedge clk) disable iff (!rst_n) !(head_write && head_active))
     else $error("out_formatter: AC/TMCC buffer written while its head is sent");
