@@ -201,3 +201,44 @@ top      bin_fifo.sv:171, rd_drop without reset    survives   In reset drop_seen
                                                               shows only after an rst_n pulse that holds no clk edge,
                                                               and rst_n must stay low for at least 4 clk cycles.
 =======  ========================================  =========  ========================================================
+
+5 Findings on the plan of release 1.1
+=====================================
+
+The changed plan of release 1.1 was read against the requirements alone,
+working the cases below through it: modes 1, 2 and 3 with interleaving
+off and at each mode's length, one and three segments, restarts on every
+kind of change and on framing errors, the first symbol after reset, the
+gap between symbols against the 97-cycle pointer walk, and the output
+queue at both phases of the output clock with bypassed classes. The
+shared ring pointers (4.9) and the output queue of four entries (4.10)
+gave the same output stream, latency and throughput in every case, and
+the queue never held more than three entries. The head buffer as a shift
+register was not yet in the plan at this reading and was not reviewed.
+
+=====  ===============================================  ========  ===================================================  ===============================================
+ID     Failing case                                     Severity  Fix                                                  Cover
+=====  ===============================================  ========  ===================================================  ===============================================
+DR-19  7.3 sizes the band from a trial of the 1.1       medium    7.3 says that its band covers the flow changes       The global-route trial of the 1.1 RTL and
+       flow on the 1.0 netlist. The RTL changes of                only, and the band is derived again from a           its run record, and ``scripts/utilization.py``
+       4.1.1 remove about 6,000 more placed cells,                global-route trial of the 1.1 RTL before the         in the release run, which fails outside 51% to
+       which takes routed utilization to about 44% to             release, with ``eq_core`` lower than 440 um.         52%. Open until that trial has run.
+       47% at that band, outside 51% to 52%.
+DR-20  Soft reset alone, or rst_n alone, during the     low       3.3 lists ``di_pointers`` under datapath_rst_n,      A new test asserting each reset inside the walk
+       pointer walk: the plan does not say which                  with what it clears (symbol count, walk and every    in modes 1, 2 and 3, checking that the count is
+       reset clears the shared pointers.                          ring pointer to 0).                                  0 and the walk idle after it, and the output
+                                                                                                                       from symbol R+4 against the model. Open until
+                                                                                                                       that test lands.
+DR-21  Section 9 still gives 1,428 or 1,429 top flops   low       Section 9 states the balance rule and that the       ``scripts/scan_shift.py``, which reads the
+       a chain, while the shared pointers and the                 lengths are read from each netlist's chain file.     lengths from the chain file and shifts every
+       smaller queue remove about 1,370 flops.                                                                         chain of the final netlist.
+DR-22  The chains are reordered by clock arrival after  low       Section 9 says that the reorder stays inside runs    ``scripts/scan_shift.py`` on the reordered
+       the tree, and section 9 did not say whether the            of one clock, so the domain order, the falling-edge  netlist, loading a distinct value into every
+       falling-edge flops still head chain 0. Behind a            flops at the head of chain 0 and the rule against    flop, and ``make jibe_dem-check``, which reads
+       rising-edge flop, the dout_clk divider would               ending on a synchronizer's first stage are kept.     the ends of every chain.
+       copy its neighbour's bit in shift.
+=====  ===============================================  ========  ===================================================  ===============================================
+
+The reading also found that 4.1.1 was not in order of saving and that its
+flow items, measured together, saved less than the sum of their separate
+figures. Both were corrected in the plan.

@@ -291,6 +291,8 @@ clk_rst_n            rst_n, synchronized    ``regs``, ``ddr_out`` and the ``dout
                                             divider, the read side of the FIFO's drop count
 datapath_rst_n       rst_n or soft reset,   ``bin_capture``, ``pilot_path`` (with lock),
                      synchronized           ``symbol_bank``, ``eq_core``, ``time_deint``,
+                                            ``di_pointers`` (symbol count, walk and
+                                            every ring pointer to 0),
                                             ``di_arbiter``, ``di_bank_port``,
                                             ``out_formatter``, FIFO read side
 din_rst_n            rst_n, synchronized    ``din_capture``, the FIFO's drop counter
@@ -399,19 +401,21 @@ registers, latencies, output stream and throughput stay as they are.
 3   head buffer as a shift register (4.10)       1,300        medium      estimate from synthesis
 4   synthesis port buffers at SRAM pins removed  1,200        low         flow trial (R21), offset by
                                                                           about 100 SRAM hold cells
-5   scan chains in clock order after the tree    250 to 550   medium      flow trial (R21): hold cells
-                                                                          817 against 1,064, more
-                                                                          antenna and repair cells
+5   output queue of 4 entries, not 16 (4.10)     770          low         estimate from synthesis
 6   gated nets of up to eight registers driven   600          medium      flow trial (R21): 991 tree
     by their gates                                                        cells less, 395 far-sink
                                                                           buffers more
-7   output queue of 4 entries, not 16 (4.10)     770          low         estimate from synthesis
-8   ``carrier_position_rom`` by segment mod 13   450          none        estimate, tables proven equal
+7   ``carrier_position_rom`` by segment mod 13   450          none        estimate, tables proven equal
+8   scan chains in clock order after the tree    250 to 550   medium      flow trial (R21): hold cells
+                                                                          817 against 1,064, more
+                                                                          antenna and repair cells
 ==  ===========================================  ===========  ==========  ==============================
 
-Savings are placed cells. The flow changes (2, 4, 5, 6) are measured
-together at the top's shift hold stage, 30,087 cells against R20's 33,668.
-The risk of 5 and 6 lies in clock skew: a gate that drives its registers
+Savings are placed cells. The flow changes (2, 4, 6, 8) were measured
+together at the top's shift hold stage, 30,087 cells against R20's 33,668,
+which is less than the sum of their separate figures, since the far-sink
+buffers and the hold cells at SRAM pins offset part of them. The risk of 6
+and 8 lies in clock skew: a gate that drives its registers
 directly clocks them up to about 0.5 ns earlier than the tree's buffers
 did, and the far bank's data paths read setup at -0.945 ns at global
 route in the trial, for the ECO to repair. Three candidates were judged
@@ -936,7 +940,11 @@ growth from global route to routed (R20)    6,560
 both levels, routed (estimate)              968,355
 ==========================================  ============
 
-A core row is 3.78 x 2,649.6 um (10,015.5 um2). At 51.5% the cells need
+These areas cover the flow changes of 4.1.1 on release 1.0's RTL, not
+its RTL changes, which remove about 6,000 more placed cells. The band is
+therefore derived again from a global-route trial of the 1.1 RTL before
+the release (DR-19), and will be shallower, which needs ``eq_core`` lower
+than its 440 um. A core row is 3.78 x 2,649.6 um (10,015.5 um2). At 51.5% the cells need
 1.880 mm2 of free core, which with the halos' 5.357 mm2 lies between 722
 rows (51.7%) and 723 rows (51.4%). The band takes 723 rows, since the ECO
 of a denser band is more likely to add area than to remove it, and is
@@ -975,10 +983,15 @@ Every flop is a scan flop. Four chains of about equal length are stitched
 by location after global placement, each running from its ``scan_in`` pad
 through half of its share of the top's flops, through ``eq_core``'s chain of
 the same number, and through the other half to its ``scan_out`` pad. Each
-chain holds 1,822 to 1,824 flops (1,428 or 1,429 of the top and 394 or 395 of
-``eq_core``). The top's flops are ordered by domain (``spi_sck``, ``din_clk``,
-then ``clk``) and by location, and the 23 falling-edge flops head chain 0, so
-that each of them still holds one bit a cycle. No chain ends on a
+chain holds a quarter of the top's flops, split as evenly as the count
+allows, and a quarter of ``eq_core``'s (394 or 395); the lengths of a
+netlist are read from its chain file. The top's flops are ordered by domain
+(``spi_sck``, ``din_clk``, then ``clk``) and by location, and the 23
+falling-edge flops head chain 0, so that each of them still holds one bit a
+cycle. After the clock tree is built, the chains are stitched again in
+runs of 32 flops of one clock, each run from the latest clock arrival to
+the earliest. The reorder stays inside a run, so the domain order and the
+falling-edge flops at the head of chain 0 are kept, and no chain ends on a
 synchronizer's first stage. Shift runs at 20 MHz with ``test_mode`` and
 ``scan_en`` at 1. SRAM enables are held off while ``test_mode`` is 1, and
 the clock and reset muxes of 3.2 and 3.3 make every flop a ``clk`` flop
