@@ -35,6 +35,7 @@ R18    eq_core   sign-off          +0.420    0          +0.074     0         0  
 R18    jibe_dem  sign-off          +0.087    0          +0.051     0         0      714,959
 R20    eq_core   release sign-off  +0.420    0          +0.074     0         0      307,764
 R20    jibe_dem  release sign-off  +0.087    0          +0.051     0         0      714,959
+R21    jibe_dem  global route      -0.945    -3.061     -1.050     0         n/a    654,031
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -70,3 +71,8 @@ has no figures of its own (runs/r19_release.rst). R20 is the release run
 of 1.0, one ``make signoff`` with ``--release`` that rebuilt the same
 databases; its figures are the command's and its area the top's from
 ``scripts/utilization.py`` (runs/r20_release.rst).
+R21 counts release 1.0's cells by unit and kind and tries the top's area
+changes of the flow on R20's netlist, die and eq_core views up to global
+route; its figures are the flow's after the global-route repair, with hold
+the fast corner's before any hold repair at that stage, and its area the
+top's standard cells (runs/r21_area.rst).
