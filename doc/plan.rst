@@ -729,12 +729,28 @@ segment and no symbol end falls in the walk.
 ----------------------
 
 AC and TMCC carriers are equalized at their own positions and written to a
-36-entry head buffer in group position order, indexed from position 0 of
-the delayed symbol. After the last data carrier of a delayed symbol from
-R+3 on, a marker holding the head length enters the 4-entry output queue,
-and the head is sent from the buffer when the marker reaches the front.
-``ddr_out`` takes a carrier only at a carrier boundary, every second core
-cycle.
+36-entry head buffer in group position order. The buffer is a shift
+register on one gated clock. Each write enters entry 0 and moves the
+others up by one, so after the L = 3 x 2^(mode-1) x G writes of a delayed
+symbol entry L-1 holds head index 0. After the last data carrier of a
+delayed symbol from R+3 on, a marker holding L enters the 4-entry output
+queue. When the marker reaches the front, the head is sent from entry L-1
+while the buffer shifts at each take, so the entries leave in index order.
+The writes of an aborted symbol, and of delayed symbols before R+3, which
+send no marker, are pushed beyond entry L-1 by the next symbol's writes and
+never sent. ``ddr_out`` takes a carrier only at a carrier boundary, every
+second core cycle.
+
+The shift register relies on the writes of a symbol arriving in index
+order from 0, as ``carrier_mapper`` counts the head index up from 0 at the
+symbol's first position, and on the last write before a marker being index
+L-1. Two assertions in ``out_formatter`` check this. A write's index must
+be 0 or one more than the previous write's, and when a marker reaches the
+front of the queue the last write must have been index L-1. The unit
+testbench tests/units/out_formatter_tb.sv sends heads of every length, with
+partial heads between them, and compares the output stream. With
++order_fault it writes one head's entries 0 and 1 swapped, and the first
+assertion stops it.
 
 The queue holds at most three entries (two data carriers and a marker) in
 every mode, and has one entry of margin. An assertion in ``out_formatter``

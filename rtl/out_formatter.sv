@@ -35,33 +35,53 @@ module out_formatter (
   localparam int MarkerDelay = 12;
 
   // AC/TMCC buffer
+  // Entries arrive in head index order, so the buffer is a shift register on one gated
+  // clock. A write enters at entry 0, and the head is sent from entry L-1 while the
+  // buffer shifts on each take. Older entries of an aborted or early symbol are pushed
+  // beyond entry L-1 and never sent.
   logic        head_write;
   logic [5:0]  head_write_index;
+  logic        head_shift;
+  logic        head_clk;
   logic [15:0] head_buffer [HeadEntries];
+  logic        head_active;
+  logic [5:0]  head_last;
+  logic [15:0] head_out;
 
   assign head_write       = in_valid & in_tag[12];
   assign head_write_index = in_tag[5:0];
+  assign head_shift       = head_write | (head_active & of_take);
 
-  for (genvar k = 0; k < HeadEntries; k++) begin : g_head_buffer
-    logic        entry_clk;
-    logic [15:0] entry;
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_shift),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (head_write & (head_write_index == 6'(k))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry <= 16'd0;
-      end else begin
-        entry <= {in_i, in_q, in_csi};
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < HeadEntries; k++) begin
+        head_buffer[k] <= 16'd0;
+      end
+    end else begin
+      head_buffer[0] <= {in_i, in_q, in_csi};
+      for (int k = 1; k < HeadEntries; k++) begin
+        head_buffer[k] <= head_buffer[k-1];
       end
     end
+  end
 
-    assign head_buffer[k] = entry;
+  // Send tap at entry L-1
+  always_comb begin
+    case (head_last)
+      6'd2:    head_out = head_buffer[2];
+      6'd5:    head_out = head_buffer[5];
+      6'd8:    head_out = head_buffer[8];
+      6'd11:   head_out = head_buffer[11];
+      6'd17:   head_out = head_buffer[17];
+      default: head_out = head_buffer[35];
+    endcase
   end
 
   // Head length, 3 x 2^(mode-1) x G
@@ -159,9 +179,7 @@ module out_formatter (
   end
 
   // Output select
-  logic       head_active;
   logic [5:0] head_index;
-  logic [5:0] head_last;
 
   assign queue_pop = ~head_active & queue_ready & (queue_head[16] | of_take);
 
@@ -185,7 +203,7 @@ module out_formatter (
   always_comb begin
     if (head_active) begin
       of_valid = 1'b1;
-      of_data  = head_buffer[head_index];
+      of_data  = head_out;
       of_start = (head_index == 6'd0);
     end else begin
       of_valid = queue_ready & ~queue_head[16];
@@ -209,5 +227,30 @@ module out_formatter (
   head_range : assert property (@(posedge clk) disable iff (!rst_n)
     !(head_write && head_write_index >= 6'(HeadEntries)))
     else $error("out_formatter: head index out of range");
+
+  // Write order
+  // The shift register sends the last L writes as head entries 0 to L-1, which holds
+  // only if a symbol writes indices 0, 1, 2 and so on and the head starts right after
+  // index L-1. Only the assertions read these registers.
+  logic       order_seen;
+  logic [5:0] order_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_seen  <= 1'b0;
+      order_index <= 6'd0;
+    end else if (head_write) begin
+      order_seen  <= 1'b1;
+      order_index <= head_write_index;
+    end
+  end
+
+  head_order : assert property (@(posedge clk) disable iff (!rst_n)
+    !(head_write && head_write_index != 6'd0 && !(order_seen && head_write_index == order_index + 6'd1)))
+    else $error("out_formatter: head write out of index order");
+
+  head_complete : assert property (@(posedge clk) disable iff (!rst_n)
+    !(!head_active && queue_ready && queue_head[16] && !(order_seen && order_index == queue_head[5:0] - 6'd1)))
+    else $error("out_formatter: head sent without its last entry written just before");
 
 endmodule
