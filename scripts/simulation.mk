@@ -1,5 +1,5 @@
 # ==========================================================================
-# simulation.mk : scan shift and four-state simulation targets
+# simulation.mk : scan shift, four-state and pointer bench targets
 # ==========================================================================
 
 SIM_CHECKS := build/sim_checks
@@ -13,8 +13,8 @@ sim_log = mkdir -p $(SIM_CHECKS) && status=0 && { $(1) > $(SIM_CHECKS)/$(2).log 
 .PHONY: sim-checks sim-checks-faults
 .PHONY: scan-shift scan-shift-faults four-state four-state-netlist four-state-fault
 
-sim-checks: scan-shift four-state four-state-netlist
-sim-checks-faults: scan-shift-faults four-state-fault
+sim-checks: scan-shift four-state four-state-netlist di-benches
+sim-checks-faults: scan-shift-faults four-state-fault di-benches-faults
 
 # ==========================================================================
 # Scan shift through every chain, both levels' netlists
@@ -70,3 +70,75 @@ proofs:
 	done
 	@echo "proofs: PASS ($(PROOFS))"
 
+
+# ==========================================================================
+# Deinterleaver pointer benches, outside the sign-off
+# ==========================================================================
+
+# Verilator benches of the shared pointer unit alone and of the chip with a
+# reset inside the pointer walk. UNIT_RTL names another copy of rtl/, which
+# is how the faults below are tried.
+UNIT_WORK   ?= build/unit
+UNIT_RTL    ?= rtl
+UNIT_SEED   ?= 1
+UNIT_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+UNIT_MODELS := tests/unit/cell_models.sv \
+  $(addprefix $(UNIT_SRAM)/,RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_1024x64_c2_bm_bist.v RM_IHPSG13_1P_2048x64_c2_bm_bist.v)
+UNIT_DESIGN  = $(patsubst rtl/%,$(UNIT_RTL)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+UNIT_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(NUM_CORES)
+WALK_RUNS   := rst_n:1 rst_n:2 rst_n:3 soft:1 soft:2 soft:3
+
+# A run passes on a last BENCH line of BENCH PASS with no error printed
+unit_verdict = { grep -q '^BENCH PASS' $(1) && ! grep -q -e '^ERROR' -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(1); }
+
+.PHONY: di-benches di-pointers di-walk-reset di-benches-faults
+di-benches: di-pointers di-walk-reset
+
+di-pointers:
+	rm -rf $(UNIT_WORK)/pointers && mkdir -p $(UNIT_WORK)/pointers
+	$(UNIT_VERILATOR) --Mdir $(UNIT_WORK)/pointers/obj --top-module di_pointers_tb -o bench \
+	  tests/unit/cell_models.sv $(UNIT_RTL)/clock_gate.sv $(UNIT_RTL)/di_pointers.sv tests/unit/di_pointers_tb.sv \
+	  > $(UNIT_WORK)/pointers/build.log 2>&1 || { tail -20 $(UNIT_WORK)/pointers/build.log; exit 1; }
+	timeout 300 $(UNIT_WORK)/pointers/obj/bench > $(UNIT_WORK)/pointers/run.log 2>&1 || true
+	grep -e '^ERROR' -e '^NOTE' -e '^SUMMARY' -e 'BENCH' $(UNIT_WORK)/pointers/run.log || true
+	$(call unit_verdict,$(UNIT_WORK)/pointers/run.log) || { echo "di-pointers: FAIL"; exit 1; }
+	@echo "di-pointers: PASS"
+
+# Modes 1 to 3 with interleaving, each with rst_n and with the soft reset
+# inside the second pointer walk; vectors from the reference model
+di-walk-reset:
+	rm -rf $(UNIT_WORK)/walk && mkdir -p $(UNIT_WORK)/walk
+	python3 tests/unit/di_cases.py --out $(UNIT_WORK)/walk/cases > $(UNIT_WORK)/walk/cases.log 2>&1 \
+	  || { tail -20 $(UNIT_WORK)/walk/cases.log; exit 1; }
+	$(UNIT_VERILATOR) --Mdir $(UNIT_WORK)/walk/obj --top-module di_walk_reset_tb -o bench -Itb \
+	  $(UNIT_MODELS) $(UNIT_DESIGN) tb/din_driver.sv tb/spi_master.sv tb/dout_monitor.sv tests/unit/di_walk_reset_tb.sv \
+	  > $(UNIT_WORK)/walk/build.log 2>&1 || { tail -20 $(UNIT_WORK)/walk/build.log; exit 1; }
+	failed=0; \
+	for run in $(WALK_RUNS); do \
+	  reset=$${run%:*}; mode=$${run#*:}; log=$(UNIT_WORK)/walk/$${reset}_mode$$mode.log; \
+	  timeout 600 $(UNIT_WORK)/walk/obj/bench +case=di_walk_mode$$mode +cases=$(UNIT_WORK)/walk/cases \
+	    +reset=$$reset +seed=$$(( $(UNIT_SEED) * 10 + mode )) +period_ns=11.764 > $$log 2>&1 || true; \
+	  if $(call unit_verdict,$$log); then echo "pass  $$reset mode $$mode: $$(grep -m1 'reset asserted' $$log | sed 's/.*: //')"; \
+	  else echo "FAIL  $$reset mode $$mode, $$log:"; grep -m8 -e '^ERROR' -e '%Error' $$log; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "di-walk-reset: FAIL"; exit 1; }
+	@echo "di-walk-reset: PASS"
+
+# Each patch, applied to a copy of rtl/, must make its bench fail
+DI_FAULTS := gate_test_enable_low:di-pointers count_without_reset:di-pointers \
+  count_without_reset:di-walk-reset pointers_on_pin_reset:di-walk-reset
+di-benches-faults:
+	wrong=0; \
+	for fault in $(DI_FAULTS); do \
+	  patch_name=$${fault%:*}; target=$${fault#*:}; work=$(UNIT_WORK)/faults/$$patch_name-$$target; \
+	  rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl; \
+	  patch -s -p1 -d $$work < tests/unit/faults/$$patch_name.patch || { echo "WRONG $$patch_name: patch does not apply"; wrong=1; continue; }; \
+	  if $(MAKE) --no-print-directory $$target UNIT_RTL=$$work/rtl UNIT_WORK=$$work > $$work/make.log 2>&1; then \
+	    echo "WRONG $$patch_name: $$target passed"; wrong=1; \
+	  elif grep -q "^$$target: FAIL" $$work/make.log; then \
+	    echo "ok    $$patch_name: $$target failed"; grep -m3 -e '^ERROR' -e '^FAIL' $$work/make.log | sed 's/^/      /'; \
+	  else echo "WRONG $$patch_name: $$target stopped without a verdict, see $$work/make.log"; wrong=1; fi; \
+	done; \
+	[ $$wrong -eq 0 ] || { echo "di-benches-faults: FAIL"; exit 1; }
+	@echo "di-benches-faults: PASS"
