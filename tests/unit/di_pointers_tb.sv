@@ -253,6 +253,7 @@ module di_pointers_tb;
       read_entry(class_index, value);
       if (value != previous[class_index])
         moved++;
+      previous[class_index] = value;
       if (value != (captured & ((1 << entry_bits(class_index)) - 1)))
         fail($sformatf("scan capture: class %0d holds %0d, class 0 captured %0d",
                        class_index, value, captured));
@@ -266,7 +267,7 @@ module di_pointers_tb;
     repeat (20) @(negedge clk);
     for (int class_index = 0; class_index < ENTRIES; class_index++) begin
       read_entry(class_index, value);
-      if (value != (captured & ((1 << entry_bits(class_index)) - 1)))
+      if (value != previous[class_index])
         all_held = 1'b0;
     end
     if (!all_held)
