@@ -224,11 +224,13 @@ DR-19  7.3 sizes the band from a trial of the 1.1       medium    7.3 says that 
        4.1.1 remove about 6,000 more placed cells,                global-route trial of the 1.1 RTL before the         in the release run, which fails outside 51% to
        which takes routed utilization to about 44% to             release, with ``eq_core`` lower than 440 um.         52%. Open until that trial has run.
        47% at that band, outside 51% to 52%.
-DR-20  Soft reset alone, or rst_n alone, during the     low       3.3 lists ``di_pointers`` under datapath_rst_n,      A new test asserting each reset inside the walk
-       pointer walk: the plan does not say which                  with what it clears (symbol count, walk and every    in modes 1, 2 and 3, checking that the count is
-       reset clears the shared pointers.                          ring pointer to 0).                                  0 and the walk idle after it, and the output
-                                                                                                                       from symbol R+4 against the model. Open until
-                                                                                                                       that test lands.
+DR-20  Soft reset alone, or rst_n alone, during the     low       3.3 lists ``di_pointers`` under datapath_rst_n,      ``make di-walk-reset`` asserts rst_n and the
+       pointer walk: the plan does not say which                  with what it clears (symbol count, walk and every    CTRL soft reset inside the walk in modes 1, 2
+       reset clears the shared pointers.                          ring pointer to 0).                                  and 3, checks the count 0 and the walk idle in
+                                                                                                                       and after reset, and compares the output after
+                                                                                                                       the restart with the model; ``make di-pointers``
+                                                                                                                       checks every pointer. Both fail on patched
+                                                                                                                       copies (``make di-benches-faults``).
 DR-21  Section 9 still gives 1,428 or 1,429 top flops   low       Section 9 states the balance rule and that the       ``scripts/scan_shift.py``, which reads the
        a chain, while the shared pointers and the                 lengths are read from each netlist's chain file.     lengths from the chain file and shifts every
        smaller queue remove about 1,370 flops.                                                                         chain of the final netlist.
@@ -242,3 +244,14 @@ DR-22  The chains are reordered by clock arrival after  low       Section 9 says
 The reading also found that 4.1.1 was not in order of saving and that its
 flow items, measured together, saved less than the sum of their separate
 figures. Both were corrected in the plan.
+
+With the shared pointers, the sign-off mutant check at the top caught 26
+of 30 mutants and 18 of 20 control mutants. Its new survivor holds the
+test enable of one pointer entry's clock gate at 0 in ``di_pointers``.
+At the chip's pins ``scan_en`` only opens clock gates and the RTL ties
+``scan_out`` low, so no chip bench compared with the model can see it.
+The unit bench ``make di-pointers`` catches it: with ``scan_en`` high for
+one cycle every entry must capture the shared write value, and the
+mutant's entry (class 26) keeps its own. The sign-off command's extra
+bench entry takes only a bench of the same top, so the survivor stays in
+its count and the unit bench runs in ``make own-checks``.
