@@ -5,6 +5,11 @@
 source [file dirname [info script]]/load.tcl
 source flow/common/checks.tcl
 source flow/common/dont_use.tcl
+
+# Registers keep their size. A bank port's register is FIRM in its rows,
+# and an upsized one overlapped its neighbour in a placement trial of the
+# 1.1 RTL.
+set_dont_use [get_lib_cells {*/sg13g2_sdfrbpq_2 */sg13g2_sdfrbp_2}]
 source flow/common/layers.tcl
 
 read_constraints $::env(SDC)
