@@ -1,5 +1,5 @@
 # ==========================================================================
-# simulation.mk : scan shift, four-state and pointer bench targets
+# simulation.mk : scan shift, four-state and unit bench targets
 # ==========================================================================
 
 SIM_CHECKS := build/sim_checks
@@ -13,8 +13,8 @@ sim_log = mkdir -p $(SIM_CHECKS) && status=0 && { $(1) > $(SIM_CHECKS)/$(2).log 
 .PHONY: sim-checks sim-checks-faults
 .PHONY: scan-shift scan-shift-faults four-state four-state-netlist four-state-fault
 
-sim-checks: scan-shift four-state four-state-netlist di-benches
-sim-checks-faults: scan-shift-faults four-state-fault di-benches-faults
+sim-checks: scan-shift four-state four-state-netlist di-benches out-formatter-bench
+sim-checks-faults: scan-shift-faults four-state-fault di-benches-faults out-formatter-bench-faults
 
 # ==========================================================================
 # Scan shift through every chain, both levels' netlists
@@ -142,3 +142,37 @@ di-benches-faults:
 	done; \
 	[ $$wrong -eq 0 ] || { echo "di-benches-faults: FAIL"; exit 1; }
 	@echo "di-benches-faults: PASS"
+
+# ==========================================================================
+# Output formatter bench, outside the sign-off
+# ==========================================================================
+
+# Heads of every length with partial heads between them, checked against the
+# expected output stream, with the unit's assertions on
+FORMATTER_WORK    := $(UNIT_WORK)/out_formatter
+FORMATTER_SOURCES  = tests/unit/cell_models.sv $(UNIT_RTL)/clock_gate.sv $(UNIT_RTL)/out_formatter.sv \
+  tests/units/out_formatter_tb.sv
+formatter_build = rm -rf $(1) && mkdir -p $(1) && { $(UNIT_VERILATOR) --assert --Mdir $(1)/obj \
+  --top-module out_formatter_tb -o bench $(FORMATTER_SOURCES) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }; }
+
+.PHONY: out-formatter-bench out-formatter-bench-faults
+out-formatter-bench:
+	$(call formatter_build,$(FORMATTER_WORK))
+	timeout 120 $(FORMATTER_WORK)/obj/bench > $(FORMATTER_WORK)/run.log 2>&1 || true
+	grep -e '^out_formatter_tb' -e '%Error' -e 'BENCH' $(FORMATTER_WORK)/run.log || true
+	$(call unit_verdict,$(FORMATTER_WORK)/run.log) || { echo "out-formatter-bench: FAIL"; exit 1; }
+	@echo "out-formatter-bench: PASS"
+
+# With +order_fault one head is written with entries 0 and 1 swapped. The
+# bench must fail, and at head_order, since a failure for another reason
+# would not show that the assertion sees the fault.
+out-formatter-bench-faults:
+	$(call formatter_build,$(FORMATTER_WORK)_fault)
+	timeout 120 $(FORMATTER_WORK)_fault/obj/bench +order_fault > $(FORMATTER_WORK)_fault/run.log 2>&1 || true
+	grep -e '^out_formatter_tb' -e '%Error' -e 'BENCH' $(FORMATTER_WORK)_fault/run.log || true
+	if $(call unit_verdict,$(FORMATTER_WORK)_fault/run.log); then \
+	  echo "WRONG order_fault: out-formatter-bench passed"; echo "out-formatter-bench-faults: FAIL"; exit 1; fi
+	grep -q 'head write out of index order' $(FORMATTER_WORK)_fault/run.log || { \
+	  echo "WRONG order_fault: out-formatter-bench failed without head_order"; echo "out-formatter-bench-faults: FAIL"; exit 1; }
+	@echo "ok    order_fault: out-formatter-bench failed at head_order"
+	@echo "out-formatter-bench-faults: PASS"
