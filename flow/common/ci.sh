@@ -53,6 +53,9 @@ bench_jibe_dem=$!
 step model-test 20 python3 model/test_model.py
 step carrier-mapper 10 python3 model/test_carrier_mapper_rtl.py
 
+# Unit benches of the shared pointers and the output formatter
+step unit-benches 10 make di-benches out-formatter-bench NUM_CORES=4
+
 # eq_core flow through placement, with its own checks at each stage
 step eq_core-place 60 make eq_core-place NUM_CORES=4
 
