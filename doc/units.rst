@@ -33,6 +33,7 @@ u_symbol_bank0 .. 2                    symbol_bank
 u_sbank0 .. 2                          sram_1024x64 (macro inside as u_macro)
 u_eq_core                              eq_core (no parameter override)
 u_time_deint0 .. 2                     time_deint
+u_di_pointers                          di_pointers
 u_di_arbiter                           di_arbiter
 u_di_bank_port0 .. 6                   di_bank_port
 u_dibank0 .. 6                         sram_2048x64 (macro inside as u_macro)
@@ -70,8 +71,9 @@ soft_reset          1      8-cycle pulse, to clock_reset only
 
 ``bin_capture`` stages them every cycle and copies them at ``din_start``
 (3.4). The delayed side's copy goes to ``eq_core`` (cfg_fir_set,
-cfg_last_pilot), to the deinterleavers (mode, interleaving) and to
-``out_formatter`` (mode, and G as ``dly_three``).
+cfg_last_pilot), to the deinterleavers (mode, interleaving), to
+``di_pointers`` (mode) and to ``out_formatter`` (mode, and G as
+``dly_three``).
 
 The status signals into ``regs`` are listed below.
 
@@ -186,31 +188,73 @@ Bits        Meaning
 Each ``time_deint`` (parameter SEGMENT) takes the ``eq_core`` outputs whose
 kind is data, emit is 1 and origin equals SEGMENT, and requests the bank
 word of 4.9 through ``di_arbiter``. The request is registered at E12, the
-ring pointer is read at E13 and the word address is held in the arbiter's
-request slot at E14. The arbiter's bank registers (E15) drive address, data
-and a one-hot quarter mask (4 bits, decoded before the register) to each
-``di_bank_port``, which is pure fan-out to the macro's 64 data and 64 mask
-pins. The macro samples at E16, the port captures the read word at its pin
-edge at E17 and selects the quarter at E18, and the arbiter merges the
-carrier into ``out_formatter`` at E19, 8 cycles after the ``eq_core``
-output. A read and its masked write of the same word and quarter are issued
-in consecutive cycles and never split. Carriers that bypass the banks, and
-erasures, take the same latency, so the deinterleaved stream reaches
-``out_formatter`` in order.
+ring pointer of its class is read from ``di_pointers`` at E13 and the word
+address is held in the arbiter's request slot at E14. The arbiter's bank
+registers (E15) drive address, data and a one-hot quarter mask (4 bits,
+decoded before the register) to each ``di_bank_port``, which is pure fan-out
+to the macro's 64 data and 64 mask pins. The macro samples at E16, the port
+captures the read word at its pin edge at E17 and selects the quarter at
+E18, and the arbiter merges the carrier into ``out_formatter`` at E19, 8
+cycles after the ``eq_core`` output. A read and its masked write of the same
+word and quarter are issued in consecutive cycles and never split. Carriers
+that bypass the banks, and erasures, take the same latency, so the
+deinterleaved stream reaches ``out_formatter`` in order.
 
-The ring pointers of a segment step one class a cycle in a walk of 96
-cycles after a delayed symbol's last carrier: each class's pointer is read
-in one cycle and its stepped value written in the next, so that the
-96-way read multiplexer and the write fan-out to the 94 entries are timed
-as separate register-to-register paths. The emitted-symbol count c
-is cleared at the end of a delayed symbol that emitted nothing and
+The ring pointers and the emitted-symbol count c are the same for every
+segment, so one ``di_pointers`` holds them for the three deinterleavers.
+It watches the ``eq_core`` outputs itself and counts a delayed symbol in
+which a data carrier of any segment was emitted. Each ``time_deint`` has
+its own read port, and its address stage uses c for the quarter and the
+erasure test. The signals of ``di_pointers`` are listed below.
+
+==================  =====  =========  =============================================
+Signal              Width  Direction  Meaning
+==================  =====  =========  =============================================
+in_valid, in_tag    1, 16  in         ``eq_core`` output, for symbol ends and
+                                      emission
+cfg_mode            2      in         delayed side's copy, sets the walk's step
+read_class          3 x 7  in         class of each deinterleaver's request (E12)
+read_pointer        3 x 7  out        pointer of that class, combinational, taken
+                                      at E13
+count               9      out        c, to the three deinterleavers
+request             3      in         the deinterleavers' request registers (E12),
+                                      for the walk assertion only
+scan_en             1      in         test enable of the entries' clock gates
+==================  =====  =========  =============================================
+
+The pointers step one class a cycle in a walk of 96 cycles after the last
+carrier of a delayed symbol that moves the rings to their next word (every
+emitted symbol in mode 3, every second in mode 2 and every fourth in mode
+1). Each class's pointer is read in one cycle and its stepped value written
+in the next, so that the 96-way read multiplexer and the write fan-out to
+the 94 entries are timed as separate register-to-register paths. The walk
+reads through port 0, and while it runs every port returns the walk's
+class. An assertion in ``di_pointers`` checks that no request of any
+segment and no symbol end falls in the walk. The count c and every pointer
+are cleared at the end of a delayed symbol that emitted nothing, and c
 saturates at 384 in its upper bits while its two low bits keep counting.
+Classes 94 and 95 hold no pointer, and each other class's entry is
+ceil(log2(95 - m)) bits wide on its own gated clock.
 
-``out_formatter`` keeps the 36-entry AC/TMCC buffer and a 16-entry output
-queue. A marker holding the head length is delayed 12 cycles after the last
-carrier's tag, so that it enters the queue behind the symbol's last data
-carrier, and the head is read straight from the buffer when the marker
-reaches the front. It hands carriers to ``ddr_out`` on the signals below.
+``out_formatter`` holds the AC/TMCC head buffer and a 4-entry output
+queue. The head buffer is a 36-entry shift register on one gated clock.
+Every AC or TMCC carrier enters at entry 0 and moves the others up by one,
+so after the L = 3 x 2^(mode-1) x G writes of a delayed symbol entry L-1
+holds head index 0. The head carriers must therefore arrive in index order
+from 0, and the last write before the symbol's marker must be index L-1.
+Two assertions in ``out_formatter`` check this order. Writes of an aborted
+symbol, and of a symbol that sends no head, are pushed beyond entry L-1 by
+the next symbol's writes and never sent.
+
+A marker holding L is delayed 12 cycles after the last carrier's tag, so
+that it enters the queue behind the symbol's last data carrier, and is
+pushed in the first cycle without a data carrier. When the marker reaches
+the front, the head is sent from entry L-1 through a 6-way select while the
+buffer shifts at each take, so the entries leave in index order. The queue
+holds at most three entries (two data carriers and a marker, derived in
+4.10), one fewer than its depth, and an assertion checks that bound in
+every cycle. ``out_formatter`` hands carriers to ``ddr_out`` on the signals
+below.
 
 ==================  =====  =====================================================
 Signal              Width  Meaning
