@@ -36,6 +36,7 @@ R18    jibe_dem  sign-off          +0.087    0          +0.051     0         0  
 R20    eq_core   release sign-off  +0.420    0          +0.074     0         0      307,764
 R20    jibe_dem  release sign-off  +0.087    0          +0.051     0         0      714,959
 R21    jibe_dem  global route      -0.945    -3.061     -1.050     0         n/a    654,031
+R23    jibe_dem  global route      -0.024    -0.024     -1.559     0         n/a    524,572
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -76,3 +77,6 @@ changes of the flow on R20's netlist, die and eq_core views up to global
 route; its figures are the flow's after the global-route repair, with hold
 the fast corner's before any hold repair at that stage, and its area the
 top's standard cells (runs/r21_area.rst).
+R23 places the 1.1 RTL with R22's flow up to global route, with eq_core's
+core at 390 um and a 470 um band as trial settings; its figures are of
+R21's kind (runs/r23_rtl_trial.rst).
