@@ -115,6 +115,15 @@ for round in $(seq 1 "$limit"); do
     if [ "$quiet" = 2 ]; then
       echo "eco: converged in $round rounds, $cells cells new, resized or moved, $SECONDS s" >> "$table"
       final_check
+      # The rounds time both corners in one session and the check one
+      # corner at a time, as sign-off does. In R22 they converged at
+      # +0.061 ns of setup and the check read -0.160 ns, so a miss in the
+      # check stops the stage here too.
+      if [ "$misses" != 0 ]; then
+        echo "eco: $misses misses on the converged database, none written" >> "$table"
+        cat "$table"
+        exit 1
+      fi
       cat "$table"
       cp "$current" "$out"
       exit 0
