@@ -219,11 +219,11 @@ register was not yet in the plan at this reading and was not reviewed.
 =====  ===============================================  ========  ===================================================  ===============================================
 ID     Failing case                                     Severity  Fix                                                  Cover
 =====  ===============================================  ========  ===================================================  ===============================================
-DR-19  7.3 sizes the band from a trial of the 1.1       medium    7.3 says that its band covers the flow changes       The global-route trial of the 1.1 RTL and
-       flow on the 1.0 netlist. The RTL changes of                only, and the band is derived again from a           its run record, and ``scripts/utilization.py``
-       4.1.1 remove about 6,000 more placed cells,                global-route trial of the 1.1 RTL before the         in the release run, which fails outside 51% to
-       which takes routed utilization to about 44% to             release, with ``eq_core`` lower than 440 um.         52%. Open until that trial has run.
-       47% at that band, outside 51% to 52%.
+DR-19  7.3 sizes the band from a trial of the 1.1       medium    The band is derived again from a global-route        R23 and R24 (runs/), and ``make jibe_dem-check``
+       flow on the 1.0 netlist. The RTL changes of                trial of the 1.1 RTL (R23): 425 um, with             in CI, whose utilization item failed on the 520
+       4.1.1 remove about 6,000 more placed cells,                ``eq_core``'s core at 355 um and 45% so that it      um band with the 1.1 RTL (46.5% projected).
+       which takes routed utilization to about 44% to             fits and routes (R24).                               ``scripts/utilization.py`` in the release run
+       47% at that band, outside 51% to 52%.                                                                           gives the routed figure. Open until then.
 DR-20  Soft reset alone, or rst_n alone, during the     low       3.3 lists ``di_pointers`` under datapath_rst_n,      ``make di-walk-reset`` asserts rst_n and the
        pointer walk: the plan does not say which                  with what it clears (symbol count, walk and every    CTRL soft reset inside the walk in modes 1, 2
        reset clears the shared pointers.                          ring pointer to 0).                                  and 3, checks the count 0 and the walk idle in

@@ -53,7 +53,7 @@ scan_out                          out    4       west   scan segment outputs
 
 Every input enters a register and every output leaves one, and each side of
 the boundary gets 40% of the core period in the block's constraints. The
-block's core height is held to 440 um, so that it fits in the logic band under
+block's core height is held to 355 um, so that it fits in the logic band under
 the centre column with 40 um of bank-port rows above it. Its supply pins are
 TopMetal1 straps (2.2 um wide at a 37.8 um pitch).
 

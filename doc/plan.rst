@@ -940,36 +940,35 @@ room for 1.004 mm2 at 52%.
 Utilization is held between 51% and 52% on the routed design, and the die
 to at most 11.80 mm2. The depth is therefore set from the cell area
 measured after global route, the last stage with large growth, plus the
-growth from there to the routed design. The flow of release 1.1 (ties
-shared by up to eight pins, no port buffers at SRAM pins, small gated nets
-driven by their gates, scan chains in clock order) was tried on R20's
-netlist and die to global route (runs/r21_area.rst) and held the areas
-below.
+growth from there to the routed design. Release 1.1's RTL and flow were
+placed to global route in a trial (runs/r23_rtl_trial.rst) and held the
+areas below.
 
 ==========================================  ============
 Item                                        Area (um2)
 ==========================================  ============
-``eq_core``, routed (R20)                   307,764
-top cells after the shift hold repair       646,000
-top cells after global route                654,031
+``eq_core``, routed (R24 outline)           313,617
+top cells after global route (R23)          524,572
 growth from global route to routed (R20)    6,560
-both levels, routed (estimate)              968,355
+both levels, routed (estimate)              844,749
 ==========================================  ============
 
-These areas cover the flow changes of 4.1.1 on release 1.0's RTL, not
-its RTL changes, which remove about 6,000 more placed cells. The band is
-therefore derived again from a global-route trial of the 1.1 RTL before
-the release (DR-19), and will be shallower, which needs ``eq_core`` lower
-than its 440 um. A core row is 3.78 x 2,649.6 um (10,015.5 um2). At 51.5% the cells need
-1.880 mm2 of free core, which with the halos' 5.357 mm2 lies between 722
-rows (51.7%) and 723 rows (51.4%). The band takes 723 rows, since the ECO
-of a denser band is more likely to add area than to remove it, and is
-therefore 520 um deep. The flow rounds the core height up to whole rows
-plus three, one for each macro of a side column, which sits on the
-nearest row up, so the core is 723 rows (2,732.94 um) high, the die 3,360
-x 3,442.94 um (11.568 mm2), and the free core 1.884 mm2. Release 1.0 had a
-558 um band, 733 rows and a die of 11.695 mm2 at 51.53%. The measured
-utilization of the routed design is given in runs/ and the README.
+A core row is 3.78 x 2,649.6 um (10,015.5 um2). At 51.5% the cells need
+1.640 mm2 of free core, which with the halos' 5.357 mm2 is 698 rows
+(1.634 mm2, 51.7%). The flow rounds the core height up to whole rows plus
+three, one for each macro of a side column, which sits on the nearest row
+up, so the band is 425 um deep, the core 698 rows (2,638.44 um) high and
+the die 3,360 x 3,348.44 um (11.251 mm2).
+
+``eq_core`` must then fit in the band with its 10 um margin, its 10 um
+halo and the 40 um of port rows above it, so its outline is at most 365
+um high. Its core is held to 355 um, which makes it 1,729.3 x 363 um. At
+55% such a flat block overflows its Metal3, since it routes its signals
+on Metal2 to Metal4 only (a 390 um core failed with 38 overflows in
+R23), so the block is filled to 45% and routes without overflow or
+violation (R24). Release 1.0 had a 558 um band, 733 rows, a die of 11.695
+mm2 at 51.53% and a block of 1,071.75 x 478 um. The measured utilization
+of the routed design is given in runs/ and the README.
 
 8 Power
 =======

@@ -37,6 +37,7 @@ R20    eq_core   release sign-off  +0.420    0          +0.074     0         0  
 R20    jibe_dem  release sign-off  +0.087    0          +0.051     0         0      714,959
 R21    jibe_dem  global route      -0.945    -3.061     -1.050     0         n/a    654,031
 R23    jibe_dem  global route      -0.024    -0.024     -1.559     0         n/a    524,572
+R24    jibe_dem  detail place      -0.416    -0.416     -0.594     n/a       n/a    433,921
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -80,3 +81,6 @@ top's standard cells (runs/r21_area.rst).
 R23 places the 1.1 RTL with R22's flow up to global route, with eq_core's
 core at 390 um and a 470 um band as trial settings; its figures are of
 R21's kind (runs/r23_rtl_trial.rst).
+R24 places the 1.1 RTL on the 425 um band with eq_core's core at 355 um
+and 45%, after the block's whole flow; its figures are of R05's kind
+(runs/r24_band.rst).

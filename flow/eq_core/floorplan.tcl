@@ -30,21 +30,21 @@ scan_replace
 # Core size
 # --------------------------------------------------------------------------
 
-# A block is filled a little more than the top's 52%, before repair adds its share
+# The block is filled to 45%, below the top's 52%, since at a 390 um core
+# and 55% its Metal3 overflowed (R23), and the top's band leaves it about
+# 355 um of core height under the centre column, so it grows in width.
+# At 470 um (release 1.0) and 440 um the band of the 1.1 RTL could not
+# reach 51% utilization.
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set utilization 55
+set utilization 45
 puts [format "cell area %.0f um2, %d instances, core at %d%%" $cell_area [llength [[ord::get_db_block] getInsts]] $utilization]
 
-# The top's logic band leaves about 440 um of height under the centre
-# column, so a larger block grows in width instead. At 470 um (release
-# 1.0) the 520 um band kept 20.7 um for the symbol bank's port rows,
-# which need 40.
 set core_area [expr {$cell_area * 100.0 / $utilization}]
-set height    [expr {min(sqrt($core_area), 440.0)}]
+set height    [expr {min(sqrt($core_area), 355.0)}]
 set aspect    [expr {$height * $height / $core_area}]
 
 initialize_floorplan \

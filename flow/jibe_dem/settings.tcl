@@ -18,7 +18,7 @@ set core_margin    35.0
 set die_width      3360.0
 
 # Logic band under the macro columns, from the utilization target
-set band_depth     520.0
+set band_depth     425.0
 set column_height  2200.1
 # Whole rows, and one more for each of a side column's three macros, since
 # each sits on the nearest row up
