@@ -349,12 +349,34 @@ The known limitations of the release are listed below.
   ``flow/common/sealring.sh`` crosses the two.
 - The flow and the sign-off command read the cells' Liberty from the
   platform's copy under ``$FLOW_HOME`` (revision 0.1.3), while the kit's
-  libs.ref holds revision 0.1.4. The design was not judged against 0.1.4
-  but for one flat-timing run on R16, which found two paths inside eq_core
-  up to 0.06 ns short that pass by 0.44 ns on 0.1.3. The flow's sessions
-  read the SRAMs' Liberty from libs.ref and the sign-off command the
-  platform's copy. The two differ in one line, a max_capacitance written
-  ``0.064`` in the kit's copy and ``"6.4e-14"`` in the platform's.
+  libs.ref holds revision 0.1.4. ``make liberty-compare`` times both
+  levels' final netlists flat with sign-off's parasitics once on each, and
+  its figures are below. The difference comes from 0.1.4's input
+  capacitance ranges alone: with those lines removed every endpoint came
+  within 0.0005 ns of 0.1.3. OpenSTA loads a net with the range's maximum
+  on late paths and its minimum on early ones, on top of the 5% derate.
+  The flow's sessions read the SRAMs' Liberty from libs.ref and the
+  sign-off command the platform's copy. The two differ in one line, a
+  max_capacitance written ``0.064`` in the kit's copy and ``"6.4e-14"`` in
+  the platform's.
+
+  ======================  =========  =========  =========  =========
+  Worst slack (ns)        R20 0.1.3  R20 0.1.4  R22 0.1.3  R22 0.1.4
+  ======================  =========  =========  =========  =========
+  slow, func setup        +0.073     -0.074     -0.160     -0.200
+  slow, shift setup       +5.610     +5.576     +5.137     +5.106
+  fast, func hold         +0.049     -0.003     +0.055     +0.003
+  fast, shift hold        +0.049     -0.003     +0.054     -0.001
+  ======================  =========  =========  =========  =========
+
+  On R20, 0.1.4 fails four setup endpoints (eq_core's ``carrier_i[9]`` and
+  ``carrier_i[7]`` from ``bin_capture``, and ``z_q_e4[23]`` and ``[24]``
+  inside ``equalizer``) and one hold endpoint
+  (``u_di_bank_port6/rdata[8]``, -0.003 ns). On R22, which is timed on
+  0.1.3 at -0.160 ns on one scan path, 0.1.4 adds
+  ``u_time_deint2/b_pointer[2]`` (-0.074 ns) and two shift hold endpoints
+  at -0.001 ns. The release's own figures on 0.1.4 are to be given with
+  its run.
 - eq_core's views count a 0.30 ns edge at every input for setup and a
   sharp one for hold, and hold the top to 0.30 ns there by a
   max_transition. A faster top-level edge is timed pessimistically.
