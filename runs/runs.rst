@@ -36,6 +36,8 @@ R18    jibe_dem  sign-off          +0.087    0          +0.051     0         0  
 R20    eq_core   release sign-off  +0.420    0          +0.074     0         0      307,764
 R20    jibe_dem  release sign-off  +0.087    0          +0.051     0         0      714,959
 R21    jibe_dem  global route      -0.945    -3.061     -1.050     0         n/a    654,031
+R22    eq_core   sign-off          n/a       0          n/a        0         0      307,866
+R22    jibe_dem  sign-off          -0.160    -0.160     +0.054     0         0      661,672
 R23    jibe_dem  global route      -0.024    -0.024     -1.559     0         n/a    524,572
 R24    jibe_dem  detail place      -0.416    -0.416     -0.594     n/a       n/a    433,921
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
@@ -84,3 +86,6 @@ R21's kind (runs/r23_rtl_trial.rst).
 R24 places the 1.1 RTL on the 425 um band with eq_core's core at 355 um
 and 45%, after the block's whole flow; its figures are of R05's kind
 (runs/r24_band.rst).
+R22 builds both levels with the 1.1 flow on release 1.0's RTL; its top row
+is the sign-off command's whole run, which failed one setup endpoint, and
+its area the top's standard cells (runs/r22_flow.rst).
