@@ -6,7 +6,6 @@ module bin_fifo (
   // Write side, din_clk
   input  logic        wr_clk,
   input  logic        wr_rst_n,
-  input  logic        din_rst_n,
   input  logic        bin_write,
   input  logic [25:0] bin_word,
   input  logic        scan_en,
@@ -14,7 +13,7 @@ module bin_fifo (
   // Read side, clk
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        sys_rst_n,
+  input  logic        soft_reset,
   input  logic        rd_en,
   output logic [25:0] rd_data,
   output logic        rd_empty,
@@ -22,7 +21,8 @@ module bin_fifo (
   output logic        rd_drop
 );
 
-  logic [25:0] storage [8];
+  // Each word carries the write side's phase beside the bin
+  logic [26:0] storage [8];
 
   // ------------------------------------------------------------------------
   // Write side
@@ -32,24 +32,16 @@ module bin_fifo (
   logic [3:0] wr_gray;
   logic [3:0] rd_gray;
   logic [3:0] rd_gray_at_wr;
-  logic       wr_ready;
+  logic       wr_phase;
+  logic       rd_phase;
   logic       wr_full;
   logic       wr_accept;
   logic       wr_reject;
   logic [3:0] wr_bin_next;
 
-  // Bins that arrive while the write side is held in reset are dropped and counted
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      wr_ready <= 1'b0;
-    end else begin
-      wr_ready <= 1'b1;
-    end
-  end
-
   assign wr_full     = (wr_gray == {~rd_gray_at_wr[3:2], rd_gray_at_wr[1:0]});
-  assign wr_accept   = bin_write & wr_ready & ~wr_full;
-  assign wr_reject   = bin_write & ~wr_accept;
+  assign wr_accept   = bin_write & ~wr_full;
+  assign wr_reject   = bin_write & wr_full;
   assign wr_bin_next = wr_bin + 4'd1;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -65,7 +57,7 @@ module bin_fifo (
   // One gate a word, so a write clocks only its own word
   for (genvar k = 0; k < 8; k++) begin : g_storage
     logic        word_clk;
-    logic [25:0] word;
+    logic [26:0] word;
 
     clock_gate u_word_gate (
       .clk         (wr_clk),
@@ -75,21 +67,21 @@ module bin_fifo (
     );
 
     always_ff @(posedge word_clk) begin
-      word <= bin_word;
+      word <= {wr_phase, bin_word};
     end
 
     assign storage[k] = word;
   end
 
-  // Drop count, Gray coded for the crossing
+  // Drop count of a full FIFO, Gray coded for the crossing
   logic [3:0] drop_bin;
   logic [3:0] drop_gray;
   logic [3:0] drop_bin_next;
 
   assign drop_bin_next = drop_bin + 4'd1;
 
-  always_ff @(posedge wr_clk or negedge din_rst_n) begin
-    if (!din_rst_n) begin
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
       drop_bin  <= 4'd0;
       drop_gray <= 4'd0;
     end else if (wr_reject) begin
@@ -104,6 +96,7 @@ module bin_fifo (
 
   logic [3:0] wr_gray_at_rd;
   logic [3:0] drop_gray_at_rd;
+  logic       wr_phase_at_rd;
 
   for (genvar b = 0; b < 4; b++) begin : g_sync
     sync_cell u_rd_to_wr (
@@ -122,19 +115,54 @@ module bin_fifo (
 
     sync_cell u_drop_to_rd (
       .clk   (clk),
-      .rst_n (sys_rst_n),
+      .rst_n (rst_n),
       .d     (drop_gray[b]),
       .q     (drop_gray_at_rd[b])
     );
   end
 
+  // The write side's phase follows the read side's, two din_clk edges late
+  sync_cell u_phase_to_wr (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_phase),
+    .q     (wr_phase)
+  );
+
+  sync_cell u_phase_to_rd (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (wr_phase),
+    .q     (wr_phase_at_rd)
+  );
+
   // ------------------------------------------------------------------------
   // Read side
   // ------------------------------------------------------------------------
 
-  logic [3:0] rd_bin;
-  logic [3:0] rd_bin_next;
-  logic [3:0] wr_bin_at_rd;
+  logic [3:0]  rd_bin;
+  logic [3:0]  rd_bin_next;
+  logic [3:0]  wr_bin_at_rd;
+  logic [26:0] head;
+  logic        rd_none;
+  logic        draining;
+  logic        rd_pop;
+
+  assign wr_bin_at_rd[3] = wr_gray_at_rd[3];
+  assign wr_bin_at_rd[2] = wr_bin_at_rd[3] ^ wr_gray_at_rd[2];
+  assign wr_bin_at_rd[1] = wr_bin_at_rd[2] ^ wr_gray_at_rd[1];
+  assign wr_bin_at_rd[0] = wr_bin_at_rd[1] ^ wr_gray_at_rd[0];
+
+  assign rd_none  = (wr_gray_at_rd == rd_gray);
+  assign rd_level = wr_bin_at_rd - rd_bin;
+  assign head     = storage[rd_bin[2:0]];
+
+  // Bins are discarded while the soft reset lasts, and after it until the
+  // first bin written in the write side's new phase
+  assign draining = soft_reset | (head[26] != rd_phase);
+  assign rd_empty = rd_none | draining;
+  assign rd_data  = head[25:0];
+  assign rd_pop   = ~rd_none & (rd_en | draining);
 
   assign rd_bin_next = rd_bin + 4'd1;
 
@@ -142,22 +170,48 @@ module bin_fifo (
     if (!rst_n) begin
       rd_bin  <= 4'd0;
       rd_gray <= 4'd0;
-    end else if (rd_en && !rd_empty) begin
+    end else if (rd_pop) begin
       rd_bin  <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end
   end
 
-  assign wr_bin_at_rd[3] = wr_gray_at_rd[3];
-  assign wr_bin_at_rd[2] = wr_bin_at_rd[3] ^ wr_gray_at_rd[2];
-  assign wr_bin_at_rd[1] = wr_bin_at_rd[2] ^ wr_gray_at_rd[1];
-  assign wr_bin_at_rd[0] = wr_bin_at_rd[1] ^ wr_gray_at_rd[0];
+  // Soft reset
+  // The bins that the FIFO holds as the pulse starts are discarded without
+  // count. Every later bin up to the write side's change of phase, two
+  // din_clk edges after the pulse, is dropped and counted. The phase asked
+  // for is the inverse of the one last seen, so pulses that come while
+  // din_clk is stopped ask for one change only.
+  logic       soft_seen;
+  logic       soft_start;
+  logic [3:0] held;
+  logic [3:0] held_now;
+  logic       soft_drop;
 
-  assign rd_empty = (wr_gray_at_rd == rd_gray);
-  assign rd_level = wr_bin_at_rd - rd_bin;
-  assign rd_data  = storage[rd_bin[2:0]];
+  assign soft_start = soft_reset & ~soft_seen;
+  assign held_now   = soft_start ? rd_level : held;
+  assign soft_drop  = rd_pop & draining & (held_now == 4'd0);
 
-  // Drop pulses, one a counted bin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_seen <= 1'b0;
+      rd_phase  <= 1'b0;
+      held      <= 4'd0;
+    end else begin
+      soft_seen <= soft_reset;
+      if (soft_seen && !soft_reset) begin
+        rd_phase <= ~wr_phase_at_rd;
+      end
+      if (rd_pop && draining && held_now != 4'd0) begin
+        held <= held_now - 4'd1;
+      end else begin
+        held <= held_now;
+      end
+    end
+  end
+
+  // Drop pulses, one a counted bin. A soft-reset drop goes first, and a
+  // drop of a full FIFO in the same cycle waits one cycle.
   logic [3:0] drop_at_rd;
   logic [3:0] drop_seen;
   logic       drop_pending;
@@ -168,13 +222,13 @@ module bin_fifo (
   assign drop_at_rd[0] = drop_at_rd[1] ^ drop_gray_at_rd[0];
   assign drop_pending  = (drop_at_rd != drop_seen);
 
-  always_ff @(posedge clk or negedge sys_rst_n) begin
-    if (!sys_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       drop_seen <= 4'd0;
       rd_drop   <= 1'b0;
     end else begin
-      rd_drop <= drop_pending;
-      if (drop_pending) begin
+      rd_drop <= soft_drop | drop_pending;
+      if (drop_pending && !soft_drop) begin
         drop_seen <= drop_seen + 4'd1;
       end
     end

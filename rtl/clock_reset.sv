@@ -14,7 +14,6 @@ module clock_reset (
   output logic clk_rst_n,
   output logic datapath_rst_n,
   output logic din_rst_n,
-  output logic fifo_write_rst_n,
   output logic spi_rst_n
 );
 
@@ -24,7 +23,6 @@ module clock_reset (
   logic clk_sync_n;
   logic datapath_sync_n;
   logic din_sync_n;
-  logic fifo_write_sync_n;
 
   // Test clock muxes
   clock_mux u_din_clk_mux (
@@ -100,24 +98,12 @@ module clock_reset (
     .reset_n  (din_rst_n)
   );
 
-  // FIFO write side, rst_n or soft reset
-  sync_cell u_fifo_write_sync (
-    .clk   (din_clk),
-    .rst_n (datapath_async_n),
-    .d     (1'b1),
-    .q     (fifo_write_sync_n)
-  );
-
-  reset_mux u_fifo_write_reset_mux (
-    .reset0_n (fifo_write_sync_n),
-    .reset1_n (rst_n),
-    .select   (test_mode),
-    .reset_n  (fifo_write_rst_n)
-  );
-
   // SPI, asynchronous assertion and release
-  // spi_sck idles while rst_n is released, so the SPI side takes rst_n
-  // without a synchronizer. Its frame logic has its own reset from spi_csn.
+  // The SPI side takes rst_n without a synchronizer. Through the release its
+  // ignore flag keeps its reset value and blocks every request, so the other
+  // registers on rst_n see inputs equal to their reset values, and the flag
+  // is read several spi_sck edges after the one that can clear it. The frame
+  // logic has its own reset from spi_csn.
   assign spi_rst_n = rst_n;
 
 endmodule

@@ -54,7 +54,13 @@ module ddr_out (
 
   // Forwarded clock
   // The falling-edge register puts each dout_clk edge half a core period
-  // after a data change. The buffer after it carries the generated clock.
+  // after a data change. Two delay cells then move the edge later by about
+  // 0.9 ns at the slow corner, so the decoder's setup and hold margins are
+  // balanced over the duty-cycle range of clk (I/O budget table). The
+  // buffer after them carries the generated clock.
+  logic clock_delayed;
+  logic clock_delayed_more;
+
   always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_reg <= 1'b0;
@@ -63,8 +69,18 @@ module ddr_out (
     end
   end
 
-  sg13g2_buf_4 u_clock_buffer (
+  sg13g2_dlygate4sd3_1 u_clock_delay_0 (
     .A (clock_reg),
+    .X (clock_delayed)
+  );
+
+  sg13g2_dlygate4sd1_1 u_clock_delay_1 (
+    .A (clock_delayed),
+    .X (clock_delayed_more)
+  );
+
+  sg13g2_buf_4 u_clock_buffer (
+    .A (clock_delayed_more),
     .X (dout_clk)
   );
 

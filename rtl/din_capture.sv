@@ -29,37 +29,14 @@ module din_capture (
     end
   end
 
-  // Second half at the next rising edge, first half moved beside it
-  logic [11:0] rise_q;
-  logic        rise_valid;
-  logic        rise_start;
-  logic [11:0] held_i;
-  logic        held_valid;
-  logic        held_start;
-
-  always_ff @(posedge din_clk or negedge din_rst_n) begin
-    if (!din_rst_n) begin
-      rise_q     <= 12'd0;
-      rise_valid <= 1'b0;
-      rise_start <= 1'b0;
-      held_i     <= 12'd0;
-      held_valid <= 1'b0;
-      held_start <= 1'b0;
-    end else begin
-      rise_q     <= din_data;
-      rise_valid <= din_valid;
-      rise_start <= din_start;
-      held_i     <= fall_i;
-      held_valid <= fall_valid;
-      held_start <= fall_start;
-    end
-  end
-
   // Bin word
+  // The second half comes straight from the pins, so the FIFO takes the
+  // bin at the rising edge that samples its Q half, and a bin never waits
+  // for a later din_clk edge.
   logic mismatch;
 
-  assign mismatch  = (held_valid ^ rise_valid) | (held_start ^ rise_start);
-  assign bin_write = held_valid | rise_valid;
-  assign bin_word  = {held_start, mismatch, held_i, rise_q};
+  assign mismatch  = (fall_valid ^ din_valid) | (fall_start ^ din_start);
+  assign bin_write = fall_valid | din_valid;
+  assign bin_word  = {fall_start, mismatch, fall_i, din_data};
 
 endmodule

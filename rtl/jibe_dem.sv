@@ -139,7 +139,6 @@ module jibe_dem (
   logic clk_rst_n;
   logic datapath_rst_n;
   logic din_rst_n;
-  logic fifo_write_rst_n;
   logic spi_rst_n;
   logic soft_reset;
 
@@ -155,7 +154,6 @@ module jibe_dem (
     .clk_rst_n        (clk_rst_n),
     .datapath_rst_n   (datapath_rst_n),
     .din_rst_n        (din_rst_n),
-    .fifo_write_rst_n (fifo_write_rst_n),
     .spi_rst_n        (spi_rst_n)
   );
 
@@ -182,20 +180,19 @@ module jibe_dem (
   );
 
   bin_fifo u_bin_fifo (
-    .wr_clk    (din_clk_muxed),
-    .wr_rst_n  (fifo_write_rst_n),
-    .din_rst_n (din_rst_n),
-    .bin_write (bin_write),
-    .bin_word  (bin_word),
-    .scan_en   (scan_en_core),
-    .clk       (clk_core),
-    .rst_n     (datapath_rst_n),
-    .sys_rst_n (clk_rst_n),
-    .rd_en     (rd_en),
-    .rd_data   (rd_data),
-    .rd_empty  (rd_empty),
-    .rd_level  (rd_level),
-    .rd_drop   (rd_drop)
+    .wr_clk     (din_clk_muxed),
+    .wr_rst_n   (din_rst_n),
+    .bin_write  (bin_write),
+    .bin_word   (bin_word),
+    .scan_en    (scan_en_core),
+    .clk        (clk_core),
+    .rst_n      (clk_rst_n),
+    .soft_reset (soft_reset),
+    .rd_en      (rd_en),
+    .rd_data    (rd_data),
+    .rd_empty   (rd_empty),
+    .rd_level   (rd_level),
+    .rd_drop    (rd_drop)
   );
 
   // ========================================================================

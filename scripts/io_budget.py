@@ -64,6 +64,7 @@ def parse_path(lines, delay):
     section = "data"
     launched = False
     launch = capture = arrival = required = slack = None
+    edge_seen = None
     external = {}
     pad = clock_pads = 0.0
     pads = 0
@@ -85,8 +86,20 @@ def parse_path(lines, delay):
         step_delay, time, edge, text = float(step.group(1)), float(step.group(2)), step.group(3), step.group(4)
         if section == "data" and launch is None:
             launch = time if CLOCK_EDGE.match(text) else time - step_delay
+            edge_seen = section if CLOCK_EDGE.match(text) else None
         if section == "required" and capture is None and (CLOCK_EDGE.match(text) or text in ("max_delay", "min_delay")):
             capture = time
+            edge_seen = section
+
+        # Source latency, which times the duty-cycle range of clk, moves the
+        # edge itself
+        if text == "clock source latency" and edge_seen == section:
+            if section == "data":
+                launch = time
+            else:
+                capture = time
+        if not CLOCK_EDGE.match(text):
+            edge_seen = None
         if text == "input external delay":
             external["input"] = step_delay
         if text == "output external delay":
@@ -257,7 +270,9 @@ def document(results, runs, failures):
         "",
         "Each row of the tables that follow gives the worst path of an interface,",
         "with the port that it passes. The window is the time between the launching",
-        "and the capturing edge. The pad cell is the data's own pad, or both pads",
+        "and the capturing edge, with the source latency that times the 45% to 55%",
+        "duty cycle of ``clk`` (45% for the output bus's setup, 55% for its hold).",
+        "The pad cell is the data's own pad, or both pads",
         "where a path runs from an input straight to an output (``spi_csn``",
         "enables the ``spi_miso`` pad). Clock pads are the launching clock's pad",
         "less the capturing clock's pads, so for the output bus they hold the",

@@ -110,19 +110,23 @@ reason = "output-bus registers balanced to the forwarded clock's divider beside 
 name   = ["u_pad_dout_*/pad", "u_pad_spi_miso*/pad", "u_pad_lock*/pad", "u_pad_irq*/pad", "u_pad_scan_out*/pad"]
 reason = "board load of 8 pF beyond the pad's Liberty limit and within its tables"
 
-# Crossings: SPI frame logic takes rst_n raw, because spi_sck idles while
-# rst_n is released
+# Crossings: the SPI side's registers on rst_n take it raw. Through the
+# release the ignore flag keeps its reset value and blocks every request,
+# so the others see inputs equal to their reset values, and the flag is
+# read several spi_sck edges after the one that can clear it.
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
 from   = ["rst_n"]
-to     = ["u_spi_slave.*"]
-reason = "spi_sck is idle while rst_n is released, so the SPI side needs no synchronizer"
+to     = ["u_spi_slave.ignore", "u_spi_slave.read_toggle", "u_spi_slave.read_address", "u_spi_slave.write_toggle", "u_spi_slave.write_address", "u_spi_slave.write_data", "u_spi_slave.u_read_done_sync.*"]
+reason = "the ignore flag holds its reset value through the release and blocks every request, so the SPI registers on rst_n see their reset values as inputs"
 
+# The raw resets reach only the three reset synchronizers
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "u_regs.soft_reset"]
+to     = ["u_clock_reset.u_clk_sync.*", "u_clock_reset.u_datapath_sync.*", "u_clock_reset.u_din_sync.*"]
 reason = "outside pin and soft reset, asserted asynchronously and released through each domain's synchronizer"
 
 [[crossing]]
@@ -147,6 +151,16 @@ reason = "top bits of the bin FIFO's Gray pointers, held in the binary counts' r
 scheme = "synchroniser"
 from   = ["u_bin_fifo.rd_gray"]
 reason = "Gray read pointer of the bin FIFO, into din_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bin_fifo.rd_phase"]
+reason = "phase that the bin FIFO's read side asks of the write side after a soft reset, into din_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bin_fifo.wr_phase"]
+reason = "write side's phase, back into clk"
 
 [[crossing]]
 scheme = "qualified"

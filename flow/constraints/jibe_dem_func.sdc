@@ -14,6 +14,13 @@ create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name din_clk -period 23.529      [get_ports din_clk]
 create_clock -name spi_sck -period 100.0       [get_ports spi_sck]
 
+# clk's high time may be 45% to 55% of the period, so its falling edge is
+# timed up to 5% of the period early and late. That gives the output bus
+# its setup window at 45% and its hold window at 55% (I/O budget table).
+set duty_shift [expr {0.05 * $core_period}]
+set_clock_latency -source -fall -early [expr {-$duty_shift}] [get_clocks clk]
+set_clock_latency -source -fall -late  $duty_shift          [get_clocks clk]
+
 # The forwarded clock toggles in ddr_out on each falling edge of clk and
 # leaves through its buffer and pad, so it is clk divided by two, with
 # edges on the falling edges of clk.
@@ -97,13 +104,14 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # Asynchronous crossings
 # --------------------------------------------------------------------------
 
-# Bin FIFO pointers and the din_clk reset synchronizer: Gray pointers and
-# single bits cross through two-flop synchronizers. The bound of one core
-# period keeps a pointer's bits within one sampling edge of each other,
-# and the hold check means nothing between unrelated clocks.
+# Bin FIFO pointers and phase bit, and the din_clk reset synchronizer: Gray
+# pointers and single bits cross through two-flop synchronizers. The bound
+# of one core period keeps a pointer's bits within one sampling edge of
+# each other, and the hold check means nothing between unrelated clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks din_clk] -to [get_clocks clk] $core_period
 set_false_path -hold -from [get_clocks din_clk] -to [get_clocks clk]
-# Bin FIFO read pointer and reset release into the din_clk domain, as above
+# Bin FIFO read pointer, phase bit and reset release into the din_clk
+# domain, as above
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks din_clk] $core_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks din_clk]
 
@@ -114,3 +122,11 @@ set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 # Register read data and the reset into the SPI frame logic, as above
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck] $core_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
+
+# din_clk and spi_sck share no functional path. Only scan steps join them,
+# into SCD pins that capture nothing while scan_en is 0, and they are
+# bounded as above.
+set_max_delay -ignore_clock_latency -from [get_clocks din_clk] -to [get_clocks spi_sck] $core_period
+set_false_path -hold -from [get_clocks din_clk] -to [get_clocks spi_sck]
+set_max_delay -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks din_clk] $core_period
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks din_clk]

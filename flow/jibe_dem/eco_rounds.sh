@@ -89,8 +89,8 @@ for round in $(seq 1 "$limit"); do
     if [ "$mode" = shift ]; then
       sdc=$SHIFT_SDC
     fi
-    if [ "$round" = 1 ]; then
-      edit=$flow/$([ "$mode" = func ] && echo clock_pins.tcl || echo reset_branch.tcl)
+    if [ "$round" = 1 ] && [ "$mode" = func ]; then
+      edit=$flow/clock_pins.tcl
     fi
     start=$SECONDS
     session "$name" eco.tcl "$ROUTE_THREADS" STAGE_IN="$current" STAGE_OUT="$work/$name.odb" \

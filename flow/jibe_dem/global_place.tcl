@@ -15,7 +15,7 @@ unset_case_analysis [get_ports scan_en]
 
 # The forwarded clock's buffer belongs to ddr_out, and the timing-driven
 # placer's repair took it out otherwise
-set_dont_touch [get_cells u_ddr_out/u_clock_buffer]
+set_dont_touch [get_cells {u_ddr_out/u_clock_buffer u_ddr_out/u_clock_delay_*}]
 
 # The nets between pads and ports stay as they are. Pads are never
 # swapped (dont_use), and are not held otherwise, since the timing-driven

@@ -16,7 +16,7 @@ read_constraints $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 source [file dirname [info script]]/flow_paths.tcl
 set_propagated_clock [all_clocks]
-set_dont_touch [get_cells u_ddr_out/u_clock_buffer]
+set_dont_touch [get_cells {u_ddr_out/u_clock_buffer u_ddr_out/u_clock_delay_*}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     set_dont_touch [get_nets [[$bterm getNet] getName]]

@@ -110,7 +110,7 @@ $(eval $(call jd_stage,6_final,$(JD)/5_3_eco.odb,final))
 # negative slack and no slew or capacitance pin over its limit; else the
 # stage stops with no database.
 JD_ECO_ROUNDS ?= 6
-JD_ECO_INPUTS := $(addprefix $(JD_FLOW)/,eco_rounds.sh eco.tcl extract.tcl electrical.tcl clock_pins.tcl reset_branch.tcl flow_paths.tcl) \
+JD_ECO_INPUTS := $(addprefix $(JD_FLOW)/,eco_rounds.sh eco.tcl extract.tcl electrical.tcl clock_pins.tcl flow_paths.tcl) \
   $(JD_COMMON) $(JIBE_DEM_SDC) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 $(JD)/5_3_eco.odb: $(JD)/5_3_eco.sha
 	mkdir -p $(JD)/logs $(JD)/reports

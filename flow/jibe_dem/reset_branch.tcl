@@ -1,7 +1,9 @@
 # ==========================================================================
 # reset_branch.tcl : ECO edit, the FIFO write side's reset from the pad
 # ==========================================================================
-# Sourced by eco.tcl (ECO_EDIT) in the first round's shift session.
+# Not part of the flow. It is eco.tcl's ECO_EDIT in the first shift round
+# of the flow at commit 049145e, whose FIFO write side had a reset
+# synchronizer of its own.
 #
 # rst_n's trunk carries the delay chain that the shift mode's removal
 # checks need at every register. The FIFO write side's synchronizer

@@ -12,7 +12,7 @@ source flow/common/layers.tcl
 
 read_constraints $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-set_dont_touch [get_cells u_ddr_out/u_clock_buffer]
+set_dont_touch [get_cells {u_ddr_out/u_clock_buffer u_ddr_out/u_clock_delay_*}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     set_dont_touch [get_nets [[$bterm getNet] getName]]
