@@ -128,7 +128,9 @@ jibe_dem     func   flow/constraints/jibe_dem_func.sdc    clocks of section 3, `
                                                           ``clk`` at its port on the falling edges, board
                                                           budgets, 8 pF loads, 5% OCV, crossings
 jibe_dem     shift  flow/constraints/jibe_dem_shift.sdc   ``clk`` at 50 ns, ``test_mode`` held at 1,
-                                                          ``scan_en`` free, every pin at 40% of the period
+                                                          ``scan_en`` free, ``scan_in`` and outputs at 40%
+                                                          of the period, functional inputs from 20%,
+                                                          ``rst_n`` and ``scan_en`` within 10%
 eq_core      func   flow/constraints/eq_core_func.sdc     ``clk`` at 11.764 ns, ``scan_en`` held at 0,
                                                           40% of the period on each port
 eq_core      shift  flow/constraints/eq_core_shift.sdc    ``clk`` at 50 ns, ``scan_en`` free

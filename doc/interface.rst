@@ -90,7 +90,8 @@ writes. The register map is listed below.
 Addr   Name            Access  Reset    Fields
 =====  ==============  ======  =======  ==========================================================
 0x00   ID              RO      0x4A     part identifier
-0x01   CTRL            WO      0x00     bit 1 SOFT_RESET, writing 1 starts an 8-cycle soft reset
+0x01   CTRL            WO      0x00     bit 1 SOFT_RESET, writing 1 starts an 8-cycle soft reset,
+                                        reads 0
 0x02   MODE            RW      0x17     1:0 mode (1 to 3, a write of 0 is stored as 1),
                                         2 G = 3 when set (else 1), 4 time interleaving on
 0x03   FIRST_SEG       RW      0x0F     5:0 first segment F, used as min(F, 33 - G)
@@ -135,13 +136,15 @@ Bins are handled as follows.
 - Bins before the first start bin after a reset are discarded. Only a
   mismatched one among them counts, as below.
 - A bin whose ``din_valid`` or ``din_start`` differs between its halves is
-  discarded, does not advance k and counts as one framing error.
+  discarded and is never a start bin. It does not advance k and counts as
+  one framing error.
 - Bins with k >= N are discarded, and the first of them in a symbol counts
   as a framing error.
 - A start bin that arrives before the group of the current symbol is
   complete, including a group not yet started, is a framing error. A
   started group is then abandoned, and the delayed symbol in progress
-  stops, so its remaining positions are never processed.
+  stops after the frame under way, so its remaining positions are never
+  processed.
 - A bin that arrives at a full FIFO is dropped and counted in DROP_COUNT. It
   does not advance k, so the rest of that symbol is shifted by one
   position.

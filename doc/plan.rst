@@ -60,8 +60,8 @@ is never an SP, so the last position of a delayed symbol always carries a
 carrier and its tag.
 
 A symbol may end early. The next ``din_start`` may come at any bin after the
-group's last bin, provided that at least 128 bins separate the group's last
-bin from the next symbol's first group bin. Short symbols serve the
+group's last bin, provided that at least 128 bins lie between the group's
+last bin and the next symbol's first group bin. Short symbols serve the
 deep-interleaver tests. The bins that are framing errors are defined in
 "Jibe-DEM interface", section 4.1.
 
@@ -271,8 +271,11 @@ and the RTL declares the scan ports and ties ``scan_out`` low.
 
 ``rst_n`` resets every domain. It is asserted asynchronously and released
 through a two-flop synchronizer (``sync_cell`` wrapper) in the ``clk`` and
-``din_clk`` domains. The SPI side takes ``rst_n`` directly, because
-``spi_sck`` idles while it is released. The soft reset (CTRL bit 1) is a
+``din_clk`` domains. The SPI side takes ``rst_n`` directly. Its ignore
+flag, set while ``rst_n`` is low, holds its reset value through the release
+and blocks every request, so the other registers on ``rst_n`` see inputs
+equal to their reset values, and the SPI side needs no synchronizer. The
+soft reset (CTRL bit 1) is a
 pulse of 8 ``clk`` cycles generated in ``regs``. It is joined to ``rst_n``
 for the ``clk`` datapath and the FIFO write side, asserted asynchronously on
 both and released through each domain's own synchronizer, so the write side
@@ -566,12 +569,14 @@ is the sum of abs(I) + abs(Q) over the group's positions with k mod 12 = 3c,
 c = 0 to 3. Each E(c) sums P/12 positions in a 20-bit accumulator, which
 cannot overflow because 108 x 4,096 < 2^20. The candidate phase is the c of
 the largest E, the lowest c on a tie. Incomplete groups leave the search
-unchanged. The phase is phi(n) = (n + offset) mod 4. Lock is set after four consecutive
-candidates step by +1 mod 4, and the offset is then set so that phi(n)
-continues that sequence. Once locked, four consecutive symbols whose
-candidate differs from phi(n) clear lock. Lock survives restarts and is
-cleared by either reset. ``lock`` drives its pad from a register in
-``regs`` beside it.
+unchanged. The phase is phi(n) = (n + offset) mod 4, where n is the number
+of start bins taken since the last reset, this symbol's included, as for the
+slot of 4.4, and offset is 0 from either reset until the first lock. Lock is
+set when four consecutive candidates read c, c + 1, c + 2 and c + 3 (mod 4),
+and the offset is then set so that phi(n) continues that sequence. Once
+locked, four consecutive symbols whose candidate differs from phi(n) clear
+lock. Lock survives restarts and is cleared by either reset. ``lock``
+drives its pad from a register in ``regs`` beside it.
 
 4.6 Frequency interpolation
 ---------------------------
@@ -603,8 +608,10 @@ Set    Prototype
 =====  =============================================================
 
 Here x = r/3 + T/2 - 1 - t is the distance in pilot spacings from the tap to
-the position. Each phase's taps are normalized to a sum of 0.75, which
-removes the SP boost of 4/3, and quantized as floor(1024 x c + 0.5).
+the position, sinc(x) = sin(pi x) / (pi x), the window is
+0.5 (1 + cos(2 pi x / T)) for abs(x) < T/2, and set 3 has no window. Each
+phase's taps are normalized to a sum of 0.75, which removes the SP boost of
+4/3, and quantized as floor(1024 x c + 0.5).
 
 4.7 Equalizer
 -------------
