@@ -77,7 +77,15 @@ clk           tester on the ``clk`` pad                  shift
 ``shift`` the test clock muxes put ``clk`` on the ``din_clk`` and
 ``spi_sck`` domains, so the tester drives only ``clk``. The ``dout_clk``
 output is toggled on falling edges of ``clk`` by a register in
-``u_ddr_out`` and leaves through ``u_ddr_out/u_clock_buffer``.
+``u_ddr_out`` and leaves through two delay cells
+(``u_ddr_out/u_clock_delay_0`` and ``_1``) and ``u_ddr_out/u_clock_buffer``.
+
+The output bus is timed for a ``clk`` high time of 45% to 55% of the
+period, which an ordinary oscillator meets. The data change on rising
+edges of ``clk`` and each ``dout_clk`` edge follows a falling edge, so the
+decoder's setup window is the high time and its hold window the low time.
+The functional constraints time the falling edge 5% of the period early
+and late, and the I/O budget table gives both margins over that range.
 
 4 Resets
 ========
@@ -100,12 +108,11 @@ rst_n        4 ``clk`` cycles        The ``clk`` domain leaves reset at the seco
                                      decoded. ``dout_clk`` starts to toggle, and
                                      ``dout_valid`` stays low until the first output symbol.
 soft reset   8 ``clk`` cycles,       The datapath leaves reset at the second ``clk`` rising
-             fixed                   edge after the pulse ends and the FIFO write side at
-                                     the second ``din_clk`` rising edge. The first bin
-                                     written is the one whose Q half is sampled at the
-                                     third ``din_clk`` rising edge after the pulse ends,
-                                     and 6 to 8 bins are dropped and counted with a bin at
-                                     every edge. ``ddr_out`` finishes its carrier and shows
+             fixed                   edge after the pulse ends. The first bin kept is the
+                                     one whose Q half is sampled at the third ``din_clk``
+                                     rising edge after the pulse ends, also when
+                                     ``din_clk`` was stopped, and 6 to 8 bins are dropped
+                                     and counted with a bin at every edge. ``ddr_out`` finishes its carrier and shows
                                      ``dout_valid`` low from the next carrier boundary.
                                      SPI frames are accepted throughout.
 spi_csn      100 ns high             The frame that starts is decoded from its first bit,
@@ -125,7 +132,8 @@ Each level has one constraint file a mode, as listed below.
 Level        Mode   File                                  Content
 ===========  =====  ====================================  ==================================================
 jibe_dem     func   flow/constraints/jibe_dem_func.sdc    clocks of section 3, ``dout_clk`` generated from
-                                                          ``clk`` at its port on the falling edges, board
+                                                          ``clk`` at its port on the falling edges, the
+                                                          ``clk`` falling edge 5% early and late, board
                                                           budgets, 8 pF loads, 5% OCV, crossings
 jibe_dem     shift  flow/constraints/jibe_dem_shift.sdc   ``clk`` at 50 ns, ``test_mode`` held at 1,
                                                           ``scan_en`` free, ``scan_in`` and outputs at 40%
@@ -140,7 +148,10 @@ In ``func`` the crossings from ``din_clk`` and ``spi_sck`` to ``clk`` and
 back are bounded to one core period with ``set_max_delay
 -ignore_clock_latency``, which keeps the bits of a Gray pointer within one
 sampling edge of each other, and their hold checks are false paths because
-the clocks are unrelated. ``scan_en`` is left free in ``shift``, because in
+the clocks are unrelated. ``din_clk`` and ``spi_sck`` are bounded against
+each other in the same way. No functional path joins them, and the scan
+steps between their registers end on scan inputs that capture nothing
+while ``scan_en`` is 0. ``scan_en`` is left free in ``shift``, because in
 capture one ``clk`` edge clocks every domain and the functional paths
 between them, such as a Gray pointer into a synchronizer, must be timed
 there.

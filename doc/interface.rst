@@ -160,7 +160,10 @@ specification, sections 4.2 and 1.1.
 Each carrier is two bytes, bits 15:8 before the rising edge of ``dout_clk``
 and bits 7:0 before the falling edge, with ``dout_valid`` and
 ``dout_start`` equal in both halves. Data change on rising edges of ``clk``
-and each ``dout_clk`` edge follows half a core period later. ``dout_clk``
+and each ``dout_clk`` edge follows half a core period later, so the
+decoder's setup and hold windows are the high and low times of ``clk``.
+Both margins are positive for a ``clk`` high time of 45% to 55% of the
+period (I/O budget table). ``dout_clk``
 runs continuously from the release of ``rst_n``, and ``dout_data`` is 0
 while ``dout_valid`` is low. An output symbol is the head of AC and TMCC
 carriers of the previous delayed symbol followed by the data carriers of
@@ -180,9 +183,10 @@ Reset        Minimum length              Clears
 ===========  ==========================  ==================================================
 rst_n        4 ``clk`` cycles (47 ns)    every domain, asserted asynchronously, with
              low                         ``din_clk`` and ``spi_sck`` running or stopped
-soft reset   8 ``clk`` cycles, fixed     the ``clk`` datapath (lock included) and the FIFO,
-                                         not ``regs``, ``spi_slave``, ``din_capture``, the
-                                         drop counter, ``ddr_out`` or the divider
+soft reset   8 ``clk`` cycles, fixed     the ``clk`` datapath (lock included) and the FIFO's
+                                         contents, not ``regs``, ``spi_slave``,
+                                         ``din_capture``, the drop counter, ``ddr_out`` or
+                                         the divider
 spi_csn      100 ns high                 the SPI frame logic
 ===========  ==========================  ==================================================
 
@@ -202,15 +206,17 @@ rst_n        The ``clk`` domain leaves reset at the second ``clk`` rising edge a
              section 3.4).
 soft reset   The pulse starts within five ``clk`` cycles after the 24th ``spi_sck`` edge of
              the CTRL write, and a second write restarts it. The datapath leaves reset at
-             the second ``clk`` rising edge after the pulse ends and the FIFO write side at
-             the second ``din_clk`` rising edge. Bins in that time are dropped and counted
-             (DROP_COUNT, IRQ_STATUS bit 0). The first bin written is the one whose Q half
-             is sampled at the third ``din_clk`` rising edge after the pulse ends, also
-             when ``din_clk`` was stopped during the pulse and restarts later. With a bin
-             at every ``din_clk`` edge, 6 to 8 bins are dropped: the four edges of the
-             pulse, the two before the release, one bin captured just before the pulse,
-             and one more where the release meets a synchronizer's setup window. No stale
-             bin is read. ``ddr_out`` finishes the carrier that it is sending and shows
+             the second ``clk`` rising edge after the pulse ends. The FIFO discards the
+             bins that it holds as the pulse starts, without count, and drops and counts
+             (DROP_COUNT, IRQ_STATUS bit 0) every bin written after them up to the
+             second ``din_clk`` rising edge after the pulse ends. The first bin kept is
+             the one whose Q half is sampled at the third ``din_clk`` rising edge after
+             the pulse ends, also when ``din_clk`` was stopped during the pulse and
+             restarts later. Every drop is counted without a later ``din_clk`` edge. With
+             a bin at every ``din_clk`` edge, 6 to 8 bins are dropped: the four edges of
+             the pulse, the two before the release, one bin written just before the
+             pulse, and one more where the release meets a synchronizer's setup window.
+             No stale bin is read. ``ddr_out`` finishes the carrier that it is sending and shows
              ``dout_valid`` low from the next carrier boundary, and ``dout_clk`` keeps
              running. SPI frames are accepted throughout.
 spi_csn      The frame that starts is decoded from its first bit, provided that ``rst_n``

@@ -274,12 +274,19 @@ through a two-flop synchronizer (``sync_cell`` wrapper) in the ``clk`` and
 ``din_clk`` domains. The SPI side takes ``rst_n`` directly. Its ignore
 flag, set while ``rst_n`` is low, holds its reset value through the release
 and blocks every request, so the other registers on ``rst_n`` see inputs
-equal to their reset values, and the SPI side needs no synchronizer. The
-soft reset (CTRL bit 1) is a
-pulse of 8 ``clk`` cycles generated in ``regs``. It is joined to ``rst_n``
-for the ``clk`` datapath and the FIFO write side, asserted asynchronously on
-both and released through each domain's own synchronizer, so the write side
-is reset even while ``din_clk`` is stopped. The SPI frame logic is reset
+equal to their reset values, and the SPI side needs no synchronizer.
+
+The soft reset (CTRL bit 1) is a pulse of 8 ``clk`` cycles generated in
+``regs``. It is joined to ``rst_n`` for the ``clk`` datapath, asserted
+asynchronously and released through that domain's synchronizer. It resets
+nothing in the ``din_clk`` domain. The FIFO's read side empties the FIFO
+instead: it discards without count the words it holds as the pulse starts,
+and drops and counts every later bin until the write side changes phase.
+The read side asks for that change at the end of the pulse with a one-bit
+request, which reaches the write side through a synchronizer two
+``din_clk`` edges later and returns through another, and each word carries
+the phase in which it was written. A pulse while ``din_clk`` is stopped
+therefore takes effect at its first two edges. The SPI frame logic is reset
 while ``spi_csn`` is high. While ``test_mode`` is 1, every domain's reset,
 the soft reset and the SPI frame reset are taken from ``rst_n`` through
 ``reset_mux`` wrappers, so shifting through the synchronizers and the
@@ -291,16 +298,15 @@ The reset nets and what each one clears are listed below.
 Net                  Source                 Clears
 ===================  =====================  ==================================================
 clk_rst_n            rst_n, synchronized    ``regs``, ``ddr_out`` and the ``dout_clk``
-                                            divider, the read side of the FIFO's drop count
+                                            divider, the FIFO's read side
 datapath_rst_n       rst_n or soft reset,   ``bin_capture``, ``pilot_path`` (with lock),
                      synchronized           ``symbol_bank``, ``eq_core``, ``time_deint``,
                                             ``di_pointers`` (symbol count, walk and
                                             every ring pointer to 0),
                                             ``di_arbiter``, ``di_bank_port``,
-                                            ``out_formatter``, FIFO read side
-din_rst_n            rst_n, synchronized    ``din_capture``, the FIFO's drop counter
-fifo_write_rst_n     rst_n or soft reset,   FIFO write side
-                     synchronized
+                                            ``out_formatter``
+din_rst_n            rst_n, synchronized    ``din_capture``, the FIFO's write side and
+                                            its drop counter
 spi_rst_n            rst_n                  SPI request toggles and the ignore flag
 frame reset          spi_csn high           SPI bit counter, command and read shift register
 ===================  =====================  ==================================================
@@ -321,7 +327,9 @@ Delayed symbol d therefore uses the configuration of input symbol d + 3.
 
 A restart clears the history of the channel estimate and the fill of the
 deinterleavers. Its causes are listed below. Each sets a pending flag, which
-takes effect at the first group bin of a later symbol, symbol R. At that bin
+takes effect at the first group bin (p = 0) taken at or after the bin that
+notes it, that of symbol R. A cause noted before a symbol's group, such as
+a mismatched bin at k < F x Ns, therefore restarts that symbol. At that bin
 the restart event is raised and IRQ_STATUS bit 2 is set.
 
 =========================================  ==========================================
@@ -339,7 +347,12 @@ restart either, and shifts the rest of that symbol by one position.
 
 Delayed symbols from R+3 on send their AC and TMCC carriers as a head, and
 delayed symbols from R+4 on emit their data carriers. Output symbol R+4 is
-therefore the first one sent. Its head leaves after the group of input
+therefore the first one sent. Delayed symbols processed after the restart
+event and before R+3 send neither head nor data, so the last output symbol
+before R+4 is the head of the last delayed symbol completed with its head
+enabled, without data carriers. After an abandoned group (interface,
+section 4.1) it is followed by the data carriers that the stopped delayed
+symbol processed before it stopped, with no head after them. Its head leaves after the group of input
 symbol R+6, and its data follow with the group of input symbol R+7.
 Output does not wait for lock. The deinterleaver's fill count starts at
 delayed symbol R+4 (4.9).

@@ -89,8 +89,9 @@ evt_symbol          1      bin_capture             one pulse a start bin taken
 fifo_level          4      bin_fifo (rd_level)     read-side occupancy
 ==================  =====  ======================  ==================================
 
-The drop pulse comes from the FIFO, whose drop counter runs on ``rst_n``
-alone, because ``bin_capture`` is held in reset for the whole soft reset.
+The drop pulse comes from the FIFO, whose read side and drop counter run
+on ``rst_n`` alone, because ``bin_capture`` is held in reset for the whole
+soft reset.
 ``regs`` drives the ``lock`` and ``irq`` pads from its own registers.
 
 3 Input side
@@ -100,11 +101,14 @@ alone, because ``bin_capture`` is held in reset for the whole soft reset.
 mismatch, I[11:0], Q[11:0]} to ``bin_fifo`` in the ``din_clk`` domain. Start
 is the first half's flag, mismatch is 1 when ``din_valid`` or ``din_start``
 differ between the two halves, and ``bin_write`` is high when either half
-is valid. The FIFO read side in the ``clk`` domain has ``rd_en``,
-``rd_data[25:0]``, ``rd_empty``, ``rd_level[3:0]`` and ``rd_drop``. The
-FIFO's write side rejects bins for one ``din_clk`` edge after its reset is
-released, and counts every rejected bin in a Gray-coded drop counter that
-crosses to ``clk`` through synchronizers.
+is valid. The first half comes from the falling-edge register and the
+second straight from the pins, so the FIFO takes each bin at the rising
+edge that samples its Q half. The FIFO read side in the ``clk`` domain has
+``rd_en``, ``rd_data[25:0]``, ``rd_empty``, ``rd_level[3:0]``, ``rd_drop``
+and the soft reset from ``regs``. The write side counts the bins that
+arrive at a full FIFO in a Gray-coded drop counter that crosses to ``clk``
+through synchronizers. The read side counts the bins that a soft reset
+drops, and shows ``rd_empty`` while it discards them.
 
 4 Frame sequencer and symbol banks
 ==================================
