@@ -112,3 +112,31 @@ io-budget-bad: $(FLAT)/$(FLAT_STAGE)/slow/func/summary.txt $(FLAT)/$(FLAT_STAGE)
 	  echo "expected status 1 and a moved margin, got status $$status"; exit 1; \
 	fi; \
 	echo "missed as expected (status 1)"
+
+# --------------------------------------------------------------------------
+# Bounds between unrelated clocks
+# --------------------------------------------------------------------------
+
+# The functional constraints on a fixture with one path each way between
+# clk, din_clk and spi_sck. With the din_clk and spi_sck bounds taken out,
+# the check must fail.
+CLOCK_PAIRS := tests/scripts/clock_pairs/clock_pairs.tcl
+.PHONY: clock-pairs clock-pairs-fault
+clock-pairs:
+	mkdir -p $(FLAT)/clock_pairs
+	SDC=flow/constraints/jibe_dem_func.sdc $(FLAT_STA) $(CLOCK_PAIRS) > $(FLAT)/clock_pairs/run.log 2>&1 \
+	  || { grep -E '^(pass|FAIL|CLOCK PAIRS|Error)' $(FLAT)/clock_pairs/run.log; exit 1; }
+	grep -E '^(pass|FAIL|CLOCK PAIRS)' $(FLAT)/clock_pairs/run.log
+
+clock-pairs-fault:
+	mkdir -p $(FLAT)/clock_pairs_fault
+	grep -v -e '-from \[get_clocks din_clk\] -to \[get_clocks spi_sck\]' \
+	  -e '-from \[get_clocks spi_sck\] -to \[get_clocks din_clk\]' flow/constraints/jibe_dem_func.sdc \
+	  > $(FLAT)/clock_pairs_fault/unbounded.sdc
+	status=0; SDC=$(FLAT)/clock_pairs_fault/unbounded.sdc $(FLAT_STA) $(CLOCK_PAIRS) \
+	  > $(FLAT)/clock_pairs_fault/run.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|CLOCK PAIRS)' $(FLAT)/clock_pairs_fault/run.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  din_clk to spi_sck: required time from a clock edge' $(FLAT)/clock_pairs_fault/run.log; then \
+	  echo "clock-pairs-fault: expected a failure on din_clk to spi_sck, got status $$status"; exit 1; \
+	fi; \
+	echo "clock-pairs-fault: failed as expected"
