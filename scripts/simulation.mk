@@ -176,3 +176,33 @@ out-formatter-bench-faults:
 	  echo "WRONG order_fault: out-formatter-bench failed without head_order"; echo "out-formatter-bench-faults: FAIL"; exit 1; }
 	@echo "ok    order_fault: out-formatter-bench failed at head_order"
 	@echo "out-formatter-bench-faults: PASS"
+
+# ==========================================================================
+# din_clk stop and reset release benches, outside the sign-off
+# ==========================================================================
+
+# Chip benches of bins that the pins delivered before din_clk stops, and of
+# the drop count across rst_n with the FIFO write side released in time and
+# one din_clk edge late (forced at u_bin_fifo.wr_rst_n). Vectors of the
+# group case come from the reference model.
+DIN_STOP_WORK := $(UNIT_WORK)/din_stop
+DIN_STOP_RUNS := group_stop soft_stop pin_release pin_release_late
+
+.PHONY: din-stop-benches
+din-stop-benches:
+	rm -rf $(DIN_STOP_WORK) && mkdir -p $(DIN_STOP_WORK)
+	python3 tests/unit/din_stop_cases.py --out $(DIN_STOP_WORK)/cases > $(DIN_STOP_WORK)/cases.log 2>&1 \
+	  || { tail -20 $(DIN_STOP_WORK)/cases.log; exit 1; }
+	$(UNIT_VERILATOR) --Mdir $(DIN_STOP_WORK)/obj --top-module din_stop_tb -o bench -Itb \
+	  $(UNIT_MODELS) $(UNIT_DESIGN) tb/din_driver.sv tb/spi_master.sv tb/dout_monitor.sv tests/unit/din_stop_tb.sv \
+	  > $(DIN_STOP_WORK)/build.log 2>&1 || { tail -20 $(DIN_STOP_WORK)/build.log; exit 1; }
+	failed=0; \
+	for run in $(DIN_STOP_RUNS); do \
+	  log=$(DIN_STOP_WORK)/$$run.log; \
+	  timeout 600 $(DIN_STOP_WORK)/obj/bench +test=$$run +cases=$(DIN_STOP_WORK)/cases +seed=$(UNIT_SEED) \
+	    +period_ns=11.764 > $$log 2>&1 || true; \
+	  if $(call unit_verdict,$$log); then echo "pass  $$run: $$(grep -m1 '^SUMMARY' $$log | sed 's/^SUMMARY test [a-z_]*: //')"; \
+	  else echo "FAIL  $$run, $$log:"; grep -m8 -e '^ERROR' -e '%Error' -e 'BENCH FAIL' $$log; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "din-stop-benches: FAIL"; exit 1; }
+	@echo "din-stop-benches: PASS"
