@@ -13,7 +13,7 @@ sim_log = mkdir -p $(SIM_CHECKS) && status=0 && { $(1) > $(SIM_CHECKS)/$(2).log 
 .PHONY: sim-checks sim-checks-faults
 .PHONY: scan-shift scan-shift-faults four-state four-state-netlist four-state-fault
 
-sim-checks: scan-shift four-state four-state-netlist di-benches out-formatter-bench
+sim-checks: scan-shift four-state four-state-netlist di-benches out-formatter-bench din-stop-benches
 sim-checks-faults: scan-shift-faults four-state-fault di-benches-faults out-formatter-bench-faults
 
 # ==========================================================================
@@ -206,3 +206,23 @@ din-stop-benches:
 	done; \
 	[ $$failed -eq 0 ] || { echo "din-stop-benches: FAIL"; exit 1; }
 	@echo "din-stop-benches: PASS"
+
+# The same runs on the RTL of commit 049145e, whose FIFO took a bin one
+# din_clk edge after the edge that sampled its Q half and whose drop
+# counter had a reset of its own: group_stop, soft_stop and
+# pin_release_late must fail there, and pin_release must pass.
+DIN_STOP_BEFORE := 049145e
+.PHONY: din-stop-benches-before
+din-stop-benches-before:
+	rm -rf $(UNIT_WORK)/before && mkdir -p $(UNIT_WORK)/before
+	git archive $(DIN_STOP_BEFORE) rtl | tar -x -C $(UNIT_WORK)/before
+	$(MAKE) --no-print-directory din-stop-benches UNIT_RTL=$(UNIT_WORK)/before/rtl \
+	  UNIT_WORK=$(UNIT_WORK)/before > $(UNIT_WORK)/before/make.log 2>&1 || true
+	grep -e '^pass' -e '^FAIL' -e '^ERROR' $(UNIT_WORK)/before/make.log || true
+	wrong=0; \
+	for run in group_stop soft_stop pin_release_late; do \
+	  grep -q "^FAIL  $$run," $(UNIT_WORK)/before/make.log || { echo "WRONG $$run did not fail before the mend"; wrong=1; }; \
+	done; \
+	grep -q '^pass  pin_release:' $(UNIT_WORK)/before/make.log || { echo "WRONG pin_release did not pass before the mend"; wrong=1; }; \
+	[ $$wrong -eq 0 ] || { echo "din-stop-benches-before: FAIL"; exit 1; }
+	@echo "din-stop-benches-before: PASS"
