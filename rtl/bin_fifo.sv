@@ -6,6 +6,7 @@ module bin_fifo (
   // Write side, din_clk
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  input  logic        pin_rst_n,
   input  logic        bin_write,
   input  logic [25:0] bin_word,
   input  logic        scan_en,
@@ -14,6 +15,7 @@ module bin_fifo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        soft_reset,
+  input  logic        soft_end,
   input  logic        rd_en,
   output logic [25:0] rd_data,
   output logic        rd_empty,
@@ -121,10 +123,13 @@ module bin_fifo (
     );
   end
 
-  // The write side's phase follows the read side's, two din_clk edges late
+  // The write side's phase follows the read side's, two din_clk edges late.
+  // Its synchronizer is released by rst_n itself, so that a request made
+  // while din_clk is stopped after rst_n takes effect at the first two
+  // edges, as after a pulse. Its input is at its reset value then.
   sync_cell u_phase_to_wr (
     .clk   (wr_clk),
-    .rst_n (wr_rst_n),
+    .rst_n (pin_rst_n),
     .d     (rd_phase),
     .q     (wr_phase)
   );
@@ -179,9 +184,10 @@ module bin_fifo (
   // Soft reset
   // The bins that the FIFO holds as the pulse starts are discarded without
   // count. Every later bin up to the write side's change of phase, two
-  // din_clk edges after the pulse, is dropped and counted. The phase asked
-  // for is the inverse of the one last seen, so pulses that come while
-  // din_clk is stopped ask for one change only.
+  // din_clk edges after the pulse, is dropped and counted. The phase is
+  // asked for at the edge at which the pulse ends, so no bin is taken
+  // between them. It is the inverse of the one last seen, so pulses that
+  // come while din_clk is stopped ask for one change only.
   logic       soft_seen;
   logic       soft_start;
   logic [3:0] held;
@@ -199,7 +205,7 @@ module bin_fifo (
       held      <= 4'd0;
     end else begin
       soft_seen <= soft_reset;
-      if (soft_seen && !soft_reset) begin
+      if (soft_end) begin
         rd_phase <= ~wr_phase_at_rd;
       end
       if (rd_pop && draining && held_now != 4'd0) begin

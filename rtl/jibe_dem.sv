@@ -141,6 +141,7 @@ module jibe_dem (
   logic din_rst_n;
   logic spi_rst_n;
   logic soft_reset;
+  logic soft_reset_end;
 
   clock_reset u_clock_reset (
     .clk              (clk_core),
@@ -182,12 +183,14 @@ module jibe_dem (
   bin_fifo u_bin_fifo (
     .wr_clk     (din_clk_muxed),
     .wr_rst_n   (din_rst_n),
+    .pin_rst_n  (rst_n_core),
     .bin_write  (bin_write),
     .bin_word   (bin_word),
     .scan_en    (scan_en_core),
     .clk        (clk_core),
     .rst_n      (clk_rst_n),
     .soft_reset (soft_reset),
+    .soft_end   (soft_reset_end),
     .rd_en      (rd_en),
     .rd_data    (rd_data),
     .rd_empty   (rd_empty),
@@ -930,6 +933,7 @@ module jibe_dem (
     .cfg_interleave   (cfg_interleave),
     .cfg_fir_set      (cfg_fir_set),
     .soft_reset       (soft_reset),
+    .soft_reset_end   (soft_reset_end),
     .lock             (lock_state),
     .carrier_sent     (of_take),
     // Drops come from the FIFO, which counts them through a soft reset

@@ -25,6 +25,7 @@ module regs (
   output logic       cfg_interleave,
   output logic [1:0] cfg_fir_set,
   output logic       soft_reset,
+  output logic       soft_reset_end,
 
   // Status
   input  logic       lock,
@@ -124,11 +125,16 @@ module regs (
   end
 
   // Soft reset pulse, eight cycles
+  logic soft_write;
+
+  assign soft_write     = write_strobe && write_address == ADDR_CTRL && write_data[1];
+  assign soft_reset_end = soft_reset && soft_count == 3'd0 && !soft_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_reset <= 1'b0;
       soft_count <= 3'd0;
-    end else if (write_strobe && write_address == ADDR_CTRL && write_data[1]) begin
+    end else if (soft_write) begin
       soft_reset <= 1'b1;
       soft_count <= 3'd7;
     end else if (soft_count != 3'd0) begin
