@@ -255,3 +255,51 @@ one cycle every entry must capture the shared write value, and the
 mutant's entry (class 26) keeps its own. The sign-off command's extra
 bench entry takes only a bench of the same top, so the survivor stays in
 its count and the unit bench runs in ``make own-checks``.
+
+6 Findings on the bin capture and FIFO soft reset
+=================================================
+
+The capture of a bin at the edge that samples its Q half, the FIFO's write
+side on ``din_rst_n`` and its soft reset on the read side (interface,
+sections 4.1 and 5) were read against the interface, the integration notes
+and the locked bench, and simulated with ``clock_reset``, ``din_capture``
+and ``bin_fifo`` and a consumer that behaves as ``bin_capture`` does, over
+24 phases of ``din_clk`` against ``clk``, with full-FIFO episodes, stopped
+clocks and both resets. The reset domains, the release after ``rst_n``, a
+single pulse with ``din_clk`` stopped, the words held at the pulse start,
+the drop accounting of a full FIFO and the X state of the read side's
+control were found sound.
+
+=====  ===============================================  ========  ===================================================  ===============================================
+ID     Failing case                                     Severity  Fix                                                  Cover
+=====  ===============================================  ========  ===================================================  ===============================================
+DR-23  The phase request left one ``clk`` cycle after   medium    ``regs`` gives ``soft_reset_end`` in the pulse's     ``make bin-fifo-bench``, whose accounting and
+       the pulse. In that cycle an old-phase bin that             last cycle, and the request leaves at the edge at    first-kept checks fail on the RTL of commit
+       became visible was taken by ``bin_capture``,               which the pulse ends (commit f6def17).               89f1523.
+       still in reset, without count, for half of the
+       phase alignments and with every full FIFO.
+DR-24  For the same phases the first bin kept was the   low       As DR-23.                                            As DR-23.
+       one at the fourth ``din_clk`` edge after the
+       pulse, not the third.
+DR-25  ``rst_n`` with ``din_clk`` stopped, then a soft  low       ``u_phase_to_wr`` is released by the pin's           No bench runs this sequence. The fix was
+       reset, then the first ``din_clk`` edges: the               ``rst_n``, whose input is at its reset value then    simulated in the reading only.
+       bins at the third and fourth edges were dropped            (commit f6def17).
+       and counted, because the phase synchronizer
+       waited for ``din_rst_n``.
+DR-26  ``din_clk`` stops within two edges after a       low       Open. The bins kept were sampled after the pulse     None.
+       pulse, with the request still in the                       and reached ``bin_capture`` out of reset, so no
+       synchronizer, and a second pulse comes before              stale bin is read. Only the edge count differs.
+       it restarts: the bin at the second edge after
+       the restart is kept, not dropped.
+DR-27  The head word's phase bit, an unreset            low       Open. After synthesis of ``bin_fifo`` alone the      The sign-off crossing check (qualified words).
+       ``din_clk`` storage bit, now reaches                       last gate of ``rd_empty`` takes the pointer          No gate-level check of glitches on the flat
+       ``rd_empty`` and so ``bin_capture``'s read                 compare, so the bit is masked there; the flat        netlist.
+       enable and clock gate. It changes while the                chip netlist was not checked.
+       FIFO is empty and is masked only by the
+       pointer compare.
+DR-28  The pins now reach the FIFO's write enable,      medium    Timed by the flow and sign-off on the routed         The sign-off slack check and the I/O budget
+       clock-gate enables and words at the edge that              chip: input bus setup and hold in the I/O budget     table of the next run.
+       launches the next I half (1.0 ns minimum input             table, recovery and removal on ``din_rst_n``.
+       delay), and the head's phase bit adds a path to
+       the read enable's clock gate.
+=====  ===============================================  ========  ===================================================  ===============================================
