@@ -31,6 +31,85 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# Far sinks of the tree. Sink clustering can leave a register on a trunk
+# net far from every buffer: in R25 last_pilot[2] hung 1.1 mm from its
+# driver and saw 230 ps of slew at the typical corner once routed, against
+# 150. Each register or gate clock pin more than 250 um from its net's
+# driver, or above 0.15 ns of estimated slew at the slow corner, gets a
+# buffer beside it, shared by such pins of one net within 60 um of each
+# other, as the chip's flow does.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set far_groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] dx dy
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(sdf|df|slgcp)} $master]} continue
+    lassign [$inst getLocation] x y
+    set reach [expr {double(abs($x - $dx) + abs($y - $dy)) / $dbu}]
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {$reach <= 250.0 && ($slew eq "" || $slew <= 0.15)} continue
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] gx gy members
+      if {double(abs($gx - $x) + abs($gy - $y)) / $dbu <= 60.0 && [llength $members] < 8} {
+        lappend members [list $iterm $reach $slew]
+        lset groups $i [list $gx $gy $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list [list $iterm $reach $slew]]]
+    }
+  }
+  foreach group $groups {
+    lappend far_groups [list $net [lindex $group 2]]
+  }
+}
+set far_index 0
+foreach entry $far_groups {
+  lassign $entry net members
+  set pins {}
+  set sx 0
+  set sy 0
+  foreach member $members {
+    lassign $member iterm reach slew
+    set inst [$iterm getInst]
+    lappend pins [get_pins [$inst getName]/CLK]
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+    puts [format "far clock sink %-48s %7.1f um %.3f ns on %s" [$inst getName]/CLK $reach $slew [$net getName]]
+  }
+  set x [expr {double($sx) / [llength $members] / $dbu}]
+  set y [expr {double($sy) / [llength $members] / $dbu}]
+  set made [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list $x $y] -buffer_name far_clock_buffer_$far_index -net_name far_clock_$far_index]
+  set buffer [$block findInst [get_full_name $made]]
+  if {$buffer eq "NULL"} {
+    error "insert_buffer made no far_clock_buffer_$far_index"
+  }
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  incr far_index
+}
+puts "far clock sinks: $far_index buffers"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # --------------------------------------------------------------------------
 # Timing repair on the tree
 # --------------------------------------------------------------------------
