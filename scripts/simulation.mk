@@ -226,3 +226,57 @@ din-stop-benches-before:
 	grep -q '^pass  pin_release:' $(UNIT_WORK)/before/make.log || { echo "WRONG pin_release did not pass before the mend"; wrong=1; }; \
 	[ $$wrong -eq 0 ] || { echo "din-stop-benches-before: FAIL"; exit 1; }
 	@echo "din-stop-benches-before: PASS"
+
+# ==========================================================================
+# Bin FIFO bench, outside the sign-off
+# ==========================================================================
+
+# Seeded sweep of soft resets, din_clk stops, full FIFO episodes and rst_n
+# pulses over 32 din_clk phases to clk, one run a seed, at most four at
+# once. BIN_FIFO_DEFINES gives the port list of an older bin_fifo.
+BIN_FIFO_WORK    := $(UNIT_WORK)/bin_fifo
+BIN_FIFO_SEEDS   ?= 1 2 3 4
+BIN_FIFO_DEFINES ?=
+BIN_FIFO_JOBS    := $(shell n=$(NUM_CORES); [ "$$n" -gt 4 ] 2>/dev/null && n=4; echo $${n:-4})
+BIN_FIFO_BUILD    = $(subst -j $(NUM_CORES),-j $(BIN_FIFO_JOBS),$(UNIT_VERILATOR))
+
+.PHONY: bin-fifo-bench bin-fifo-bench-before
+bin-fifo-bench:
+	rm -rf $(BIN_FIFO_WORK) && mkdir -p $(BIN_FIFO_WORK)
+	$(BIN_FIFO_BUILD) $(BIN_FIFO_DEFINES) --Mdir $(BIN_FIFO_WORK)/obj --top-module bin_fifo_tb -o bench \
+	  tests/unit/cell_models.sv $(UNIT_RTL)/clock_gate.sv $(UNIT_RTL)/sync_cell.sv $(UNIT_RTL)/bin_fifo.sv \
+	  tests/unit/bin_fifo_tb.sv > $(BIN_FIFO_WORK)/build.log 2>&1 || { tail -20 $(BIN_FIFO_WORK)/build.log; exit 1; }
+	echo $(BIN_FIFO_SEEDS) | tr ' ' '\n' | xargs -P $(BIN_FIFO_JOBS) -I SEED \
+	  sh -c 'timeout 900 $(BIN_FIFO_WORK)/obj/bench +seed=SEED > $(BIN_FIFO_WORK)/seed_SEED.log 2>&1' || true
+	failed=0; \
+	for seed in $(BIN_FIFO_SEEDS); do \
+	  log=$(BIN_FIFO_WORK)/seed_$$seed.log; \
+	  grep -e '^NOTE' -e '^SUMMARY' $$log | sed "s/^/seed $$seed: /" || true; \
+	  if $(call unit_verdict,$$log); then echo "pass  seed $$seed"; \
+	  else echo "FAIL  seed $$seed, $$log:"; grep -m12 -e '^ERROR' -e '%Error' -e 'BENCH FAIL' $$log || true; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "bin-fifo-bench: FAIL"; exit 1; }
+	@echo "bin-fifo-bench: PASS"
+
+# The same bench on the RTL of commit 89f1523, whose bin_fifo has neither
+# soft_end nor pin_rst_n and asks for the write side's new phase one clk
+# cycle after the pulse ends. It must fail there on the first bin read
+# after a pulse (c) or on what a pulse drops or lets through (a, b), and
+# for a pulse that does not follow another within two din_clk edges, which
+# the present RTL still gets wrong (design review, DR-26).
+BIN_FIFO_BEFORE := 89f1523
+bin-fifo-bench-before:
+	rm -rf $(UNIT_WORK)/bin_fifo_before && mkdir -p $(UNIT_WORK)/bin_fifo_before
+	git archive $(BIN_FIFO_BEFORE) rtl | tar -x -C $(UNIT_WORK)/bin_fifo_before
+	$(MAKE) --no-print-directory bin-fifo-bench UNIT_RTL=$(UNIT_WORK)/bin_fifo_before/rtl \
+	  UNIT_WORK=$(UNIT_WORK)/bin_fifo_before BIN_FIFO_DEFINES="-DNO_SOFT_END -DNO_PIN_RST" \
+	  > $(UNIT_WORK)/bin_fifo_before/make.log 2>&1 || true
+	grep -e '^seed .*SUMMARY' -e '^pass' -e '^FAIL' $(UNIT_WORK)/bin_fifo_before/make.log || true
+	grep -m6 '^ERROR' $(UNIT_WORK)/bin_fifo_before/make.log || true
+	grep -q '^bin-fifo-bench: FAIL' $(UNIT_WORK)/bin_fifo_before/make.log \
+	  || { echo "WRONG bin-fifo-bench did not fail on $(BIN_FIFO_BEFORE)"; echo "bin-fifo-bench-before: FAIL"; exit 1; }
+	awk '/^ERROR .* \((a|b|c)\) / && !/din_clk edges from then to this start/ { found = 1 } END { exit !found }' \
+	  $(UNIT_WORK)/bin_fifo_before/bin_fifo/seed_*.log \
+	  || { echo "WRONG bin-fifo-bench failed on $(BIN_FIFO_BEFORE) without an (a), (b) or (c) error on a lone pulse"; \
+	       echo "bin-fifo-bench-before: FAIL"; exit 1; }
+	@echo "bin-fifo-bench-before: PASS"
