@@ -24,7 +24,7 @@ module bin_fifo (
 );
 
   // Each word carries the write side's phase beside the bin
-  logic [26:0] storage [8];
+  logic [27:0] storage [8];
 
   // ------------------------------------------------------------------------
   // Write side
@@ -34,8 +34,8 @@ module bin_fifo (
   logic [3:0] wr_gray;
   logic [3:0] rd_gray;
   logic [3:0] rd_gray_at_wr;
-  logic       wr_phase;
-  logic       rd_phase;
+  logic [1:0] wr_phase;
+  logic [1:0] rd_phase;
   logic       wr_full;
   logic       wr_accept;
   logic       wr_reject;
@@ -59,7 +59,7 @@ module bin_fifo (
   // One gate a word, so a write clocks only its own word
   for (genvar k = 0; k < 8; k++) begin : g_storage
     logic        word_clk;
-    logic [26:0] word;
+    logic [27:0] word;
 
     clock_gate u_word_gate (
       .clk         (wr_clk),
@@ -98,7 +98,7 @@ module bin_fifo (
 
   logic [3:0] wr_gray_at_rd;
   logic [3:0] drop_gray_at_rd;
-  logic       wr_phase_at_rd;
+  logic [1:0] wr_phase_at_rd;
 
   for (genvar b = 0; b < 4; b++) begin : g_sync
     sync_cell u_rd_to_wr (
@@ -123,23 +123,26 @@ module bin_fifo (
     );
   end
 
-  // The write side's phase follows the read side's, two din_clk edges late.
-  // Its synchronizer is released by rst_n itself, so that a request made
-  // while din_clk is stopped after rst_n takes effect at the first two
-  // edges, as after a pulse. Its input is at its reset value then.
-  sync_cell u_phase_to_wr (
-    .clk   (wr_clk),
-    .rst_n (pin_rst_n),
-    .d     (rd_phase),
-    .q     (wr_phase)
-  );
+  // The write side's phase, a two-bit Gray count, follows the read side's
+  // two din_clk edges late. Its synchronizers are released by rst_n itself,
+  // so that a request made while din_clk is stopped after rst_n takes
+  // effect at the first two edges, as after a pulse. Their input is at its
+  // reset value then.
+  for (genvar b = 0; b < 2; b++) begin : g_phase_sync
+    sync_cell u_phase_to_wr (
+      .clk   (wr_clk),
+      .rst_n (pin_rst_n),
+      .d     (rd_phase[b]),
+      .q     (wr_phase[b])
+    );
 
-  sync_cell u_phase_to_rd (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (wr_phase),
-    .q     (wr_phase_at_rd)
-  );
+    sync_cell u_phase_to_rd (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (wr_phase[b]),
+      .q     (wr_phase_at_rd[b])
+    );
+  end
 
   // ------------------------------------------------------------------------
   // Read side
@@ -148,7 +151,7 @@ module bin_fifo (
   logic [3:0]  rd_bin;
   logic [3:0]  rd_bin_next;
   logic [3:0]  wr_bin_at_rd;
-  logic [26:0] head;
+  logic [27:0] head;
   logic        rd_none;
   logic        draining;
   logic        rd_pop;
@@ -164,7 +167,7 @@ module bin_fifo (
 
   // Bins are discarded while the soft reset lasts, and after it until the
   // first bin written in the write side's new phase
-  assign draining = soft_reset | (head[26] != rd_phase);
+  assign draining = soft_reset | (head[27:26] != rd_phase);
   assign rd_empty = rd_none | draining;
   assign rd_data  = head[25:0];
   assign rd_pop   = ~rd_none & (rd_en | draining);
@@ -184,29 +187,38 @@ module bin_fifo (
   // Soft reset
   // The bins that the FIFO holds as the pulse starts are discarded without
   // count. Every later bin up to the write side's change of phase, two
-  // din_clk edges after the pulse, is dropped and counted. The phase is
-  // asked for at the edge at which the pulse ends, so no bin is taken
-  // between them. It is the inverse of the one last seen, so pulses that
-  // come while din_clk is stopped ask for one change only.
+  // din_clk edges after the pulse, is dropped and counted. The next phase
+  // is asked for at the edge at which the pulse ends, so no bin is taken
+  // between them. A pulse that ends while the write side has yet to take
+  // the last change still asks for a new phase, so the write side goes to
+  // it directly once din_clk runs. One that finds the write side two
+  // changes behind asks for none, which keeps the count from wrapping
+  // while din_clk is stopped.
   logic       soft_seen;
   logic       soft_start;
+  logic [1:0] phase_next;
+  logic [1:0] phase_behind;
+  logic       phase_room;
   logic [3:0] held;
   logic [3:0] held_now;
   logic       soft_drop;
 
-  assign soft_start = soft_reset & ~soft_seen;
+  assign soft_start   = soft_reset & ~soft_seen;
+  assign phase_next   = {rd_phase[0], ~rd_phase[1]};
+  assign phase_behind = {~rd_phase[0], rd_phase[1]};
+  assign phase_room   = (wr_phase_at_rd == rd_phase) | (wr_phase_at_rd == phase_behind);
   assign held_now   = soft_start ? rd_level : held;
   assign soft_drop  = rd_pop & draining & (held_now == 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_seen <= 1'b0;
-      rd_phase  <= 1'b0;
+      rd_phase  <= 2'd0;
       held      <= 4'd0;
     end else begin
       soft_seen <= soft_reset;
-      if (soft_end) begin
-        rd_phase <= ~wr_phase_at_rd;
+      if (soft_end && phase_room) begin
+        rd_phase <= phase_next;
       end
       if (rd_pop && draining && held_now != 4'd0) begin
         held <= held_now - 4'd1;

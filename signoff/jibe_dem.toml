@@ -127,7 +127,7 @@ reason = "the ignore flag holds its reset value through the release and blocks e
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "u_regs.soft_reset"]
-to     = ["u_clock_reset.u_clk_sync.*", "u_clock_reset.u_datapath_sync.*", "u_clock_reset.u_din_sync.*", "u_bin_fifo.u_phase_to_wr.*"]
+to     = ["u_clock_reset.u_clk_sync.*", "u_clock_reset.u_datapath_sync.*", "u_clock_reset.u_din_sync.*", "u_bin_fifo.g_phase_sync*.u_phase_to_wr.*"]
 reason = "outside pin and soft reset, asserted asynchronously and released through each domain's synchronizer"
 
 [[crossing]]
