@@ -286,10 +286,10 @@ DR-25  ``rst_n`` with ``din_clk`` stopped, then a soft  low       ``u_phase_to_w
        bins at the third and fourth edges were dropped            (commit f6def17).
        and counted, because the phase synchronizer
        waited for ``din_rst_n``.
-DR-26  ``din_clk`` stops within two edges after a       low       Open. The bins kept were sampled after the pulse     None.
-       pulse, with the request still in the                       and reached ``bin_capture`` out of reset, so no
-       synchronizer, and a second pulse comes before              stale bin is read. Only the edge count differs.
-       it restarts: the bin at the second edge after
+DR-26  ``din_clk`` stops within two edges after a       low       The phase is a two-bit Gray count, and a pulse       ``make bin-fifo-bench``, which failed on this
+       pulse, with the request still in the                       that ends before the last change has arrived asks    case on the RTL of commit f6def17, as it had on
+       synchronizer, and a second pulse comes before              for the next one (commit 5f6717f).                   a restart inside the second pulse, where the
+       it restarts: the bin at the second edge after                                                                   bin at the first edge was kept.
        the restart is kept, not dropped.
 DR-27  The head word's phase bit, an unreset            low       Open. After synthesis of ``bin_fifo`` alone the      The sign-off crossing check (qualified words).
        ``din_clk`` storage bit, now reaches                       last gate of ``rd_empty`` takes the pointer          No gate-level check of glitches on the flat

@@ -282,11 +282,12 @@ asynchronously and released through that domain's synchronizer. It resets
 nothing in the ``din_clk`` domain. The FIFO's read side empties the FIFO
 instead: it discards without count the words it holds as the pulse starts,
 and drops and counts every later bin until the write side changes phase.
-The read side asks for that change at the end of the pulse with a one-bit
-request, which reaches the write side through a synchronizer two
-``din_clk`` edges later and returns through another, and each word carries
-the phase in which it was written. A pulse while ``din_clk`` is stopped
-therefore takes effect at its first two edges. The SPI frame logic is reset
+The read side asks for that change at the edge at which the pulse ends.
+The phase is a two-bit Gray count, which reaches the write side through
+synchronizers two ``din_clk`` edges later and returns through others, and
+each word carries the phase in which it was written. A pulse while
+``din_clk`` is stopped therefore takes effect at its first two edges, also
+when an earlier change has not yet arrived. The SPI frame logic is reset
 while ``spi_csn`` is high. While ``test_mode`` is 1, every domain's reset,
 the soft reset and the SPI frame reset are taken from ``rst_n`` through
 ``reset_mux`` wrappers, so shifting through the synchronizers and the
