@@ -140,3 +140,27 @@ clock-pairs-fault:
 	  echo "clock-pairs-fault: expected a failure on din_clk to spi_sck, got status $$status"; exit 1; \
 	fi; \
 	echo "clock-pairs-fault: failed as expected"
+
+# The output bus without its forwarded clock's delay cells, timed as wires:
+# the setup margin at a 45% clk high time must go negative at the slow
+# corner, so the table must fail
+UNDELAYED := $(FLAT)/test/undelayed
+.PHONY: io-budget-undelayed
+io-budget-undelayed: $(flat_top) $(flat_block)
+	for corner in slow fast; do \
+	  mkdir -p $(UNDELAYED)/$$corner/func; \
+	  CORNER=$$corner MODE=func SDC=flow/constraints/jibe_dem_func.sdc REPORTS=$(UNDELAYED)/$$corner/func \
+	    TOP_NETLIST=$(flat_top) BLOCK_NETLIST=$(flat_block) \
+	    TOP_SPEF=$$([ $$corner = slow ] && echo $(call flat_parasitics,jibe_dem,slow) || echo $(call flat_parasitics,jibe_dem,fast)) \
+	    BLOCK_SPEF=$$([ $$corner = slow ] && echo $(call flat_parasitics,eq_core,slow) || echo $(call flat_parasitics,eq_core,fast)) \
+	    CLOCKS=$(flat_clocks) UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED) \
+	    ZERO_DELAY="u_ddr_out/u_clock_delay_0 u_ddr_out/u_clock_delay_1" \
+	    $(FLAT_STA) $(FLAT_SCRIPT) > $(UNDELAYED)/$$corner/func/flat_timing.log 2>&1 \
+	    || test -s $(UNDELAYED)/$$corner/func/summary.txt || { tail -20 $(UNDELAYED)/$$corner/func/flat_timing.log; exit 1; }; \
+	done
+	status=0; python3 scripts/io_budget.py $(UNDELAYED) $(UNDELAYED)/io_budget.rst > $(UNDELAYED)/io_budget.log 2>&1 || status=$$?; \
+	grep -E '(Output bus|FAIL|IO BUDGET)' $(UNDELAYED)/io_budget.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL: slow Output bus setup: margin -' $(UNDELAYED)/io_budget.log; then \
+	  echo "io-budget-undelayed: expected a negative slow output-bus setup margin, got status $$status"; exit 1; \
+	fi; \
+	echo "io-budget-undelayed: failed as expected"

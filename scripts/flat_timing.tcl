@@ -136,6 +136,19 @@ if {$top_spef eq "" && $block_spef eq ""} {
   read_parasitics [need $block_spef] -path u_eq_core
 }
 
+# Cells named in ZERO_DELAY are timed as wires, for the cases that must
+# fail (make io-budget-undelayed)
+if {[info exists ::env(ZERO_DELAY)] && $::env(ZERO_DELAY) ne ""} {
+  foreach name $::env(ZERO_DELAY) {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      error "ZERO_DELAY: no cell $name"
+    }
+    set_annotated_delay -cell -from [get_pins $name/A] -to [get_pins $name/X] 0.0
+    lappend notes "$name timed with zero delay"
+  }
+}
+
 # A net counts when it has a load. A port's net that reaches only its pad
 # cell and bond pad has no wire of its own and is left out, as sign-off does.
 set unannotated {}
