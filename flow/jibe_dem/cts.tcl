@@ -169,10 +169,18 @@ foreach entry $sharp_groups {
   set name sharp_clock_buffer_$sharp_index
   # The tool prefixes the names with the loads' hierarchy and appends a
   # number; the buffer is found by the instance it returns
-  set made [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
-    -location [list $x $y] -buffer_name $name -net_name sharp_clock_$sharp_index]
-  set buffer [$block findInst [get_full_name $made]]
-  if {$buffer eq "NULL"} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name sharp_clock_$sharp_index
+  # The buffer is found as the new driver of the first load, since the tool
+  # names it after the loads' hierarchy, and ignores -net for a lone load
+  set first [lindex [lindex $members 0] 0]
+  set buffer NULL
+  foreach iterm [[$first getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "sg13g2_buf_4"} {
     error "insert_buffer made no $name"
   }
   [[$buffer findITerm X] getNet] setSigType CLOCK
