@@ -280,3 +280,24 @@ bin-fifo-bench-before:
 	  || { echo "WRONG bin-fifo-bench failed on $(BIN_FIFO_BEFORE) without an (a), (b) or (c) error on a lone pulse"; \
 	       echo "bin-fifo-bench-before: FAIL"; exit 1; }
 	@echo "bin-fifo-bench-before: PASS"
+
+# ==========================================================================
+# Test mode bench, also an extra bench of the sign-off
+# ==========================================================================
+
+# The chip with test_mode at 1 and scan_en at 0, the din_clk and spi_sck
+# pads held low: SPI frames and bins driven against clk
+TEST_MODE_WORK  := $(UNIT_WORK)/test_mode
+TEST_MODE_JOBS  := $(shell n=$(NUM_CORES); [ "$$n" -gt 4 ] 2>/dev/null && n=4; echo $${n:-4})
+TEST_MODE_BUILD  = $(subst -j $(NUM_CORES),-j $(TEST_MODE_JOBS),$(UNIT_VERILATOR))
+
+.PHONY: test-mode-bench
+test-mode-bench:
+	rm -rf $(TEST_MODE_WORK) && mkdir -p $(TEST_MODE_WORK)
+	$(TEST_MODE_BUILD) --Mdir $(TEST_MODE_WORK)/obj --top-module test_mode_tb -o bench \
+	  $(UNIT_MODELS) $(UNIT_DESIGN) tests/unit/test_mode_tb.sv \
+	  > $(TEST_MODE_WORK)/build.log 2>&1 || { tail -20 $(TEST_MODE_WORK)/build.log; exit 1; }
+	timeout 120 $(TEST_MODE_WORK)/obj/bench +seed=$(UNIT_SEED) +period_ns=11.764 > $(TEST_MODE_WORK)/run.log 2>&1 || true
+	grep -e '^ERROR' -e '^NOTE' -e '^SUMMARY' -e 'BENCH' -e '%Error' $(TEST_MODE_WORK)/run.log || true
+	$(call unit_verdict,$(TEST_MODE_WORK)/run.log) || { echo "test-mode-bench: FAIL"; exit 1; }
+	@echo "test-mode-bench: PASS"

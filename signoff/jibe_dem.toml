@@ -188,6 +188,13 @@ scheme = "qualified"
 from   = ["u_regs.read_data"]
 reason = "held while the acknowledge toggle crosses"
 
+# Test mode with scan_en at 0, where clk clocks the din_clk and spi_sck
+# domains through the test clock muxes
+[[extra_bench]]
+top      = "test_mode_tb"
+files    = ["tests/unit/test_mode_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Coverage: code that no input reaches
 [[coverage.exclude]]
 module = "bin_capture"
