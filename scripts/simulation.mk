@@ -13,7 +13,7 @@ sim_log = mkdir -p $(SIM_CHECKS) && status=0 && { $(1) > $(SIM_CHECKS)/$(2).log 
 .PHONY: sim-checks sim-checks-faults
 .PHONY: scan-shift scan-shift-faults four-state four-state-netlist four-state-fault
 
-sim-checks: scan-shift four-state four-state-netlist di-benches out-formatter-bench din-stop-benches
+sim-checks: scan-shift four-state four-state-netlist di-benches out-formatter-bench din-stop-benches bin-fifo-bench test-mode-bench
 sim-checks-faults: scan-shift-faults four-state-fault di-benches-faults out-formatter-bench-faults
 
 # ==========================================================================
