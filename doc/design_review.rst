@@ -303,3 +303,10 @@ DR-28  The pins now reach the FIFO's write enable,      medium    Timed by the f
        delay), and the head's phase bit adds a path to
        the read enable's clock gate.
 =====  ===============================================  ========  ===================================================  ===============================================
+
+Writing the definition of n in the specification's section 4.5 against the
+RTL found that the reference model counts the start bins from 0 where the
+RTL counts from 1, this symbol's own included, so before the first lock
+their pilot phases differ by one. Every case locks before its first output
+symbol, so no compared output differs. The model is unchanged, and the
+difference is open.

@@ -40,6 +40,8 @@ R22    eq_core   sign-off          n/a       0          n/a        0         0  
 R22    jibe_dem  sign-off          -0.160    -0.160     +0.054     0         0      661,672
 R23    jibe_dem  global route      -0.024    -0.024     -1.559     0         n/a    524,572
 R24    jibe_dem  detail place      -0.416    -0.416     -0.594     n/a       n/a    433,921
+R25    eq_core   sign-off          +0.759    0          +0.087     0         0      313,620
+R25    jibe_dem  global route      -0.047    -0.047     -0.921     0         n/a    n/a
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -89,3 +91,7 @@ and 45%, after the block's whole flow; its figures are of R05's kind
 R22 builds both levels with the 1.1 flow on release 1.0's RTL; its top row
 is the sign-off command's whole run, which failed one setup endpoint, and
 its area the top's standard cells (runs/r22_flow.rst).
+R25 builds the mended capture RTL (commit f6def17); eq_core's row is the
+sign-off command's whole run, which failed one clock-slew item, and the
+chip's the flow's after global route, before its ECO stage, with hold the
+fast corner's; the run was stopped in detailed routing (runs/r25_capture.rst).
