@@ -64,6 +64,12 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The incremental route must see the capacity that the top was routed
+# with (grt.tcl). With the blocks' reductions on Metal2 and Metal3 it found
+# no path for a resized repeater's net between the SRAM columns in R26 and
+# stopped (GRT-0183, heap underflow during 3D maze routing).
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.30
 remove_fillers
 global_route -start_incremental
 # An optional netlist edit ahead of the repair (ECO_EDIT, a script of its
