@@ -121,14 +121,15 @@ from   = ["rst_n"]
 to     = ["u_spi_slave.ignore", "u_spi_slave.read_toggle", "u_spi_slave.read_address", "u_spi_slave.write_toggle", "u_spi_slave.write_address", "u_spi_slave.write_data", "u_spi_slave.u_read_done_sync.*"]
 reason = "the ignore flag holds its reset value through the release and blocks every request, so the SPI registers on rst_n see their reset values as inputs"
 
-# The raw resets reach only the three reset synchronizers and the FIFO
-# phase synchronizer, whose input is at its reset value at the release
+# The raw reset reaches only the three reset synchronizers and the FIFO
+# phase synchronizer, whose input is at its reset value at the release.
+# The soft reset stays in the clk domain.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["rst_n", "u_regs.soft_reset"]
+from   = ["rst_n"]
 to     = ["u_clock_reset.u_clk_sync.*", "u_clock_reset.u_datapath_sync.*", "u_clock_reset.u_din_sync.*", "u_bin_fifo.g_phase_sync*.u_phase_to_wr.*"]
-reason = "outside pin and soft reset, asserted asynchronously and released through each domain's synchronizer"
+reason = "outside pin, asserted asynchronously and released through each domain's synchronizer"
 
 [[crossing]]
 scheme = "other"
