@@ -21,7 +21,7 @@ JD_COMMON   := $(JD_FLOW)/settings.tcl $(JD_FLOW)/load.tcl $(COMMON)
 # The detailed route has a thread count of its own, pinned like the others
 JD_ROUTE_THREADS ?= $(JD_THREADS)
 
-.PHONY: jibe_dem-synth jibe_dem-floorplan jibe_dem-place jibe_dem-check jibe_dem-cts jibe_dem-grt jibe_dem-route jibe_dem-eco jibe_dem-final jibe_dem-gds
+.PHONY: jibe_dem-synth jibe_dem-floorplan jibe_dem-place jibe_dem-check jibe_dem-cts jibe_dem-grt jibe_dem-route jibe_dem-eco jibe_dem-clocks jibe_dem-final jibe_dem-gds
 jibe_dem-synth:     $(JD)/1_synth.v
 jibe_dem-floorplan: $(JD)/2_3_pdn.odb
 jibe_dem-place:     $(JD)/3_2_detail_place.odb $(JD)/3_2_detail_place.png
@@ -29,6 +29,7 @@ jibe_dem-cts:       $(JD)/4_2_shift.odb
 jibe_dem-grt:       $(JD)/5_1_grt.odb
 jibe_dem-route:     $(JD)/5_2_route.odb
 jibe_dem-eco:       $(JD)/5_3_eco.odb
+jibe_dem-clocks:    $(JD)/5_4_clocks.odb
 jibe_dem-final:     $(JD)/6_final.odb
 jibe_dem-gds:       $(JD)/6_final.gds
 # The tree and repair grow the top's placed area by about 24% since run
@@ -62,7 +63,9 @@ $(JD)/5_2_route.sha: $(JD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/route.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC)
 $(JD)/5_3_eco.sha: $(JD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $< $(JD_ECO_INPUTS) -- rounds $(JD_ECO_ROUNDS)
-$(JD)/6_final.sha: $(JD)/5_3_eco.odb FORCE
+$(JD)/5_4_clocks.sha: $(JD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $< $(JD_CLOCK_INPUTS)
+$(JD)/6_final.sha: $(JD)/5_4_clocks.odb FORCE
 	@$(STAMP) $@ $< $(JD_FLOW)/final.tcl $(JD_COMMON) $(JD_FLOW)/flow_paths.tcl $(JIBE_DEM_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
 
 # Synthesis by ORFS, hierarchy kept, at the slow corner
@@ -97,7 +100,7 @@ $(eval $(call jd_stage,4_1_cts,$(JD)/3_2_detail_place.odb,cts))
 $(eval $(call jd_stage,4_2_shift,$(JD)/4_1_cts.odb,shift_hold))
 $(eval $(call jd_stage,5_1_grt,$(JD)/4_2_shift.odb,grt))
 $(eval $(call jd_stage,5_2_route,$(JD)/5_1_grt.odb,route,$(JD_ROUTE_THREADS)))
-$(eval $(call jd_stage,6_final,$(JD)/5_3_eco.odb,final))
+$(eval $(call jd_stage,6_final,$(JD)/5_4_clocks.odb,final))
 
 # ECO rounds on the routed chip (eco_rounds.sh), each mode in its own
 # session on a fresh extraction, until a round changes nothing. Run R20
@@ -119,6 +122,19 @@ $(JD)/5_3_eco.odb: $(JD)/5_3_eco.sha
 	  THREADS=$(JD_THREADS) ROUTE_THREADS=$(JD_ROUTE_THREADS) \
 	  bash $(JD_FLOW)/eco_rounds.sh $(JD)/5_2_route.odb $@ $(JD_ECO_ROUNDS); } > $(JD)/logs/5_3_eco.log 2>&1 \
 	  || { tail -30 $(JD)/logs/5_3_eco.log; rm -f $@; exit 1; }
+
+# Clock pins that the rounds left slow and chain heads that arrive late,
+# mended on the converged database with one functional and one shift
+# session and a final check one corner at a time
+JD_CLOCK_INPUTS := $(addprefix $(JD_FLOW)/,clock_eco.sh clock_fix.tcl eco.tcl extract.tcl electrical.tcl clock_pins.tcl flow_paths.tcl) \
+  $(JD_COMMON) $(JIBE_DEM_SDC) $(JIBE_DEM_SHIFT_SDC) $(wildcard $(EQ_CORE_VIEWS)*.lib)
+$(JD)/5_4_clocks.odb: $(JD)/5_4_clocks.sha
+	mkdir -p $(JD)/logs $(JD)/reports
+	{ time SDC=$(JIBE_DEM_SDC) SHIFT_SDC=$(JIBE_DEM_SHIFT_SDC) EQ_CORE_LEF=$(EQ_CORE_LEF) \
+	  EQ_CORE_VIEWS=$(EQ_CORE_VIEWS) REPORTS=$(JD)/reports LOGS=$(JD)/logs \
+	  THREADS=$(JD_THREADS) ROUTE_THREADS=$(JD_ROUTE_THREADS) \
+	  bash $(JD_FLOW)/clock_eco.sh $(JD)/5_3_eco.odb $@; } > $(JD)/logs/5_4_clocks.log 2>&1 \
+	  || { tail -30 $(JD)/logs/5_4_clocks.log; rm -f $@; exit 1; }
 
 # Netlist and parasitics come out of the final stage
 $(JD)/6_final.v $(JD)/6_final.spef: $(JD)/6_final.odb
