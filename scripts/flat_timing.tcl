@@ -144,7 +144,7 @@ if {[info exists ::env(ZERO_DELAY)] && $::env(ZERO_DELAY) ne ""} {
     if {$cell eq ""} {
       error "ZERO_DELAY: no cell $name"
     }
-    set_annotated_delay -cell -from [get_pins $name/A] -to [get_pins $name/X] 0.0
+    set_assigned_delay -cell -from [get_pins $name/A] -to [get_pins $name/X] 0.0
     lappend notes "$name timed with zero delay"
   }
 }
