@@ -116,7 +116,7 @@ def reset_flops(modules, module, path, found):
 # judged. Every other register with a reset is control.
 EQUALIZER_STAGE = re.compile(r"_e\d+$|^first_[abh]_|^z_[iq]_")
 CONTROL_WORD = re.compile(r"(^|_)(valid|count|peak|emit|first|last|start|flag|pointer|s\d)(_|$|\[)|^(q|first)$")
-DATA_WORD = re.compile(r"(^|_)(i|q|h|h0|h1|csi|data|rdata|word|sample|entry|product|window|fifo|weight|"
+DATA_WORD = re.compile(r"(^|_)(i|q|h|h0|h1|csi|data|rdata|word|sample|entry|buffer|product|window|fifo|weight|"
                        r"accumulator|best|power|exponent|mantissa|reciprocal|seed|correction|scale|"
                        r"scaled|sum|zero|obs|byte)(_|$)")
 
