@@ -297,10 +297,10 @@ DR-27  The head word's phase bit, an unreset            low       Open. After sy
        enable and clock gate. It changes while the                chip netlist was not checked.
        FIFO is empty and is masked only by the
        pointer compare.
-DR-28  The pins now reach the FIFO's write enable,      medium    Timed by the flow and sign-off on the routed         The sign-off slack check and the I/O budget
-       clock-gate enables and words at the edge that              chip: input bus setup and hold in the I/O budget     table of the next run.
-       launches the next I half (1.0 ns minimum input             table, recovery and removal on ``din_rst_n``.
-       delay), and the head's phase bit adds a path to
+DR-28  The pins now reach the FIFO's write enable,      medium    Timed by the flow and sign-off on the routed         R26: sign-off's slack check passes, and the
+       clock-gate enables and words at the edge that              chip: input bus setup and hold in the I/O budget     I/O budget table gives the input bus +3.926 ns
+       launches the next I half (1.0 ns minimum input             table, recovery and removal on ``din_rst_n``.        of setup and +0.150 ns of hold at the slow
+       delay), and the head's phase bit adds a path to                                                                 corner.
        the read enable's clock gate.
 =====  ===============================================  ========  ===================================================  ===============================================
 

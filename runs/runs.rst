@@ -42,6 +42,8 @@ R23    jibe_dem  global route      -0.024    -0.024     -1.559     0         n/a
 R24    jibe_dem  detail place      -0.416    -0.416     -0.594     n/a       n/a    433,921
 R25    eq_core   sign-off          +0.759    0          +0.087     0         0      313,620
 R25    jibe_dem  global route      -0.047    -0.047     -0.921     0         n/a    n/a
+R26    eq_core   sign-off          +0.604    0          +0.103     0         0      313,603
+R26    jibe_dem  sign-off          +0.108    0          +0.050     0         0      527,011
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -95,3 +97,6 @@ R25 builds the mended capture RTL (commit f6def17); eq_core's row is the
 sign-off command's whole run, which failed one clock-slew item, and the
 chip's the flow's after global route, before its ECO stage, with hold the
 fast corner's; the run was stopped in detailed routing (runs/r25_capture.rst).
+R26 builds both levels with the mended capture, FIFO and constraints and
+the clock stage; its rows are the sign-off command's whole runs, both
+SIGNOFF PASS, and its areas the levels' standard cells (runs/r26_mends.rst).
