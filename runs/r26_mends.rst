@@ -198,14 +198,33 @@ four-state             PASS on the RTL and on the synthesized netlist
 cells of the forwarded clock as wires and failed as it must: slow setup
 -0.616 ns at a 45% high time, hold +1.534 ns.
 
-7 Not run and changed afterwards
-================================
+7 Whole own checks and hand-off
+===============================
 
-``make own-checks`` as one target (with its check that the checkout is
-unchanged) and ``make handoff`` had not run on R26 when this record was
-written. The four-state run on the netlist first failed at 50 bits of
+At commit 6da9a24, which holds the renewed I/O budget table, ``make
+own-checks`` ran as one target in the clone and passed, with the checkout
+unchanged::
+
+    compared the margin of 24 rows (corner, interface, check) with doc/io_budget.rst: 0 differ
+    IO BUDGET PASS
+    utilization: PASS (51.44 % within 51.00 to 52.00 %)
+
+The separate runs before it had found two faults in the project's own
+scripts. The four-state run on the netlist first failed at 50 bits of
 ``u_out_formatter``'s ``head_buffer``, which ``scripts/four_state.py``
-judged as control by its name; commit 072d27b counts it as data, and the
-run passed. ``make io-budget-undelayed`` first stopped at a command that
-OpenSTA lacks; commit 59df8cf uses ``set_assigned_delay``.
+judged as control by its name; commit 072d27b counts it as data. ``make
+io-budget-undelayed`` first stopped at a command that OpenSTA lacks;
+commit 59df8cf uses ``set_assigned_delay``.
 
+``make handoff RUN=R26`` then failed at the chip's timing view::
+
+    [WARNING STA-1650] build/handoff/jibe_dem/jibe_dem_fast.spef line 1274754, net clonenet_1_u_out_formatter/head_clk not found.
+    Error: views.tcl, 44 7 loaded nets have no parasitics in build/handoff/jibe_dem/jibe_dem_fast.spef, first clonenet_1_u_out_formatter/head_clk
+
+Timing repair cloned ``u_out_formatter``'s head clock gate at the top and
+named the clone and its net with a plain ``/``
+(``clone_1_u_out_formatter/u_head_gate/u_cell``,
+``clonenet_1_u_out_formatter/head_clk``), which the view's session reads
+as a level of hierarchy, so sign-off's SPEF, whose divider is ``|``,
+annotates neither. Sign-off itself reads both. The hand-off views of R26
+are not built, and the item stays open.
