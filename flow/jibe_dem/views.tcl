@@ -17,6 +17,20 @@ if {[lsearch -glob $liberty($corner) *eq_core*] < 0} {
 
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Timing repair's gate cloning names a clone and its net at the top with a
+# plain '/' (clonenet_1_u_out_formatter/head_clk in R26), which this
+# session reads as a level of hierarchy, so the SPEF annotated neither.
+# Such names, whose first level is no module instance, get the escaped
+# '/' that the tree builder gives its own nets.
+set escaped 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {![regexp {^([^/\\]+)/} $name -> first] || [$block findModInst $first] ne "NULL"} continue
+  $object rename [string map {/ \\/} $name]
+  incr escaped
+}
+puts "views.tcl: $escaped flat names with a plain '/' escaped"
 read_spef $::env(SPEF)
 
 # Every loaded net must carry the corner's parasitics. A port's net that
