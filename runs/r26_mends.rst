@@ -226,5 +226,14 @@ named the clone and its net with a plain ``/``
 (``clone_1_u_out_formatter/u_head_gate/u_cell``,
 ``clonenet_1_u_out_formatter/head_clk``), which the view's session reads
 as a level of hierarchy, so sign-off's SPEF, whose divider is ``|``,
-annotates neither. Sign-off itself reads both. The hand-off views of R26
-are not built, and the item stays open.
+annotates neither. Sign-off itself reads both. Commit 2eb43ba escapes
+the ``/`` of such flat names, whose first level is no module instance, in
+the view's session (70 names), and ``make handoff RUN=R26`` at that
+commit built every view with the checkout unchanged::
+
+    standalone: PASS (jibe_dem func slow)
+    standalone: FAIL (committed), 1 SDC warnings or errors
+    handoff_sdc: committed failed as expected
+
+All twelve standalone sessions (two levels, two modes, three corners)
+passed, and the three broken files failed as they must.

@@ -64,10 +64,11 @@ reset waiver, and every sign-off check at both levels. `make own-checks`
 passes on R26's databases at commit 6da9a24 (`scripts/utilization.py`,
 pad order, clock skew, current density, flat timing in all six sessions,
 the I/O budget, scan shift, four-state and the unit and chip benches),
-with the checkout unchanged. `make handoff` fails on R26: the chip's
-timing view finds 7 nets without parasitics, named by timing repair's
-gate cloning (`clonenet_1_u_out_formatter/head_clk`) with a `/` that the
-session reads as a hierarchy level. Open items are in
+with the checkout unchanged, and `make handoff RUN=R26` builds the
+hand-off views at commit 2eb43ba, whose chip timing view escapes the `/`
+in the names that timing repair's gate cloning gives. The plain SDC of
+both levels reads in twelve OpenSTA sessions that cannot see the sign-off
+command's files, and three broken files fail there. Open items are in
 [signoff/pending](signoff/pending) and in section "Release 1.1".
 
 ## Release 1.1
@@ -89,7 +90,7 @@ sign-off. Its targets are listed below with release 1.0's figures.
 | Power at most 1.0's 38.60 mW | 38.60 mW (clock 12.17, macros 16.77, pads 4.61) | 36.86 mW (clock 9.73, macros 17.61, pads 4.76) | met |
 | SIGNOFF PASS at both levels | PASS, 28 and 31 checks | PASS, 27 and 30 checks | met (record run) |
 | ECO converges, flow within 0.05 ns of sign-off | seven hand-numbered rounds | 4 rounds, 644 cells; the clock stage's check read setup +0.108 ns and hold +0.050 ns against sign-off's +0.108 ns and +0.050 ns | met |
-| Standalone hand-off constraints | sourced the command's files | plain SDC per mode and corner, read by OpenSTA with the command's installation hidden | met on R20's views; R26's `make handoff` fails at the chip's timing view |
+| Standalone hand-off constraints | sourced the command's files | plain SDC per mode and corner, read by OpenSTA with the command's installation hidden | met on R26's views (twelve sessions; three broken files fail) |
 | Release run leaves the checkout clean, relative manifest | "with local changes", absolute paths | own checks write into build/ and compare with the committed tables | met |
 | Liberty revision 0.1.4 against 0.1.3 | 4 setup and 1 hold endpoint short on 0.1.4 (worst -0.074 ns) | not repeated on R26; R22 in [doc/integration.rst](doc/integration.rst) section 11 | open |
 | Bench, coverage, mutants on the 1.1 RTL | 17 items, 95.88% / 93.92%, 27 of 30 | as in the table above | met, mutants not at a release |
