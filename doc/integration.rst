@@ -82,8 +82,9 @@ output is toggled on falling edges of ``clk`` by a register in
 
 The output bus is timed for a ``clk`` high time of 45% to 55% of the
 period, which an ordinary oscillator meets. The data change on rising
-edges of ``clk`` and each ``dout_clk`` edge follows a falling edge, so the
-decoder's setup window is the high time and its hold window the low time.
+edges of ``clk`` and each ``dout_clk`` edge follows a falling edge of
+``clk`` through the two delay cells, so the decoder's setup window is the
+high time plus that delay and its hold window the low time less it.
 The functional constraints time the falling edge 5% of the period early
 and late, and the I/O budget table gives both margins over that range.
 

@@ -160,8 +160,9 @@ specification, sections 4.2 and 1.1.
 Each carrier is two bytes, bits 15:8 before the rising edge of ``dout_clk``
 and bits 7:0 before the falling edge, with ``dout_valid`` and
 ``dout_start`` equal in both halves. Data change on rising edges of ``clk``
-and each ``dout_clk`` edge follows half a core period later, so the
-decoder's setup and hold windows are the high and low times of ``clk``.
+and each ``dout_clk`` edge follows a falling edge of ``clk`` through two
+delay cells, so the decoder's setup window is the high time of ``clk``
+plus that delay and its hold window the low time less it.
 Both margins are positive for a ``clk`` high time of 45% to 55% of the
 period (I/O budget table). ``dout_clk``
 runs continuously from the release of ``rst_n``, and ``dout_data`` is 0

@@ -353,8 +353,9 @@ event and before R+3 send neither head nor data, so the last output symbol
 before R+4 is the head of the last delayed symbol completed with its head
 enabled, without data carriers. After an abandoned group (interface,
 section 4.1) it is followed by the data carriers that the stopped delayed
-symbol processed before it stopped, with no head after them. Its head leaves after the group of input
-symbol R+6, and its data follow with the group of input symbol R+7.
+symbol processed before it stopped, with no head after them. The head of
+output symbol R+4 leaves after the group of input symbol R+6, and its data
+follow with the group of input symbol R+7.
 Output does not wait for lock. The deinterleaver's fill count starts at
 delayed symbol R+4 (4.9).
 
@@ -851,8 +852,8 @@ Interface        Budget                                          Margin before p
 ===============  ==============================================  ==================================================
 Input bus        data valid 5.3 ns max and 1.0 ns min after      setup window 11.76 - 5.3 = 6.46 ns to the
                  each ``din_clk`` edge                           opposite edge, hold 1.0 ns
-Output bus       decoder setup 4.7 ns and hold 1.5 ns about      setup 5.88 - 4.7 = 1.18 ns, hold 5.88 - 1.5 =
-                 each ``dout_clk`` edge, 8 pF                    4.38 ns
+Output bus       decoder setup 4.7 ns and hold 1.5 ns about      setup 5.29 - 4.7 = 0.59 ns, hold 5.29 - 1.5 =
+                 each ``dout_clk`` edge, 8 pF                    3.79 ns, over a 45% to 55% ``clk`` duty cycle
 SPI              40% of the ``spi_sck`` period in and out        40 ns of 100 ns
 Status, reset    40% of the core period                          4.71 ns of 11.76 ns
 ===============  ==============================================  ==================================================
@@ -864,8 +865,9 @@ output bus launches data from registers beside the pads on rising edges of
 so its edges sit half a core period (5.88 ns) after each data change. Data
 and clock leave through the same pad cell (about 3.9 ns into 8 pF), so the
 pad delay cancels to first order, and the skew between the divider and the
-output registers eats directly into the 1.18 ns. The two margins are
-balanced by a delay on the forwarded clock, sized in the I/O budget table.
+output registers eats directly into the 0.59 ns. Two delay cells on the
+forwarded clock (about 0.9 ns at the slow corner) move its edges later, and
+the I/O budget table gives both margins over the duty-cycle range.
 SPI is mode 0 with ``spi_miso`` launched on the falling edge. The status
 registers sit beside their pads next to the ``clk`` pad on an early branch
 of the clock tree, and the path from the ``clk`` pad through the tree,

@@ -55,8 +55,8 @@ module ddr_out (
   // Forwarded clock
   // The falling-edge register puts each dout_clk edge half a core period
   // after a data change. Two delay cells then move the edge later by about
-  // 0.9 ns at the slow corner, so the decoder's setup and hold margins are
-  // balanced over the duty-cycle range of clk (I/O budget table). The
+  // 0.9 ns at the slow corner, so the decoder's setup and hold margins both
+  // stay positive over the duty-cycle range of clk (I/O budget table). The
   // buffer after them carries the generated clock.
   logic clock_delayed;
   logic clock_delayed_more;

@@ -15,7 +15,7 @@ part's 80-pin LQFP, ten SRAMs and one hardened partition, `eq_core`
 
 <img src="doc/chip_layout.png" width="480" alt="jibe_dem routed">
 
-*`jibe_dem` routed (run R20), from its GDS with the fill hidden: pads on
+*`jibe_dem` routed (run R26), from its GDS with the fill hidden: pads on
 four edges, the ten SRAMs in three columns, the logic band with `eq_core`
 along the bus edge, cell rows and routing. Made by `scripts/chip_picture.py`.*
 
