@@ -150,11 +150,15 @@ own-checks:
 
 # The views are taken from the final databases in EQ and JD, which this
 # target reads and never rebuilds, and the SPEF files from sign-off's run
-# on the same databases. RUN names the run that made them (RUN=R18).
+# on the same databases. RUN names the run that made them (RUN=R18); a
+# run that names none is named by its commit (commit-eb9caf2), or 'unnamed'
+# outside a git checkout.
 HANDOFF         ?= build/handoff
 HANDOFF_SIGNOFF ?= $(dir $(JD))signoff
 HANDOFF_THREADS ?= $(NUM_CORES)
-RUN             ?=
+ifeq ($(origin RUN),undefined)
+RUN := $(or $(shell git -C $(PROJECT_ROOT) rev-parse --short HEAD 2>/dev/null | sed 's/^/commit-/'),unnamed)
+endif
 handoff_corner_fast := fast_1p32V_m40C
 handoff_corner_typ  := typ_1p20V_25C
 handoff_corner_slow := slow_1p08V_125C
@@ -280,7 +284,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 .PHONY: signoff signoff-eq_core signoff-jibe_dem
 signoff:
-	test -n "$(RUN)" || { echo "signoff: name the run, as in RUN=R18"; exit 1; }
+	mkdir -p build
 	$(MAKE) eq_core-gds eq_core-views
 	$(MAKE) signoff-eq_core > build/signoff-eq_core.log 2>&1 & eq_core_run=$$!; \
 	  $(MAKE) jibe_dem-gds; status=$$?; \
@@ -295,6 +299,25 @@ signoff-eq_core: $(EQ)/6_final.gds
 
 signoff-jibe_dem: $(JD)/6_final.gds
 	signoff run signoff/jibe_dem.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/jibe_dem
+
+# make signoff from a copy of the checkout with no variable given: its own
+# recipe runs with every called make replaced by true, and must call both
+# levels' builds and sign-offs, the own checks and the hand-off with a run
+# name (tests/scripts/signoff_entry.sh). The fault target restores an empty
+# RUN and a recipe that refuses it, and the check must fail there.
+.PHONY: signoff-entry signoff-entry-fault
+signoff-entry:
+	bash tests/scripts/signoff_entry.sh build/signoff_entry
+
+signoff-entry-fault:
+	mkdir -p build
+	if bash tests/scripts/signoff_entry.sh build/signoff_entry_fault \
+	  --patch tests/scripts/signoff_entry_fault.patch > build/signoff_entry_fault.log 2>&1; then \
+	  cat build/signoff_entry_fault.log; echo "WRONG signoff-entry passed with an empty RUN"; exit 1; fi
+	grep -q '^FAIL  make signoff with no variable exits' build/signoff_entry_fault.log \
+	  || { cat build/signoff_entry_fault.log; echo "WRONG signoff-entry failed for another reason"; exit 1; }
+	grep '^FAIL' build/signoff_entry_fault.log
+	@echo "signoff-entry-fault: PASS"
 
 # ==========================================================================
 # CI

@@ -56,6 +56,7 @@ step carrier-mapper 10 python3 model/test_carrier_mapper_rtl.py
 # Unit benches of the shared pointers and the output formatter
 step unit-benches 10 make di-benches out-formatter-bench din-stop-benches bin-fifo-bench test-mode-bench NUM_CORES=4
 step clock-pairs 5 make clock-pairs clock-pairs-fault
+step signoff-entry 5 make signoff-entry signoff-entry-fault
 
 # eq_core flow through placement, with its own checks at each stage
 step eq_core-place 60 make eq_core-place NUM_CORES=4

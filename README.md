@@ -131,7 +131,14 @@ given) on `eq_core`
 checks (`make own-checks`), and ends with the hand-off views. The first
 command line is the one that built release 1.0 (R20) at commit 8204d83,
 and the second the one of run R26, whose stops and the single targets that
-carried it on are in its record.
+carried it on are in its record. Every variable has a default: `RUN`
+names the run in the hand-off views, and a run that names none is named
+by its commit (`commit-` and the short hash). `make signoff-entry` runs
+`make signoff` with no variable in a copy of the checkout without build/,
+with every make that the recipe calls replaced by `true`, and checks that
+it calls both levels' builds and sign-offs, the own checks and the
+hand-off with a run name (also in CI); `make signoff-entry-fault` restores
+an empty `RUN` with a recipe that refuses it, where that check must fail.
 Own checks write into build/ and compare their tables with the committed
 ones, so a run leaves the checkout as it found it. `make handoff` also
 writes each mode's constraints as plain SDC and reads them in OpenSTA with
