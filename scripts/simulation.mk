@@ -13,8 +13,9 @@ sim_log = mkdir -p $(SIM_CHECKS) && status=0 && { $(1) > $(SIM_CHECKS)/$(2).log 
 .PHONY: sim-checks sim-checks-faults
 .PHONY: scan-shift scan-shift-faults four-state four-state-netlist four-state-fault
 
-sim-checks: scan-shift four-state four-state-netlist di-benches out-formatter-bench din-stop-benches bin-fifo-bench test-mode-bench
-sim-checks-faults: scan-shift-faults four-state-fault di-benches-faults out-formatter-bench-faults
+sim-checks: scan-shift four-state four-state-netlist di-benches out-formatter-bench din-stop-benches bin-fifo-bench test-mode-bench \
+  group-first-bench
+sim-checks-faults: scan-shift-faults four-state-fault di-benches-faults out-formatter-bench-faults group-first-bench-fault
 
 # ==========================================================================
 # Scan shift through every chain, both levels' netlists
@@ -301,3 +302,51 @@ test-mode-bench:
 	grep -e '^ERROR' -e '^NOTE' -e '^SUMMARY' -e 'BENCH' -e '%Error' $(TEST_MODE_WORK)/run.log || true
 	$(call unit_verdict,$(TEST_MODE_WORK)/run.log) || { echo "test-mode-bench: FAIL"; exit 1; }
 	@echo "test-mode-bench: PASS"
+
+# ==========================================================================
+# Groups at odd first segments, outside the sign-off
+# ==========================================================================
+
+# Chip bench of model cases whose groups start at segments of 1 and 3
+# modulo 4 in each mode. The locked cases start theirs at 0 and 2 modulo 4,
+# where a bin's group segment taken as S + F equals S - F in two bits.
+GROUP_FIRST_WORK  := $(UNIT_WORK)/group_first
+GROUP_FIRST_CASES := group_first_mode1 group_first_mode2 group_first_mode3
+
+.PHONY: group-first-bench group-first-bench-fault
+group-first-bench:
+	rm -rf $(GROUP_FIRST_WORK) && mkdir -p $(GROUP_FIRST_WORK)
+	python3 tests/unit/group_first_cases.py --out $(GROUP_FIRST_WORK)/cases > $(GROUP_FIRST_WORK)/cases.log 2>&1 \
+	  || { tail -20 $(GROUP_FIRST_WORK)/cases.log; exit 1; }
+	cat $(GROUP_FIRST_WORK)/cases.log
+	$(TEST_MODE_BUILD) --Mdir $(GROUP_FIRST_WORK)/obj --top-module case_tb -o bench -Itb \
+	  $(UNIT_MODELS) $(UNIT_DESIGN) tb/din_driver.sv tb/spi_master.sv tb/dout_monitor.sv tests/unit/case_tb.sv \
+	  > $(GROUP_FIRST_WORK)/build.log 2>&1 || { tail -20 $(GROUP_FIRST_WORK)/build.log; exit 1; }
+	echo $(GROUP_FIRST_CASES) | tr ' ' '\n' | xargs -P $(TEST_MODE_JOBS) -I CASE \
+	  sh -c 'timeout 900 $(GROUP_FIRST_WORK)/obj/bench +cases=$(GROUP_FIRST_WORK)/cases +case=CASE \
+	    +seed=$(UNIT_SEED) +period_ns=11.764 > $(GROUP_FIRST_WORK)/CASE.log 2>&1' || true
+	failed=0; \
+	for name in $(GROUP_FIRST_CASES); do \
+	  log=$(GROUP_FIRST_WORK)/$$name.log; \
+	  if $(call unit_verdict,$$log); then echo "pass  $$name: $$(grep -m1 '^SUMMARY' $$log | sed 's/^SUMMARY case [a-z_0-9]*: //')"; \
+	  else echo "FAIL  $$name, $$log:"; grep -m8 -e '^ERROR' -e '%Error' -e 'BENCH FAIL' $$log; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "group-first-bench: FAIL"; exit 1; }
+	@echo "group-first-bench: PASS"
+
+# The same bench on a copy of rtl/ whose group segment adds the first
+# segment. It must fail there on a compared carrier, not in its build.
+group-first-bench-fault:
+	rm -rf $(UNIT_WORK)/group_first_fault && mkdir -p $(UNIT_WORK)/group_first_fault
+	cp -r rtl $(UNIT_WORK)/group_first_fault/rtl
+	patch -s -p1 -d $(UNIT_WORK)/group_first_fault < tests/unit/faults/group_segment_sum.patch
+	$(MAKE) --no-print-directory group-first-bench UNIT_RTL=$(UNIT_WORK)/group_first_fault/rtl \
+	  UNIT_WORK=$(UNIT_WORK)/group_first_fault > $(UNIT_WORK)/group_first_fault/make.log 2>&1 || true
+	grep -e '^pass' -e '^FAIL' -e '^ERROR' $(UNIT_WORK)/group_first_fault/make.log | head -20 || true
+	grep -q '^group-first-bench: FAIL' $(UNIT_WORK)/group_first_fault/make.log \
+	  || { echo "WRONG group-first-bench did not fail with tests/unit/faults/group_segment_sum.patch"; \
+	       echo "group-first-bench-fault: FAIL"; exit 1; }
+	cat $(UNIT_WORK)/group_first_fault/group_first/group_first_mode*.log \
+	  | grep -q 'dout: group_first_mode[0-9]: carrier [0-9]* expected' \
+	  || { echo "WRONG group-first-bench failed with no compared carrier wrong"; echo "group-first-bench-fault: FAIL"; exit 1; }
+	@echo "group-first-bench-fault: PASS"

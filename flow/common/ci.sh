@@ -53,8 +53,9 @@ bench_jibe_dem=$!
 step model-test 20 python3 model/test_model.py
 step carrier-mapper 10 python3 model/test_carrier_mapper_rtl.py
 
-# Unit benches of the shared pointers and the output formatter
-step unit-benches 10 make di-benches out-formatter-bench din-stop-benches bin-fifo-bench test-mode-bench NUM_CORES=4
+# Unit and chip benches outside the sign-off
+step unit-benches 15 make di-benches out-formatter-bench din-stop-benches bin-fifo-bench test-mode-bench \
+  group-first-bench group-first-bench-fault NUM_CORES=4
 step clock-pairs 5 make clock-pairs clock-pairs-fault
 step signoff-entry 5 make signoff-entry signoff-entry-fault
 

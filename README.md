@@ -151,9 +151,14 @@ jibe_dem-place`, `make jibe_dem-cts`, `make jibe_dem-grt`, `make
 jibe_dem-route`, `make jibe_dem-eco`, `make jibe_dem-clocks` and `make jibe_dem-gds`. `make
 proofs` runs the SymbiYosys proofs of the mutant survivors, `make
 di-benches`, `make out-formatter-bench`, `make din-stop-benches`, `make
-bin-fifo-bench` and `make test-mode-bench` the unit and chip benches
-outside the sign-off (also in CI), and `make clock-pairs` the bounds
-between the unrelated clocks (also in CI). `make din-stop-benches-before`
+bin-fifo-bench`, `make test-mode-bench` and `make group-first-bench` the
+unit and chip benches outside the sign-off (also in CI), and `make
+clock-pairs` the bounds between the unrelated clocks (also in CI). `make
+group-first-bench` streams model cases whose groups start at segments of 1
+and 3 modulo 4 in each mode, which the locked vectors do not hold, and
+`make group-first-bench-fault` runs it on RTL whose bin group segment adds
+the first segment instead of subtracting it, where it must fail (also in
+CI). `make din-stop-benches-before`
 and `make bin-fifo-bench-before` run those benches on the RTL of commits
 049145e and 89f1523, where they must fail, and `make io-budget-undelayed`
 times the output bus with the forwarded clock's delay cells as wires,
