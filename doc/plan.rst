@@ -1048,9 +1048,9 @@ bin valid and ``din_clk`` 200 ppm fast of half the core clock, and prints
 symbol, at most 2.0) and the FIFO's peak occupancy. It fails on a dropped
 bin or on any output that differs from the model.
 
-The testbench vectors hold their groups at first segments of 0 and 2
-modulo 4, where a bin's segment within its group, the two low bits of S
-minus F, equals S plus F. A second chip testbench
+The groups of the testbench vectors that send output start at segments
+0, 30 and 32, where a bin's segment within its group, the two low bits of
+S minus F, equals S plus F. A second chip testbench
 (``tests/unit/case_tb.sv``) therefore streams model cases whose three- and
 one-segment groups start at 1 and 3 modulo 4 in every mode, one of them
 interleaved, and checks every carrier, the lock pin and the status

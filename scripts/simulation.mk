@@ -308,8 +308,9 @@ test-mode-bench:
 # ==========================================================================
 
 # Chip bench of model cases whose groups start at segments of 1 and 3
-# modulo 4 in each mode. The locked cases start theirs at 0 and 2 modulo 4,
-# where a bin's group segment taken as S + F equals S - F in two bits.
+# modulo 4 in each mode. The groups of tests/cases that send output start
+# at 0 and 2 modulo 4, where a bin's group segment taken as S + F equals
+# S - F in two bits.
 GROUP_FIRST_WORK  := $(UNIT_WORK)/group_first
 GROUP_FIRST_CASES := group_first_mode1 group_first_mode2 group_first_mode3
 

@@ -3,12 +3,12 @@
 # group_first_cases.py : model vectors of groups at odd first segments
 # ==========================================================================
 # A bin's segment within its group is its segment less the group's first
-# segment, modulo 4 in two bits. The locked cases hold their groups at first
-# segments 0, 4, 30 and 32, where adding F gives the same two bits as
-# subtracting it, so they cannot tell the two apart. These cases hold three-
-# and one-segment groups at first segments of 1 and 3 modulo 4 long enough
-# to be compared, in each mode, one of them interleaved, with the cases'
-# multipath channel.
+# segment, in two bits. The vectors in tests/cases send output only from
+# groups at first segments 0, 30 and 32, where adding F gives the same two
+# bits as subtracting it. Their sweeps start groups at odd segments, but for
+# one symbol each, which sends no output. These cases hold three- and
+# one-segment groups at first segments of 1 and 3 modulo 4 long enough to
+# be compared, in each mode, one of them interleaved.
 
 import argparse
 import pathlib

@@ -155,7 +155,7 @@ bin-fifo-bench`, `make test-mode-bench` and `make group-first-bench` the
 unit and chip benches outside the sign-off (also in CI), and `make
 clock-pairs` the bounds between the unrelated clocks (also in CI). `make
 group-first-bench` streams model cases whose groups start at segments of 1
-and 3 modulo 4 in each mode, which the locked vectors do not hold, and
+and 3 modulo 4 in each mode, which no output of tests/cases comes from, and
 `make group-first-bench-fault` runs it on RTL whose bin group segment adds
 the first segment instead of subtracting it, where it must fail (also in
 CI). `make din-stop-benches-before`
