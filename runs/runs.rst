@@ -44,6 +44,8 @@ R25    eq_core   sign-off          +0.759    0          +0.087     0         0  
 R25    jibe_dem  global route      -0.047    -0.047     -0.921     0         n/a    n/a
 R26    eq_core   sign-off          +0.604    0          +0.103     0         0      313,603
 R26    jibe_dem  sign-off          +0.108    0          +0.050     0         0      527,011
+R27    eq_core   sign-off          +0.604    0          +0.103     0         0      313,603
+R27    jibe_dem  GDS               +0.108    0          +0.050     0         0      n/a
 =====  ========  ================  ========  =========  =========  ========  =====  ==========================
 
 R03 and R05 list clk paths; the output-bus paths, which ideal clocks cannot
@@ -100,3 +102,7 @@ fast corner's; the run was stopped in detailed routing (runs/r25_capture.rst).
 R26 builds both levels with the mended capture, FIFO and constraints and
 the clock stage; its rows are the sign-off command's whole runs, both
 SIGNOFF PASS, and its areas the levels' standard cells (runs/r26_mends.rst).
+R27 is ``make signoff`` with no run named, from a clean clone of f6c6051;
+eq_core's row is the sign-off command's whole run, and the chip's the
+flow's check after its clock stage, one corner a session, since its
+sign-off run was stopped before it ended (runs/r27_entry.rst).

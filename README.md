@@ -71,6 +71,16 @@ both levels reads in twelve OpenSTA sessions that cannot see the sign-off
 command's files, and three broken files fail there. Open items are in
 [signoff/pending](signoff/pending) and in section "Release 1.1".
 
+Commits after e7b405e change no RTL and no flow stage. `make signoff`
+runs from a clean checkout with no variable given (f6c6051), and a chip
+testbench of groups at odd first segments runs in CI (section "Building").
+Run R27 ([runs/r27_entry.rst](runs/r27_entry.rst)) started `make signoff`
+with no run named in a clean clone of f6c6051. `eq_core` gave SIGNOFF PASS
+with R26's figures, and the chip's stages repeated R26's figures through
+the clock stage and GDS. The chip's sign-off was stopped before it ended
+(22 checks passed, none failed, eight unfinished), so the figures above
+stay R26's.
+
 ## Release 1.1
 
 Release 1.1 recovers area without cutting function, and is not yet
